@@ -267,7 +267,10 @@ address        name                  access  meaning
 
 Counters wrap at 2^32 and are cleared by the core reset. ``apb_pslverr`` is raised, and nothing
 is written, for an unmapped address, a write to a read-only register, a value out of range, and
-any access while the core is in reset or initialising. A read that errs returns 0.
+any access while the core is in reset or initialising. The whole 32-bit write value is checked,
+so a set bit above a field's width is out of range. A read that errs returns 0. Because every
+access errs until the core is ready, a STATUS read that completes always reads 1, and software
+polls STATUS until a read completes without an error.
 
 Resets
 ------
@@ -288,8 +291,9 @@ first transfer can then complete in the first cycle that ready is high. Register
 APB are lost with ``rst_n`` and return to their reset values.
 
 A reset of one domain alone leaves the other working. An APB access that is in progress when
-either reset is asserted ends with an error, or is dropped when ``presetn`` itself is asserted,
-and never takes effect later. An access made while ``rst_n`` is low, or in the first 100
+``rst_n`` is asserted ends with an error and has no effect. One that is cut off by ``presetn``
+either took effect in the core before the reset reached it (within three ``clk`` cycles of
+``presetn`` falling) or has no effect, and it never takes effect later. An access made while ``rst_n`` is low, or in the first 100
 ``clk`` cycles after its release, ends with ``apb_pslverr``.
 
 Requests that meet

@@ -1,0 +1,26 @@
+// Reset synchronizer: asserted with rst_n_in, released two clk edges after it rises
+module llme_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  // These two flops keep their asynchronous clear and are left out of scan.
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      first_stage <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // Test mode hands the reset pin straight to the core so the tester controls it.
+  assign rst_n_out = test_mode ? rst_n_in : second_stage;
+
+endmodule
