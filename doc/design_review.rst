@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work began by reviewers who had no part in it and worked
+from the requirements and the plan alone (R1 to R10). A second review of the plan found R11 to
+R16. Every finding came with a failing case, and every one changed the design as its fix says.
+Bench runs are named as the testbench names them, and the models are the Murphi models run by
+``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Slot N's write to a shared store lands after slot N+1's read. Id 17 times out and a fill
+       reuses it with generation 5. LP9's late accept for (17, 4) in the very next slot reads
+       the old record, matches, and commits lots that were already returned. An accept in the
+       slot after its own order's fill reads a stale open count the same way.
+     - high
+     - The pending-record and taker-context stores forward their pending write into the next
+       read on an address match.
+     - run ``review``, pipeline model
+   * - R2
+     - Two rejects for one order in adjacent slots each read the context before the other's
+       rematch has written it. Two sweeps start, one refills the LP that just rejected, and 90
+       lots are reserved against 60.
+     - high
+     - One sweep per context. A return for an order whose sweep is running joins that sweep.
+     - run ``review``, and the scoreboard in every run (reserved plus filled never above the
+       order, no fill to an excluded LP)
+   * - R3
+     - A fill takes a whole tier and its entry is removed. The LP rejects without moving, and
+       the return comes back as a restored entry that the LP's later update or pull cannot
+       reach, so the tier shows twice its lots or survives a pull.
+     - high
+     - An emptied live entry stays at zero lots and matching skips it. A restored entry appears
+       only after a move, pull or eviction.
+     - run ``review`` (take a tier, reject, refresh, pull: one entry, then none)
+   * - R4
+     - A tick makes 40 ids due, which drain one a slot. An accept frees id 39, a fill reuses
+       it, and the queued timeout then returns the new reservation early.
+     - high
+     - A 256-bit due mask. A freeing response clears the bit, and a timeout is granted only
+       while it is set.
+     - run ``review``, pipeline model
+   * - R5
+     - A deadline of exactly 64 (c + 1) went to a coarse slot that was cascaded in the same
+       tick, and fired a whole wheel turn late (16.4 us at ``TICK_SHIFT`` 8). A queued insert
+       with a hold of 0 or 1 tick at ``TICK_SHIFT`` 4 could land late the same way.
+     - high
+     - The fine wheel holds the current and the next coarse period, the next period is
+       cascaded during the current one, and queued inserts for a slot are written before the
+       slot is read.
+     - run ``timer`` (63, 64 and 65 ticks, a coarse boundary, hold 0 and 4031,
+       ``TICK_SHIFT`` 4 with a full insert queue), both models
+   * - R6
+     - After an odd number of APB accesses both toggles are 1. ``rst_n`` alone clears the
+       acknowledge, and after release the core replays the last write. ``presetn`` alone makes
+       the core perform a phantom access to address 0.
+     - high
+     - While a domain is in reset, and until its synchronizers settle, its toggle follows the
+       other side's synchronized toggle. An access cut off by a reset ends with an error or is
+       dropped.
+     - runs ``reset`` (each reset in each cycle of an APB write crossing) and ``apb``
+   * - R7
+     - ``rst_n`` falls just after an edge. The ready and valid flops reset synchronously, so at
+       the next edge ``taker_valid`` and ``taker_ready`` are both high and an order is taken
+       while the logic behind the port is being cleared.
+     - high
+     - Every input ready and output valid is ANDed with the asynchronously asserted reset.
+     - run ``reset`` (``rst_n`` at several offsets in a cycle, in mid-traffic), port monitors
+       in every run
+   * - R8
+     - A fourth reject into a full window both drops or evicts (one report) and cancels the
+       order (another), two reports in one slot for a queue that takes one. A restore that
+       pushed out a live tail made no report at all.
+     - medium
+     - A two-entry report buffer ahead of the queue, drained in slots that make no report. A
+       restore that evicts a tail reports it.
+     - runs ``review`` (four rejects into a full window, every report in order), ``window``
+       and ``workload`` (500 events per 1,000 cycles)
+   * - R9
+     - The outline was to come from a synthesis with plain flops. About 10,000 flops gain at
+       least 729 um^2 in the scan swap, so (7,500 + 729 + 5,473) / 24,949 gives 54.9%, not 52%.
+     - medium
+     - The core is sized with every flop at its scan flop's area plus the inverters that
+       QN-only scan flops need.
+     - floorplan run (utilization on the scan netlist), and the CI floorplan check (52% plus or
+       minus 1)
+   * - R10
+     - With the west-half macros mirrored and the east-half ones not, the two inner macros of
+       the south row face one channel that must take 1,042 nets, about 2,650 hold buffers and
+       the south pins, while no pin edge faces the logic north of the row.
+     - medium
+     - Each macro's pin edge faces a channel of its own, sized from its pins plus five hold
+       buffers an input. Only the pending-record pair shares one. No I/O pin stands in front of
+       a macro or in its channel.
+     - first placement run (congestion and hold buffers per channel), and the CI floorplan
+       check (orientation, pins out of channels)
+   * - R11
+     - A freed id keeps its old bit in the fine wheel. With only the fine slot and an epoch bit
+       per id, a reuse whose deadline is two coarse periods after the old one has the same
+       slot and parity, so the old bit times the new record out two periods early.
+     - high
+     - Each id keeps its full 12-bit deadline. A wheel bit counts only when its id is live and
+       the deadline equals the tick being processed, and other bits are cleared.
+     - runs ``cases`` and ``timer``, pipeline model
+   * - R12
+     - An LP pulls its quote while a fill on it is open, and the fill is rejected. The lots come
+       back as a restored entry, the LP's next pull finds no live entry and does nothing, and
+       the withdrawn lots keep trading.
+     - medium
+     - A pull that finds no live entry deletes the best restored entry of that LP, side and
+       tier.
+     - run ``cases``, message model
+   * - R13
+     - An order that no quote can fill has no open record and no running sweep, and nothing
+       ever ends it. Its context is never freed, and 128 such orders hold ``taker_ready`` low
+       for good.
+     - high
+     - The order ends with ``ORDER_END`` and its context is freed when a sweep ends with no
+       open record, or the last record is resolved with no sweep running.
+     - runs ``cases`` (129 such orders, all end) and ``exhaust``, message model
+   * - R14
+     - An order for 40 lots meets five asks of 10. After three fills the first LP rejects and
+       its 10 lots join the sweep. The fourth fill ends the sweep with 10 lots left, while the
+       fifth ask still meets the limit.
+     - medium
+     - A return that joins a running sweep restarts its count of four fills.
+     - run ``cases``
+   * - R15
+     - An accept commits the last open record of a live entry that a fill had emptied. The
+       entry stays at zero lots with nothing left to refill it, and a side full of such entries
+       turns every quote that ranks below them into a ``QUOTE_REJECT``.
+     - medium
+     - Each entry counts its open records. An accept that leaves a live entry with no open
+       record and no lots deletes it in the same slot.
+     - runs ``cases`` (a new quote takes the freed place) and ``window``
+   * - R16
+     - The tag had an 8-bit generation and no LP check. At full rate an id can come round 256
+       times in about 150 us, so a late response can match a later record, and any LP holding
+       a right tag can accept or reject another LP's fill.
+     - high
+     - A 16-bit generation, with the deadline moved out of the record to make room. A response
+       must match the record's id, generation and LP, or it is stale.
+     - run ``cases`` (a wrong LP is stale). The 16-bit wrap is too long for a bench run and
+       rests on the field width.

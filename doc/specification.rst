@@ -1,0 +1,968 @@
+Last-look matcher slice: specification
+======================================
+
+The slice is the matcher of one currency pair. It keeps every liquidity provider's (LP's) quote
+tiers in a sorted window per side, sweeps taker orders against that window, and holds the swept
+quantity while each LP takes its last look. An accept commits the quantity and reports it. A
+reject or a timeout gives the quantity back at its original place in the queue and matches the
+rest of the order again. The chip carries sixteen slices, one per pair.
+
+We build it as one flat block, ``llme_slice``, on ASAP7 at 900 MHz (``clk``, 1111 ps), with about
+48,000 standard cells and seven SRAM macros. What the slice does at its ports and registers is
+in the interface specification (Interface of llme_slice), and field layouts and record formats
+are in the package ``llme_pkg``. This document covers how the slice is built and why its sizes
+and margins are what they are. The one size parameter is ``WINDOW_DEPTH``, the entries per side,
+32 by default and allowed from 24 to 40 once trial synthesis has shown the area.
+
+Units
+-----
+
+Every unit is one module in one file. SRAMs, clock gates and synchronizers are only ever
+instantiated through their wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - unit
+     - modules
+     - job
+   * - ingress
+     - ``llme_taker_ingress``, ``llme_quote_ingress``, ``llme_response_ingress``
+     - port registers, two-entry skid buffers, field decode and checks
+   * - event arbiter
+     - ``llme_event_arbiter``
+     - gives the window engine one event per two-cycle slot
+   * - sorted window
+     - ``llme_window`` (one per side), ``llme_window_entry``
+     - ranked entries with insert, delete, restore, take, return and commit
+   * - match
+     - ``llme_match``, ``llme_context``
+     - sweeps, provisional fills, taker contexts
+   * - pending records
+     - ``llme_pending``, ``llme_find_first``
+     - pending-id allocation, records, response lookup and the stale check
+   * - timer
+     - ``llme_timer``
+     - fine tick, fine and coarse wheels, cascade, due ids
+   * - reports
+     - ``llme_report``
+     - report buffer, report queue, 128-bit execution reports
+   * - APB registers
+     - ``llme_apb_regs``
+     - hold windows, ``TICK_SHIFT``, counters, the crossing into ``clk``
+   * - wrappers
+     - ``llme_sram_256x64``, ``llme_sram_128x64``, ``llme_sram_64x256``, ``llme_rf_64x64``,
+       ``llme_clock_gate``, ``llme_sync``, ``llme_reset_sync``
+     - the only places where a macro, an ICG cell or a synchronizer flop appears
+
+Records
+-------
+
+Prices are 24-bit ticks, quantities 24-bit lots, LP ids 6 bits (64 LPs) and tiers 2 bits (four
+per LP and side). The arrival number is 48 bits and counts quote sets. At one set every two
+cycles it wraps after 2^48 x 2.222 ns, about 7.2 days, which is longer than a trading week. The
+slice is reset at the weekly close, so the wrap is never reached.
+
+.. list-table:: Window entry (flip-flops, 115 bits)
+   :header-rows: 1
+   :widths: 25 12 63
+
+   * - field
+     - bits
+     - use
+   * - valid, restored
+     - 1 + 1
+     - a restored entry comes from a return whose live entry had gone
+   * - price, arrival
+     - 24 + 48
+     - the rank key, best price first and then earliest arrival
+   * - qty
+     - 24
+     - available lots (a live entry may sit at 0)
+   * - open_count
+     - 9
+     - open pending records taken from this entry
+   * - lp, tier
+     - 6 + 2
+     - owner of the quote
+
+.. list-table:: Pending record (two 64-bit macros, 128 bits)
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - field
+     - bits
+     - use
+   * - price, arrival
+     - 24 + 48
+     - finds the entry again on a return
+   * - qty
+     - 24
+     - reserved lots
+   * - lp, tier, side
+     - 6 + 2 + 1
+     - owner of the quote, and the LP that must answer
+   * - context_id
+     - 7
+     - the taker context of the order
+   * - generation
+     - 16
+     - part of the tag carried by the fill and the response
+
+The record holds no deadline. Each pending id keeps its 12-bit deadline tick in flip-flops in
+the timer, where the wheels need it every cycle.
+
+.. list-table:: Taker context (two 64-bit macros, 128 bits)
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - field
+     - bits
+     - use
+   * - order_id
+     - 32
+     - returned in every fill and report
+   * - limit, remaining
+     - 24 + 24
+     - worst price, and lots neither reserved nor committed
+   * - side
+     - 1
+     - which window the order sweeps
+   * - open_count
+     - 9
+     - open pending records of the order
+   * - excluded LPs
+     - 4 x (6 + 1)
+     - LPs that rejected or timed out, with a valid bit each
+   * - spare
+     - 10
+     - unused
+
+Memories and their schedules
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 26 32
+
+   * - store
+     - size
+     - macro
+     - wrapper instances
+   * - pending records
+     - 256 x 128
+     - 2 x ``fakeram_256x64``, one address
+     - ``u_pending_mem_lo``, ``u_pending_mem_hi``
+   * - taker contexts
+     - 128 x 128
+     - 2 x ``fakeram7_128x64``, one address
+     - ``u_context_mem_lo``, ``u_context_mem_hi``
+   * - fine wheel
+     - 64 x 256
+     - ``fakeram7_64x256``
+     - ``u_fine_wheel``
+   * - coarse wheel
+     - 64 x 256
+     - ``fakeram7_64x256``
+     - ``u_coarse_wheel``
+   * - report queue
+     - 64 x 64
+     - ``fakeregfile_64x64``, both clocks on ``clk``
+     - ``u_report_queue``
+
+The fakeram macros have one port, a synchronous read with data 218 ps after the edge, and 50 ps
+of setup and of hold on every input. Their views are typical only, so signoff derates them by
+10% and we budget 240 ps for the read. These SRAM figures are estimates from an abstract model.
+
+Pending records and taker contexts are shared by the events. Each gets one read cycle and one
+write cycle in every two-cycle slot. A record that an event needs in phase A is read in the cycle
+before its slot. A context is named by the record, so it is read one cycle later, in phase A. In
+both stores the result of one slot is written after the next slot's read has gone out. Each
+store therefore holds its pending write (address and data) in a register and substitutes it for
+the read data when the addresses match. A running sweep keeps a copy of its order's context in
+the match unit, so a fill reads no context. The exact cycles are in the pipeline description.
+
+The report queue keeps a report as two 64-bit words. Its write port takes one word per cycle, so
+one report per slot, which is the event rate. Its read port feeds ``rpt_`` at one report per two
+cycles. The 64 words hold 32 reports.
+
+The wheels belong to the timer alone and have no slot schedule. Each is single ported, so every
+read and every write costs one cycle. An insert is a read-modify-write because the fakeram has
+no bit mask. The shortest fine tick is 2^4 ns = 16 ns, or 14.4 cycles, and the fine wheel's
+worst case is then:
+
+.. list-table:: Fine wheel accesses per fine tick at TICK_SHIFT = 4
+   :header-rows: 1
+   :widths: 60 40
+
+   * - work
+     - accesses
+   * - expiry of the due slot (read and write back)
+     - 2
+   * - cascade, up to 64 read-modify-writes per coarse period
+     - 2 on average
+   * - inserts, at most one per two slots in steady state
+     - 7.2
+   * - total, of 14.4 cycles
+     - 11.2
+
+Inserts average at most one per two slots because every fill is later answered by exactly one
+response or timeout, and both take a slot. In a burst of fills at one per slot, the merge
+register absorbs inserts into the slot it already holds, and the eight-entry queue absorbs the
+next eight. Once the queue is full the fill source waits. At ``TICK_SHIFT`` 4 a long burst whose
+deadlines all land in different slots therefore runs at about 10.4 / 14.4 = 72% of the slot
+rate. At 5 it is 86%, and at the default of 8 (230 cycles per tick) 98%. The sustained rate of
+one event per two cycles is not affected.
+
+The coarse wheel sees one read and one clearing write per coarse period (921 cycles at
+``TICK_SHIFT`` 4) for the cascade, plus the inserts whose deadline is two or more coarse periods
+away. It can take an insert every slot.
+
+Event engine
+------------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+The window engine works in two-cycle slots and handles one event per slot. Phase A looks an entry
+up and may delete it. Phase B inserts, adds or takes quantity, or commits. The two phases never
+share a cycle, so every slot sees the window exactly as the slot before left it. In particular a
+restore sees a quote update made in the cycle before, which is why insert and restore are each
+fixed at one cycle. The events are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 30 22
+
+   * - event
+     - phase A
+     - phase B
+     - reports
+   * - quote set
+     - find and delete the live entry of that LP, side and tier
+     - insert at rank with a new arrival number
+     - ``QUOTE_REJECT`` below a full window, ``EVICT`` for a pushed-out tail
+   * - quote pull
+     - find and delete the live entry, else the best restored entry of that LP, side and tier
+     - none
+     - none
+   * - provisional fill
+     - find the best entry with lots, meeting the limit, LP not excluded
+     - take the lots, allocate a pending id, write the record, insert the deadline
+     - none (the fill leaves on ``fill_``)
+   * - accept
+     - find the entry with the record's price and arrival
+     - commit (open_count minus one)
+     - ``FILL``, and ``ORDER_END`` when the order ends with lots unfilled
+   * - reject or timeout
+     - find the entry with the record's price and arrival
+     - return the lots to it, or insert a restored entry at that rank
+     - ``RETURN_DROPPED``, ``EVICT``, ``ORDER_END``
+
+The event arbiter serves its five sources (quote updates, LP responses, timeouts, running sweeps
+and new taker orders) in turn. It must never leave a slot empty while an event is waiting and
+every place its results need is free. That is how the slice reaches one event every two cycles
+at any window depth.
+
+A taker order allocates a context and starts a *sweep*, which takes up to four fills, one a slot,
+each from the best eligible entry at that moment. Up to four orders can sweep at once. A fill
+takes the smaller of the entry's lots and the order's remaining lots. A live entry that a fill
+empties stays in place at zero lots, so that a return finds it again, and matching skips it. A
+restored entry that a fill empties is deleted.
+
+A reject or timeout returns the lots to the window, adds them to the order's remaining lots and
+puts the LP on the order's excluded list. With no sweep running, a new sweep starts for the
+remaining lots. With one running, the lots join it and its count of four fills starts again. A
+context never has two sweeps. After the fourth excluded LP no sweep starts and the remaining lots
+are cancelled.
+
+An order ends when no sweep is running and it has no open record, which can happen at the end
+of a sweep or when its last record is resolved. If every lot was committed, the last ``FILL``
+carries ``last``. Otherwise an ``ORDER_END`` gives the unfilled lots and carries ``last``. The
+context is then freed.
+
+An example on the ask side, with an order to buy 100 lots at a limit of 1,000:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - slot
+     - event
+     - effect
+   * - 1
+     - fill, LP3 at 998 (40 lots)
+     - LP3's live entry goes to 0 lots, remaining 60
+   * - 2
+     - fill, LP7 at 999 (30)
+     - LP7's entry to 0, remaining 30
+   * - 3
+     - fill, LP9 at 1,000 (30 of 50)
+     - LP9 keeps 20, remaining 0, the sweep ends
+   * - later
+     - LP7 rejects
+     - 30 lots back into LP7's entry, LP7 excluded, a new sweep for 30
+   * - next
+     - fill, LP9 at 1,000 (20)
+     - remaining 10, nothing else meets the limit, the sweep ends
+   * - later
+     - LP3 accepts
+     - ``FILL`` 40, and LP3's entry (0 lots, no open record) is deleted
+   * - later
+     - LP9 accepts both fills
+     - ``FILL`` 30, ``FILL`` 20, then ``ORDER_END`` with 10 lots and ``last``
+
+Latency
+~~~~~~~
+
+A taker order reaches its first fill in seven cycles when nothing else is waiting: the port
+register, decode and context allocation, up to one cycle to align with the next slot, phase A,
+phase B with the pending-id allocation, the fill register, and ``fill_valid``. The venue
+publishes this latency, so it is a limit and not a target.
+
+Special cases
+~~~~~~~~~~~~~
+
+Full window. An insert into a full side either ranks below every entry and is dropped
+(``QUOTE_REJECT`` for a set, ``RETURN_DROPPED`` for a restore) or pushes out the worst entry,
+which is reported as ``EVICT``. A restore that pushes out a live tail reports the eviction too.
+
+Two reports from one event. Most events make one report or none. An event that makes two (a
+fourth reject that also evicts a tail, for example) puts the second into a two-entry buffer ahead
+of the queue. The buffer drains in slots that make no report, and an event that would overflow it
+waits. The report about the window goes first.
+
+Stale responses. A response is stale unless its pending id is open and its generation and LP both
+equal the record's. A stale response changes nothing. It adds one to ``STALE_COUNT`` and makes a
+``STALE`` report. The generation that a fill gives an id always differs from the one that the id
+had at its previous use.
+
+Exhaustion. With all 256 pending ids open, fills wait until a response or timeout frees one. With
+all 128 contexts in use, ``taker_ready`` stays low. With the report queue full, events that make
+reports wait, which in time stops every port behind a stalled ``rpt_ready``.
+
+Pending records and timeouts
+----------------------------
+
+Pending ids
+~~~~~~~~~~~
+
+A pending id is an address of the record memory. Free ids are found in a 256-bit live mask. A
+fill's tag is the id and its 16-bit generation, and the response must bring back both, with the
+LP. Due ids wait in a 256-bit due mask. A response that frees an id clears its due bit, and a
+timeout is granted only while the bit is still set, so a queued timeout can never hit a reused
+id.
+
+Fine ticks and deadlines
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Venue time is counted in fine ticks of 2^k ns, with k = ``TICK_SHIFT`` (4 to 16, default 8, so
+256 ns). The tick number is ``vt_time >> TICK_SHIFT``, and deadlines keep its low 12 bits. A
+coarse period is 64 fine ticks, so a 12-bit tick t splits into a coarse period c = t / 64 (6 bits)
+and a fine slot f = t mod 64 (6 bits).
+
+A fill made during tick T for an LP with hold window W gets the deadline D = T + W + 1. The LP
+therefore has at least W whole ticks. For example, at k = 8 and W = 16, a fill at venue time
+1,000 ns falls in tick 3 (768 to 1,023 ns). Its deadline tick is 20, which starts at 5,120 ns, so
+the LP has 4,120 ns, between 16 ticks (4,096 ns) and 17.
+
+Wheels and the largest hold window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the slice is in coarse period c, a deadline goes to:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - coarse period of D
+     - place
+   * - c or c + 1
+     - fine wheel, slot f of D
+   * - c + 2 to c + 63
+     - coarse wheel, slot (c of D) mod 64
+
+A wheel bit means nothing on its own. When slot f of tick t is processed, an id becomes due only
+if it is live and its full 12-bit deadline equals t. A bit whose live id is due at the same fine
+slot in the next coarse period is written back. Every other bit is cleared, including the stale
+bits of ids that were freed and allocated again. During period c the timer reads and clears coarse
+slot c + 1 and cascades its ids into the fine wheel, up to 64 read-modify-writes, before the first
+tick of c + 1. Only ids that are live and whose deadline lies in period c + 1 are cascaded. No
+insert targets that coarse slot meanwhile, since a deadline in c + 1 goes straight into the fine
+wheel. Before a wheel slot is read for expiry or cascade, the queued inserts and the merge
+register for that slot are written into it.
+
+The latest deadline that the wheels can hold is the last tick of period c + 63, which is
+64 (c + 63) + 63 = 64 c + 4095. A fill in the last tick of period c, T = 64 c + 63, can then have
+W + 1 = 4095 - 63 = 4032, which gives the largest hold window ``MAX_HOLD`` = 4031 ticks. A
+deadline further out would reach period c + 64, whose 6-bit period equals c and which the
+12-bit comparison could not tell apart. In time, 4031 ticks are 64.5 us at k = 4, 1.03 ms at
+k = 8 and 264 ms at k = 16.
+
+Timeout bound
+~~~~~~~~~~~~~
+
+The timer processes tick numbers one after another. It processes tick t once ``vt_time >>
+TICK_SHIFT`` has reached t, and after a jump of venue time it catches up through every tick in
+between. A cascade must be finished before the first tick of its period is processed, so a
+catch-up across a period boundary waits for it.
+
+A timeout is therefore never taken before its deadline tick. It is taken at most one fine tick
+after the hold window has run out, counted from the fill, plus the queued work: the wheel accesses
+ahead of the expiry, the due ids granted before it, and the other events that the arbiter grants
+in between (up to four for each timeout, since it serves its sources in turn). Changing
+``TICK_SHIFT`` while records are open moves their deadlines in time, so it is set while the slice
+is idle.
+
+Hazards and bypasses
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - hazard
+     - how it is closed
+   * - slot N+1 reads a record or context before slot N's write to it
+     - write forwarding in the pending-record and taker-context stores
+   * - an insert lands in a wheel slot after that slot was read
+     - queued inserts and the merge register for a slot are written before the slot is read
+   * - a queued timeout is granted after a response freed its id and a fill reused it
+     - the due mask
+   * - two returns for one order start two sweeps
+     - one sweep per context, and a return joins the running sweep
+   * - a ready or output valid completes a transfer in the first edge of a reset
+     - each one is ANDed with the asynchronously asserted reset
+   * - an old wheel bit fires a reused id early
+     - the full 12-bit deadline per id
+
+The write forwarding in the two stores is the only bypass. The window needs none, because its
+phases alternate. The pipeline's Murphi model contains exactly these bypasses.
+
+Clocks, resets and crossings
+----------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - clock
+     - period
+     - drives
+   * - ``clk``
+     - 1111 ps
+     - everything but the APB interface, the SRAMs included
+   * - ``pclk``
+     - 10 ns
+     - the APB interface, asynchronous to ``clk``
+
+In ``shift`` mode both clocks run at 10 ns. The APB registers (hold windows, ``TICK_SHIFT``,
+counters) live in the ``clk`` domain. An APB access crosses by a toggle handshake, a request
+toggle from ``pclk`` to ``clk`` and an acknowledge toggle back, each through a two-stage
+``llme_sync``. The address, data and response stay stable while their toggle crosses, so they
+need no synchronizer.
+
+Clock gates are used per window side and per wide register, with enables from registers. Each
+gate's enable includes the synchronous reset, so that gated flops see the reset. Entry-level
+enables go into the data path, because the insert path cannot also meet the gate's setup. Every
+gate's test enable is ``scan_en``.
+
+Resets
+~~~~~~
+
+Both resets are asserted asynchronously and released through ``llme_reset_sync``, whose two flops
+are clocked by their own domain. The core flops reset synchronously from the synchronizer output
+(``rst``, active high), because the ASAP7 scan flops have no asynchronous reset. Every input ready
+and output valid is ANDed with the asynchronously asserted synchronizer output, so no transfer can
+complete while the logic behind the port is in reset, not even at the first edge after ``rst_n``
+falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 55 33
+
+   * - reset
+     - clears
+     - the other domain
+   * - ``rst_n``
+     - window, contexts (free mask), pending ids (live and due masks), timer, report path, port
+       registers, APB registers and counters in ``clk``
+     - keeps working, and its APB accesses end with ``apb_pslverr``
+   * - ``presetn``
+     - the APB interface in ``pclk``
+     - the core keeps working and keeps its registers
+
+The memories are not cleared, because every entry in them is reached only through a flop mask. The
+wheels are the exception. After ``rst_n`` is released the timer writes zeros to all 64 slots of
+both wheels, one slot of each per cycle, and the readies stay low until it is done. With the two
+cycles of the synchronizer that is about 70 cycles, inside the 100 that the interface allows.
+
+The APB crossing survives either reset alone. The core side's acknowledge follows the request
+toggle at all times, and the core performs an access only when it is neither in reset nor
+parked. In reset it answers every request with an error. ``presetn`` first parks the core side
+(through a synchronizer), then brings the request toggle back to 0 once the acknowledge has
+caught up with it, and leaves the park only when both toggles are 0. The ``pclk`` side takes no
+new access until then. Neither reset can leave a request standing that the other side would
+replay or invent.
+
+The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``pclk`` cycles for ``presetn``.
+They come from the longest chain of edges that each reset must clear while it is asserted:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - step
+     - ``rst_n`` (clk)
+     - ``presetn`` (pclk)
+   * - the reset may fall just before an edge, so the first edge is not counted
+     - 1
+     - 1
+   * - flops reset by the synchronous reset, the settling flag of the ``pclk`` side included
+     - 1
+     - 1
+   * - flops behind a clock gate, counted as if the gate took the reset one edge later
+     - 1
+     -
+   * - longest chain
+     - 3
+     - 2
+
+The handshake toggles are not reset at all. They settle by following each other, and the
+settling after ``presetn`` runs after its release, so neither adds to the length. For ``rst_n``
+the 8 cycles leave room for up to two register stages in the distribution of ``rst`` to its
+15,000 flops, should placement need them, and three cycles spare. For ``presetn`` the 4 cycles
+leave two spare. The ``pclk`` side has neither clock gates nor a register stage in its reset.
+
+Scan
+----
+
+We use full scan. Every flop except the synchronizers' is swapped for an SDFH scan flop after the
+floorplan, and the chains are stitched by location after a first global placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - chains
+     - contents
+   * - 0 to 14
+     - the ``clk`` flops, balanced to within one flop (about 1,000 each)
+   * - 15
+     - the ``pclk`` flops of the APB interface
+
+Reset and crossing synchronizers are not scanned, and no chain ends on a synchronizer's first
+stage. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1. ``test_mode`` bypasses both reset
+synchronizers, so the tester controls the resets directly, and ``scan_en`` opens every clock
+gate. ASAP7's SDFH flops have only a QN output, so a chain may invert between flops, and the
+stitching records where. At 100 MHz a chain of 1,000 flops shifts in 10 us.
+
+Timing budgets
+--------------
+
+Every figure here is at the slow corner (SS, 0.63 V, 100 C), with extracted parasitics and 5%
+derates early and late on cells and nets. Hold is also checked at FF with 8 ps uncertainty.
+
+A register-to-register path in ``clk`` has 1111 ps, less 33 ps of setup uncertainty and about
+30 ps of skew, so 1048 ps. With the 5% late derate that leaves 998 ps of delay before derating for
+clock-to-Q, logic, wire and setup. Long paths are cut in the RTL until placed timing, with scan,
+clock gates and derates in, is within 5% of the period. The critical path is the phase B insert.
+The key register fans out to every entry's price-and-arrival comparator (72 bits), and each
+entry's shift select comes from its own and its neighbour's comparison, with no priority encoder
+across the window. Its wires make it the path that the late kit update hits first, so the base
+layout closes with about 30 ps of setup margin at SS.
+
+Port budgets count from the mean clock arrival at the port registers, and those registers must
+sit within 30 ps of that mean. The block's share of a cycle is the period less the outside
+delay and the uncertainty, then less that skew, then divided by 1.05 for the derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 20 22
+
+   * - port
+     - outside delay
+     - inside the block
+     - after 30 ps skew
+     - before derating
+   * - ``taker_``
+     - 722 ps
+     - 356 ps
+     - 326 ps
+     - 310 ps
+   * - ``quote_``, ``lpr_``
+     - 500 ps
+     - 578 ps
+     - 548 ps
+     - 522 ps
+   * - ``fill_``
+     - 555 ps
+     - 523 ps
+     - 493 ps
+     - 470 ps
+   * - ``rpt_``
+     - 444 ps
+     - 634 ps
+     - 604 ps
+     - 575 ps
+   * - ``vt_``
+     - 389 ps
+     - 689 ps
+     - 659 ps
+     - 628 ps
+   * - ``apb_`` (``pclk``)
+     - 4 ns
+     - 5,967 ps
+     - 5,937 ps
+     - 5,654 ps
+
+The taker port is the tight one, because the sequencer sits across the die with no register to
+spare. Its valid and data go straight into flops with no enable, placed within a few microns of
+the pins, so the 310 ps hold only an input buffer, a short wire and the flop's setup. Its ready
+comes from a flop through the reset AND gate and an output buffer. Every other input ready and
+output valid or data is also driven from a flop, through the same AND gate where there is one.
+Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 2 fF.
+
+An SRAM read arrives 240 ps after the edge (the derated estimate), which leaves
+(1048 - 240) / 1.05 = 770 ps for the logic after it, the forwarding multiplexer included. An
+SRAM input needs 50 ps of setup, which leaves (1048 - 50) / 1.05 = 950 ps. That has to cover
+about five hold buffers, which are 25 to 35 ps each at SS, so every SRAM input is driven from a
+flop near the macro. The SRAM clock pins are balanced with the flops that talk to them, not put
+on a separate macro tree.
+
+SLVT cells may make up at most 35% of the cells, and LVT is unrestricted.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a rectangle 3 wide by 2 tall, inside a 2.16 um margin for the pins, and starts at 52%
+utilization, counted as standard-cell plus macro area over core area. The scan swap comes after
+the floorplan, so the standard-cell area is taken as if it had already happened:
+
+.. code-block:: text
+
+   A_std  = A_synth + N_ff x (0.3645 - A_ff) + N_q x 0.0583
+   A_core = (A_std + A_macro) / 0.52
+   width  = sqrt(1.5 x A_core),  height = width / 1.5
+
+Here N_ff is the number of flops, A_ff the area of the flop that synthesis used (0.2916 um^2 for
+``DFFHQNx1``), 0.3645 um^2 the area of ``SDFHx1``, and N_q the number of flops that use a Q
+output. Those need an inverter (``INVx2``, 0.0583 um^2) behind the QN-only scan flop. Synthesis is
+kept off the Q-output flop (``DFFHQx4``), so N_q is normally 0. The macro area is fixed by the LEF
+sizes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - macros
+     - size (um)
+     - area (um^2)
+   * - 2 x ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 1,404.5
+   * - 2 x ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 722.3
+   * - 2 x ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 3,112.2
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 234.1
+   * - total
+     -
+     - 5,473.1
+
+The first estimate took about 10,000 flops and 8,200 um^2 of standard cells after the swap, so
+A_core = (8,200 + 5,473) / 0.52 = 26,300 um^2, about 199 by 133 um. Counting the flops from the
+record formats instead gives about 15,000:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - flops
+     - count
+   * - window entries, 2 x 32 x 115
+     - 7,360
+   * - deadline ticks, 256 x 12
+     - 3,072
+   * - live, due and context free masks
+     - 640
+   * - ingress and egress registers, skid buffers, report buffer
+     - 1,480
+   * - APB registers and crossing
+     - 1,010
+   * - timer queue and merge register, forwarding registers, engine state
+     - about 1,300
+   * - total
+     - about 15,000
+
+At 0.3645 um^2 each that is 5,470 um^2 of scan flops. If the remaining 33,000 of the 48,000
+cells average 0.09 um^2, the standard cells come to about 8,450 um^2 and the core to 26,800 um^2,
+about 200 by 134 um, within 2% of the first estimate. Both figures are estimates. The outline is
+set again from the first synthesis at the chosen ``WINDOW_DEPTH`` and frozen at RTL freeze.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The placement follows the data flow. The sorted window is the largest logic and sits in the
+middle of the core above the macro row, with the ask side west of the bid side. The match unit
+sits between the window and the north edge, where the LP ports are. The two wheels and the two
+pending-record macros form a row along the south edge, with the timer and pending logic in their
+channels and just north of them.
+
+Every fakeram has all its pins on one vertical edge, on M4, which is the west edge when
+unmirrored, and its LEF blocks M1 to M4 over the whole macro. Each macro's pin edge faces a
+channel of its own. A macro whose pins would face the core boundary or a neighbour's channel is
+mirrored (MY). Only the two pending-record macros, which share an address, face one channel.
+Macro corners sit on a 2.16 um grid, a multiple of the row height, the site and the M4 track,
+so the macro pins land on M4 tracks. Each macro has a 1.08 um halo.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - macro
+     - orientation
+     - place
+   * - ``u_fine_wheel``
+     - MY
+     - south edge, against the west edge
+   * - ``u_coarse_wheel``
+     - MY
+     - south edge, east of the fine wheel's channel
+   * - ``u_pending_mem_lo``
+     - MY
+     - south edge, east of the coarse wheel's channel
+   * - ``u_pending_mem_hi``
+     - R0
+     - south edge, across the shared channel from ``u_pending_mem_lo``
+   * - ``u_context_mem_hi``, ``u_context_mem_lo``
+     - MY
+     - stacked in that order down from the north-west corner, against the west edge
+   * - ``u_report_queue``
+     - R0
+     - against the east edge, its lower edge a quarter of the core height up
+
+Each channel is sized from its pins and the hold buffers in front of them. Nets from the pins
+leave on M4 and turn north on M3, M5 and M7, which together give 64 vertical tracks per micron.
+We count on 40% of them once the cells, the power straps and the router's derating have taken
+their share, so about 25.7 a micron. Each input needs about five hold buffers, because the
+SRAMs want 50 ps of hold and a nearby flop gives much less at FF. We count the buffers at the
+area of ``BUFx2`` (0.0729 um^2) and place them at 50% density along the height of the macro. A
+channel is never narrower than 14.04 um, because a shorter row piece beside a macro would get no
+tap, and it is rounded up to ten sites (0.54 um). So the width is
+
+.. code-block:: text
+
+   w = max(N_signal / 25.7 + N_input x 5 x 0.0729 / (0.5 x h_macro), 14.04)
+
+where every signal pin counts, the clocks and the report queue's write mask included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - channel
+     - signal pins
+     - inputs
+     - hold buffers
+     - formula (um)
+     - width (um)
+   * - fine wheel
+     - 521
+     - 265
+     - 1,325
+     - 24.40
+     - 24.84
+   * - coarse wheel
+     - 521
+     - 265
+     - 1,325
+     - 24.40
+     - 24.84
+   * - pending pair (shared)
+     - 278
+     - 150
+     - 750
+     - 13.42
+     - 14.04
+   * - each context macro
+     - 138
+     - 75
+     - 375
+     - 7.90
+     - 14.04
+   * - report queue
+     - 208
+     - 144
+     - 720
+     - 11.84
+     - 14.04
+
+The context macros stack along one channel, but each faces its own part of it and their nets
+leave east toward the match unit, so the channel needs the width of one. The 64 write-mask
+inputs of the report queue are tied high and need no hold buffers, so its count is generous.
+The south row is then 33.25 + 24.84 + 33.25 + 24.84 + 16.72 + 14.04 + 16.72 plus a halo, about
+165 um, which leaves about 34 um of the south edge east of it at the first estimate's width.
+About 4,500 hold buffers are expected in front of the macros.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - ports
+     - edge
+     - place
+   * - ``taker_`` (130 pins)
+     - west
+     - the middle fifth, between the fine wheel and the context macros
+   * - ``quote_`` (130)
+     - north
+     - west third, east of the context macros' channel
+   * - ``lpr_`` (66)
+     - north
+     - middle third
+   * - ``fill_`` (130)
+     - north
+     - east third
+   * - ``rpt_`` (130)
+     - east
+     - beside the report queue
+   * - ``apb_``, ``vt_``, scan, clocks, resets (184)
+     - south
+     - east of the macro row, under 0.2 um apart
+
+No pin stands on an edge segment that a macro touches or in a macro's channel, and none within
+2.16 um of a corner. Signal pins use M4 on the west and east edges and M5 on the north and south
+edges.
+
+Taps and rows
+~~~~~~~~~~~~~
+
+Every cell must lie within 30 um of a tap along both of its wells. Taps stand every 25 um along
+each row, with one at each end of a row piece that a macro halo cuts, and the 14.04 um channel
+minimum keeps every row piece long enough for one.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - layer
+     - direction
+     - use
+   * - M1, M2
+     - horizontal
+     - rails on every row boundary, 0.018 um, VDD and VSS alternating every 0.27 um
+   * - M5
+     - vertical
+     - straps 0.12 um wide, a VDD and VSS pair every 5.4 um. Over each SRAM the pair comes every
+       2.7 um and meets the macro's M4 supply bars.
+   * - M6
+     - horizontal
+     - straps 0.288 um wide, a pair every 5.4 um
+   * - M7
+     - vertical
+     - straps 0.544 um wide, a pair every 10.8 um, which carry the via stacks from M6 to M8
+   * - M8
+     - horizontal
+     - power only, straps 1.6 um wide, a pair every 21.6 um
+   * - M9
+     - vertical
+     - power only, straps 1.6 um wide, a pair every 21.6 um, which are the block's supply pins
+
+M7 also carries signals, and its straps take about a tenth of its tracks. The via arrays from
+M6 to M7 and from M8 to M9 use a wider cut pitch than the stock arrays, which break the cut
+spacing rules.
+
+Static IR drop is judged at SS with 2 mW in each of the seven SRAMs, and must stay within 2% of
+0.63 V, which is 12.6 mV on each rail. The supplies enter over the M9 pins along their whole
+length, so most of the path is vertical. Our estimate, with the platform's layer and via
+resistances and 30 mW assumed for the standard cells until the workload run gives the figure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part of the path
+     - drop per rail (estimate)
+   * - M1 and M2 rails between M5 straps (28 ohm/um, 1.2 uA/um, 5.4 um)
+     - 0.13 mV
+   * - one via stack from M2 to M5 (46 ohm, 7 uA)
+     - 0.3 mV
+   * - M5 to the M9 pins, through via arrays
+     - under 1 mV
+   * - SRAM M4 supply bars to the M5 straps (3.2 mA each)
+     - under 0.5 mV
+   * - total
+     - under 2 mV
+
+The drop grows in proportion to the standard-cell power, so even three times the assumed power
+stays well inside 12.6 mV. The grid is sized for routing and for the via rules, not for drop.
+This is the block's own share. At chip level the top grid's drop adds to it.
+
+Late kit update
+---------------
+
+After sign-off on the installed kit, a late kit update lands, and we take it by ECO on the
+signed-off database. A script builds the late kit at build time from the installed one, under
+build/:
+
+- Liberty copies, for every corner and threshold voltage, without the banned cells ``FAx1``,
+  ``HAxp5``, ``MAJx2``, ``MAJx3``, ``MAJIxp5``, ``AOI333xp33``, ``OAI333xp33``, ``AO333x1``,
+  ``AO333x2``, ``OA333x1``, ``OA333x2``, ``INVxp33``, ``INVxp67``, ``HB1xp67`` to ``HB4xp67``,
+  ``CKINVDCx5p33``, ``CKINVDCx6p67`` and ``CKINVDCx9p33``
+- extraction rules and layer values with the wire capacitance per unit length raised by 10% on
+  M1 to M3 and by 6% on M4 to M7, and the resistance unchanged
+
+The ECO replaces every banned instance and repairs timing against the late kit's views. Its
+limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - limit
+     - value
+   * - banned instances
+     - 0
+   * - macros, pins and outline
+     - unmoved
+   * - other standard-cell instances changed
+     - at most 8%
+
+A banned instance may be replaced by one or more allowed cells in its place, and that does not
+count against the 8%. Every other instance added, removed, resized or moved does. Fill cells are
+taken out and put back in every round and are not counted. With about 48,000 cells the 8% is
+about 3,800 instances.
+
+We expect the banned cells to come mostly from three places. The adders and counters map to
+``FAx1``, ``HAxp5`` and ``MAJ*``, which become gates. The hold buffers in front of the macros
+become ``BUFx2`` chains of at least the same delay at FF. Any fractional-drive clock inverters
+in the tree become the next whole drive. The insert path is expected to lose 20 to 25 ps to the
+higher wire capacitance, which the 30 ps base margin is meant to absorb by resizing. The late
+signoff variant uses the same limits with the late kit's Liberty and extraction at every corner,
+plus a frozen table that holds macros, pins and outline.
+
+What these figures rest on
+--------------------------
+
+Nothing in this document has been measured on a layout yet. The outline, channel widths and
+IR-drop figures are estimates from the plan's cell count, the record formats and the LEF sizes.
+The SRAM timing rests on typical-only abstract views and is an estimate. Each is replaced by the
+run that measures it and recorded with that run.
