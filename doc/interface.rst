@@ -69,8 +69,9 @@ bits     field      meaning
 =======  =========  ==========================================================
 
 An order with quantity 0 or a reserved bit set is not matched. It ends at once with an
-``ORDER_ERROR`` report. An accepted order takes one of 128 taker contexts until it ends.
-``taker_ready`` is low while no context is free.
+``ORDER_ERROR`` report. An accepted order takes one of 128 taker contexts until it ends, and one
+of four sweep places while it sweeps. The taker port holds up to two orders that wait for a free
+context or sweep place, and ``taker_ready`` is low while both are held.
 
 Quote update
 ~~~~~~~~~~~~
@@ -154,7 +155,9 @@ kind    name             sent when
 7       QUOTE_ERROR      an invalid quote update; fields as received
 ======  ===============  ===========================================================
 
-Reports leave in the order of the events that made them. When one event makes two reports, the
+Fields that a kind does not name are 0. ``ORDER_END`` and ``RETURN_DROPPED`` also carry the
+order id. The time field is taken when the report is formed. Reports leave in the order of the
+events that made them. When one event makes two reports, the
 one about the window (``EVICT``, ``RETURN_DROPPED``) comes first.
 
 Normal operation
@@ -231,7 +234,9 @@ most one fine tick plus queued work later. An open record whose response arrives
 timeout is taken is answered by the response alone.
 
 Fine ticks come from venue time: tick number ``vt_time >> TICK_SHIFT``. The slice processes
-one tick number after another and catches up after a jump of venue time. Changing
+one tick number after another and catches up after a jump of venue time. A jump of 4096 ticks or
+more, or venue time going backwards, restarts the tick count and makes every open record due.
+Fills made before the first venue time sample count from tick 0. Changing
 ``TICK_SHIFT`` while records are open moves their deadlines in time, so it is set while idle.
 
 Latency and rate

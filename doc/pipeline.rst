@@ -1,0 +1,232 @@
+Event pipeline
+==============
+
+The event engine does one event per two-cycle slot. The first cycle of a slot is phase A, in
+which the window of the event's side looks an entry up and may delete it. The second is phase B,
+in which the window inserts an entry or changes one. A global phase flip-flop in the arbiter
+toggles every cycle from reset, so every unit agrees on which cycle is A and which is B. This page
+follows one event through the pipeline, then the memories, the state each unit keeps, and the
+special cases. The behaviour seen at the ports is in the interface specification; the reasons
+for the structure are in the architecture plan, sections Event engine and Hazards and bypasses.
+
+Slot schedule
+-------------
+
+An event granted for slot N touches the pipeline in four cycles. Names below are the RTL's.
+
+==========  ===============  ===============================================================
+cycle       stage            work
+==========  ===============  ===============================================================
+A of N-1    grant            the arbiter picks the event and registers it (``grant_*``) at the
+                             end of the cycle; the ingress unit, the due mask and the id and
+                             context allocators see the grant at the same edge
+B of N-1    prepare          the record read starts (responses, timeouts, fills); the
+                             window's phase A operands are registered (``win_a_*``)
+A of N      phase A          the window looks up; the record arrives and the stale check is
+                             made; the context read starts with the record's context id
+B of N      phase B          the window changes; the context arrives; every other change of
+                             the event is registered at the end of the cycle: record write,
+                             context write, sweep table, id masks, deadline insert, fill
+A of N+1    report           the window's insert result arrives; up to two reports go to the
+                             report unit at the end of the cycle
+==========  ===============  ===============================================================
+
+Since each stage lasts one slot, the stages of four events overlap: while slot N is in phase B,
+slot N+1 is being prepared and slot N-1 is reporting. For example, a taker order taken at edge
+*n* reaches the ingress output in the next cycle, is granted (together with the allocation of
+its context and sweep entry) at the end of the next A cycle, and its first fill is registered at
+the end of that slot's phase B. That puts ``fill_valid`` high at edge *n* + 5 or *n* + 6,
+depending on the phase of the cycle after *n*, within the bound of seven.
+
+What each event does in its slot:
+
+==============  =============================  =============================================
+event           phase A                        phase B
+==============  =============================  =============================================
+quote set       find live entry, delete        insert with the next arrival number
+quote pull      find live, else best restored  none
+                entry, delete
+fill            find best eligible entry on    take min(entry lots, remaining lots), open the
+                the side opposite the order    claimed id, write record and context, insert
+                                               the deadline, load the fill buffer
+accept          find equal (both sides)        commit; close the id; update the context
+reject,         find equal (both sides)        return to the equal entry, else insert a
+timeout                                        restored entry; close the id; update the
+                                               context; join, stop or start a sweep
+stale response  find equal, result unused      nothing (STALE report)
+quote error,    none                           nothing (QUOTE_ERROR or ORDER_ERROR report)
+order error
+==============  =============================  =============================================
+
+A response looks on both sides because its side only arrives with the record, in phase A itself;
+the two results are told apart in phase B by the record's side. Arrival numbers are unique over
+both sides, so at most one side can hit.
+
+Memory schedule and forwarding
+------------------------------
+
+Both memories that events share have one read cycle and one write cycle in every slot, and each holds its
+write in a register for one slot and forwards it into the next slot's read when the ids match.
+These two forwards are the only bypasses in the engine.
+
+================  ==========  ===========  =======================================  ==========
+memory            read        data         write (held from the end of phase B)      forward
+================  ==========  ===========  =======================================  ==========
+pending records   B of N-1    A of N       A of N+1                                  in A of N+1
+taker contexts    A of N      B of N       B of N+1                                  in B of N+1
+================  ==========  ===========  =======================================  ==========
+
+Note that the context is read one cycle later than the record, because its address (the
+record's context id) only arrives with the record. The window's key for a response also comes
+straight from the record read, so the find-equal compare starts from the memory output.
+
+Two cases that the forwards cover, both from the design review's finding R1:
+
+- Id 17 is freed, refilled in slot N with generation 5, and a late response with tag (17, 4)
+  arrives in slot N+1. Its record read sees the old record in memory, but the held write of slot
+  N names id 17, so the new record is forwarded and the response is stale.
+- An accept in slot N+1 on an order whose fill was made in slot N reads that order's context
+  before the fill's write lands; the held write is forwarded, so the open-record count includes
+  the fill.
+
+Other state that later slots must see is in flip-flops and is forwarded where a slot's operands
+are registered at the same edge as the previous slot's change:
+
+- the live mask: a response's liveness is taken from the live mask as the slot in phase B leaves
+  it (``grant_live``);
+- the sweep table: a fill's excluded list is taken from the change that a reject in the slot
+  before makes to the same sweep, and a fill whose sweep is ended or stopped by the slot before
+  is squashed (phase A is not run, its claimed id is released in its own phase B).
+
+State per unit
+--------------
+
+==================  =======================================================================
+unit                state
+==================  =======================================================================
+arbiter             phase, grant registers, round-robin pointers over the five request
+                    classes (quotes, responses, timeouts, running sweeps, new orders) and
+                    over the sweeps
+match               slot stage registers, arrival counter (48 bits), sweep table (4 entries),
+                    fill buffer (3 places, place 0 is the fill port register)
+pending             record memory and its held write, live mask, claimed mask, used mask,
+                    next free id (registered)
+context             context memory and its held write, in-use mask, next free context
+timer               venue time sample, target tick, next tick, insert queue (8 entries),
+                    deadline per id (12 bits), merge register, cascade word, occupancy flags
+                    of both wheels, due mask, timeout candidate
+report              report buffer (2 entries), writer register, queue pointers and counts,
+                    output stage (2 places, place 0 is the report port register)
+==================  =======================================================================
+
+The sweep table holds a full copy of each sweeping order's context (order id, limit, remaining
+lots, side, open-record count, excluded list) plus its count of fills in the current sweep. A
+fill therefore needs no context read: it writes the whole context from the table. A response on a
+sweeping order reads the context from memory as usual and applies its change to both the memory
+and the table, so the two never differ by more than the held write.
+
+An id goes from free to claimed when a fill is granted, to live when the fill takes lots, and
+back to free when a response or timeout closes it or the fill finds nothing. The generation is
+kept in the record. The used mask tells whether a record was ever written, so that an id's first
+generation counts up from 0 rather than from whatever the memory held at power-up.
+
+Grant rules
+-----------
+
+The arbiter grants an event only when every place its results can need will be free when they
+arrive, counting the event granted in the slot before at its worst. If no event qualifies, the
+slot is left idle.
+
+===================  =========================================================================
+event                needs
+===================  =========================================================================
+fill, new order      a free pending id, at most one fill buffer place taken, two free insert
+                     queue entries, the tick condition below, room for one report; a new order
+                     also needs a free context and a sweep entry
+accept               room for two reports
+reject, timeout      room for two reports and a sweep entry not reserved by a reject or timeout
+                     already in flight
+quote set or error   room for one report
+quote pull           nothing
+===================  =========================================================================
+
+Report room has two parts. The queue takes one report at every A edge, so the buffer grows only by
+the second report of an event; the arbiter adds the exact count of the slot now reporting, the
+worst case of the slot granted before and of the candidate, less one a slot, and requires the
+result to fit the two buffer entries. It also requires the free places of queue and buffer
+together to cover the same worst cases, which matters when ``rpt_ready`` is low and the queue
+fills.
+
+A sweep whose fill is still in flight is passed over while any other event qualifies, because
+that fill may end the sweep. When nothing else qualifies it is granted again, and squashed if the
+fill before it ended the sweep.
+
+Sweeps
+------
+
+The sweep table has four entries. A new order is granted together with its first fill and takes
+the lowest free entry at the grant edge, so the order waits at the taker port while the table is
+full. A reject or timeout whose order has no running sweep takes an entry in its phase B; the
+arbiter keeps one entry for every such event in flight. A sweep ends after its fourth fill, when
+its order's remaining lots reach 0, or when its lookup finds no eligible entry; the entry is then
+freed, and the order ends too if it has no open record.
+
+A reject or timeout on a sweeping order joins the sweep: the lots are added, the LP is excluded,
+and the count of fills restarts at 0. When the returning LP is the fourth excluded one, the
+remaining lots are cancelled. We stop a running sweep in that case as well, so no further fill is
+made for the order; the order ends once its last open record is closed. A cancelled order is
+recognised by its full excluded list.
+
+Timer
+-----
+
+The timer samples ``vt_time`` when ``vt_valid`` is high and keeps the target tick
+(``vt_time >> TICK_SHIFT``) and the next tick to process. A fill's deadline is computed from the
+target tick of its phase B cycle. Ticks are processed one at a time while the target is at or
+ahead of the next tick:
+
+- Expiry of tick *t*: the merge register is loaded with fine slot *t* mod 64 (writing back the
+  word it held). Live ids whose deadline equals *t* become due, and only live ids whose deadline
+  is *t* + 64 stay in the word.
+- Cascade: while the next tick is in coarse period *c*, coarse slot *c* + 1 is read into the
+  cascade word and cleared, and then for each fine slot *f* the live ids whose deadline is
+  (*c* + 1, *f*) are ORed into fine slot *f*. The first tick of a period is not processed until
+  the cascade for that period is done.
+- Insert: the head of the queue goes to the fine wheel when its deadline's period is the current
+  or the next one, and otherwise to its coarse slot. The target is chosen when the insert is
+  merged, not when it was queued.
+
+An expiry waits while any queued insert has the same fine slot, and every wheel access goes
+through the merge register, so no bit lands in a slot after that slot was read. A fill that read
+the old target reaches the queue at the same edge as the target moves, so it is always queued
+before the expiry of the new tick looks at the queue.
+
+Each wheel slot has an occupancy flag. An empty fine slot is expired without a memory access and
+an empty coarse slot is cascaded at once, which keeps a catch-up at one cycle a tick.
+
+Fills are granted only while the target tick is in the same coarse period as the next tick to
+process (or the timer is caught up). Without this rule a fill made while the timer lags could get
+a deadline 65 periods ahead, which would alias the coarse slot being cascaded and fire a whole
+wheel turn early. When venue time jumps by 4096 ticks or more, or goes back, the timer restarts
+from the new target and makes every live id due, since every deadline has then passed in venue
+time. After reset the timer clears both wheels in 64 cycles before it raises ``core_ready``.
+
+Reports
+-------
+
+Reports of slot N are formed in the A cycle of slot N+1, when the window's insert result is
+known. The order within one event is: the window's report (EVICT, QUOTE_REJECT or
+RETURN_DROPPED), then the event's own (FILL, STALE, QUOTE_ERROR, ORDER_ERROR), then ORDER_END.
+A report's time field is filled in by the report unit when the report is taken. Fields that a
+report kind does not name are 0; ORDER_END carries the order id and the unfilled lots, and
+RETURN_DROPPED carries the record's fields and its order id.
+
+Rate
+----
+
+The arbiter grants an event in every slot while one qualifies. A slot that completes no event
+arises in three cases: a fill whose lookup finds no eligible entry (the sweep's end), a fill
+squashed behind the end of its own sweep, and a timeout whose id was closed by a response in the
+slot before. The first is the common one: a workload whose orders often ask for more lots than
+the window holds within their limits loses one slot per such sweep, while marketable orders
+against a deep window lose almost none.
