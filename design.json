@@ -54,14 +54,27 @@
     "top": "llme_tb",
     "files": [
       "tb/llme_ref_model.sv",
+      "tb/llme_scoreboard.sv",
+      "tb/llme_bench_if.sv",
+      "tb/llme_bench.sv",
       "tb/llme_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=review",
+      "+test=timer",
+      "+test=second_review",
+      "+test=window",
+      "+test=exhaust",
+      "+test=reset_traffic",
+      "+test=reset_apb",
+      "+test=apb"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/llme_ref_model.sv",

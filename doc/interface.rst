@@ -155,9 +155,23 @@ kind    name             sent when
 7       QUOTE_ERROR      an invalid quote update; fields as received
 ======  ===============  ===========================================================
 
-Fields that a kind does not name are 0. ``ORDER_END`` and ``RETURN_DROPPED`` also carry the
-order id. The time field is taken when the report is formed. Reports leave in the order of the
-events that made them. When one event makes two reports, the
+Each kind fills the fields below, and every other field is 0. The time field is taken when
+the report is formed, not at the event.
+
+=================  ==========================================================================
+kind               fields
+=================  ==========================================================================
+FILL               pending_id, order_id, price, qty, lp, tier, side of the record, last
+ORDER_END          order_id, qty (unfilled lots), last = 1
+QUOTE_REJECT       price, qty, lp, tier, side of the quote
+EVICT              price, qty (available lots), lp, tier, side of the evicted entry
+RETURN_DROPPED     pending_id, order_id, price, qty, lp, tier, side of the record
+STALE              pending_id and lp of the response
+ORDER_ERROR        order_id, last = 1
+QUOTE_ERROR        price, qty, lp, tier, side as received
+=================  ==========================================================================
+
+Reports leave in the order of the events that made them. When one event makes two reports, the
 one about the window (``EVICT``, ``RETURN_DROPPED``) comes first.
 
 Normal operation
@@ -166,7 +180,7 @@ Normal operation
 The window
 ~~~~~~~~~~
 
-Each side holds at most ``WINDOW_DEPTH`` entries (32 in this design), ranked by price and then
+Each side holds at most ``WINDOW_DEPTH`` entries (24 in this design), ranked by price and then
 by arrival, earlier first. Each entry has a price, an arrival number, an available quantity, an
 LP, a tier, and a restored flag. Every quote set gives its entry the next arrival number, which
 counts from 0 after reset and is 48 bits wide.
@@ -214,10 +228,11 @@ An order can have at most one sweep at a time. A reject or timeout on the order 
 lots to the window, adds them to the order's remaining lots, and puts the LP on the order's
 excluded list (four places). Then:
 
+- an LP that is already on the list takes no second place;
 - with no sweep running, a new sweep starts for the remaining lots;
 - with a sweep running, the lots join it and its count of four fills starts again;
-- when the LP is the fourth excluded one, no new sweep starts, and the remaining lots are
-  cancelled.
+- when the LP is the fourth excluded one, no new sweep starts, a running sweep stops, and the
+  remaining lots are cancelled. Lots that return to the order later are cancelled as well.
 
 An order ends when no sweep is running and no record is open. The report that ends it has
 ``last`` set. If all lots were committed that is the ``FILL`` of the last accept. Otherwise an
@@ -227,8 +242,9 @@ order.
 LP responses and timeouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each open record has a deadline. With the fill made during fine tick ``T`` and the LP's hold
-window ``W``, the deadline is tick ``T + W + 1``, so the LP always has at least ``W`` whole fine
+Each open record has a deadline. With the fill made during fine tick ``T`` (the tick number
+of the latest venue time sample when the fill takes its lots, even while the timer is still
+catching up) and the LP's hold window ``W``, the deadline is tick ``T + W + 1``, so the LP always has at least ``W`` whole fine
 ticks. The timeout is taken no earlier than the slice's processing of tick ``T + W + 1``, and at
 most one fine tick plus queued work later. An open record whose response arrives before its
 timeout is taken is answered by the response alone.
@@ -270,7 +286,7 @@ address        name                  access  meaning
                                              4031, reset 16
 =============  ====================  ======  =============================================
 
-Counters wrap at 2^32 and are cleared by the core reset. ``apb_pslverr`` is raised, and nothing
+Addresses that are not a multiple of 4 are unmapped. Counters wrap at 2^32 and are cleared by the core reset. ``apb_pslverr`` is raised, and nothing
 is written, for an unmapped address, a write to a read-only register, a value out of range, and
 any access while the core is in reset or initialising. The whole 32-bit write value is checked,
 so a set bit above a field's width is out of range. A read that errs returns 0. Because every
@@ -291,15 +307,19 @@ presetn    4 ``pclk`` cycles                 clears the APB interface; the core 
 Both resets are asserted asynchronously and released in step with their own clock. While
 ``rst_n`` is low, ``taker_ready``, ``quote_ready``, ``lpr_ready``, ``fill_valid`` and
 ``rpt_valid`` are low, so no transfer completes. After release the core clears both timeout
-wheels, and the three readies stay low until it has done so, at most 100 ``clk`` cycles. The
-first transfer can then complete in the first cycle that ready is high. Register values set over
-APB are lost with ``rst_n`` and return to their reset values.
+wheels (64 cycles), and the three readies stay low until it has done so, at most 100 ``clk``
+cycles after release. The first transfer can then complete in the first cycle that ready is
+high. Register values set over APB are lost with ``rst_n`` and return to their reset values.
 
-A reset of one domain alone leaves the other working. An APB access that is in progress when
-``rst_n`` is asserted ends with an error and has no effect. One that is cut off by ``presetn``
-either took effect in the core before the reset reached it (within three ``clk`` cycles of
-``presetn`` falling) or has no effect, and it never takes effect later. An access made while ``rst_n`` is low, or in the first 100
-``clk`` cycles after its release, ends with ``apb_pslverr``.
+A reset of one domain alone leaves the other working. An APB access that reaches the core while
+``rst_n`` is low or before the core is ready ends with ``apb_pslverr`` and has no effect. So
+every access started while ``rst_n`` is low, or within 64 ``clk`` cycles of its release, ends
+with an error, and one started 100 ``clk`` cycles or more after the release completes normally.
+An access that the core had already performed when ``rst_n`` fell may still end without an
+error, since its acknowledgement was on its way back; the reset clears its effect with the rest
+of the core's registers. An access cut off by ``presetn`` either took effect in the core before
+the reset reached it (within three ``clk`` cycles of ``presetn`` falling) or has no effect, and
+it never takes effect later.
 
 Requests that meet
 ------------------

@@ -1,0 +1,1736 @@
+`timescale 1ns / 1ps
+
+// Stimulus, port monitor and the runs of the slice's testbench
+package llme_bench_tests_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import llme_pkg::*;
+  import llme_ref_pkg::*;
+  import llme_bench_pkg::*;
+
+  class llme_bench;
+
+    virtual llme_ports vif;
+    real period_ns;
+
+    // values driven at the next clk edge
+    logic taker_valid_next = 1'b0;
+    logic [127:0] taker_data_next = '0;
+    logic quote_valid_next = 1'b0;
+    logic [127:0] quote_data_next = '0;
+    logic lpr_valid_next = 1'b0;
+    logic [63:0] lpr_data_next = '0;
+    logic fill_ready_next = 1'b1;
+    logic rpt_ready_next = 1'b1;
+    logic vt_valid_next = 1'b0;
+    logic [63:0] vt_time_next = '0;
+
+    // values the top drives when apply() signals it
+    logic rst_n_value = 1'b0;
+    logic presetn_value = 1'b0;
+    logic apb_psel_value = 1'b0;
+    logic apb_penable_value = 1'b0;
+    logic apb_pwrite_value = 1'b0;
+    logic [11:0] apb_paddr_value = '0;
+    logic [31:0] apb_pwdata_value = '0;
+
+    function void apply();
+      -> vif.drive;
+    endfunction
+
+    function new(virtual llme_ports ports, real period);
+      vif = ports;
+      period_ns = period;
+    endfunction
+
+    // Bench state
+
+    string test_name = "workload";
+    llme_scoreboard sb = new();
+
+    longint cycle = 0;
+    longint flow = 0;
+    longint watchdog_cycles = 200000;
+    bit judging = 0;
+    bit core_in_reset = 0;
+    bit core_reset_seen = 0;
+    longint release_cycle = -1;
+    longint ready_cycle = -1;
+    longint taker_ready_cycle = -1;
+    longint last_activity = 0;
+
+    logic [127:0] taker_queue[$];
+    logic [127:0] quote_queue[$];
+    logic [63:0] lpr_queue[$];
+    bit garbage_inputs = 0;
+
+    // fill_budget < 0 takes every fill; otherwise that many more are taken, then ready stays low
+    int fill_budget = -1;
+    int fill_ready_percent = 100;
+    int rpt_ready_percent = 100;
+
+    bit venue_realtime = 0;
+    longint venue_ns = 5000;
+    longint venue_base = 0;
+    int vt_skip_percent = 25;
+    longint last_sample = 0;
+    longint sample_ring[4096];
+    longint tick_ring[256];
+    longint tick_floor = -1;
+
+    fill_fields_t fills_seen[$];
+    longint fill_cycles[$];
+    report_fields_t reports_seen[$];
+    longint order_taken_at[int unsigned];
+    int first_fill_latency[int unsigned];
+    longint taker_fires = 0;
+    longint quote_fires = 0;
+    longint lpr_fires = 0;
+    longint fill_fires = 0;
+    longint rpt_fires = 0;
+    bit forbid_taker_transfer = 0;
+    bit trace = 0;
+
+    // The specification fixes 24 entries a side; +window_depth=N checks a trial build of another depth
+    int window_depth = 24;
+
+    bit fill_waiting = 0;
+    logic [127:0] fill_held;
+    bit rpt_waiting = 0;
+    logic [127:0] rpt_held;
+
+    // Responder: answers each fill once its order's sweep is over
+    typedef struct {
+      fill_fields_t fill;
+      longint due;
+    } answer_t;
+    answer_t answers[$];
+    bit auto_respond = 0;
+    int accept_percent = 85;
+    int duplicate_percent = 2;
+    int wrong_lp_percent = 1;
+
+    // Failure
+
+    function void fail(string message);
+      $display("BENCH FAIL test=%s cycle=%0d time=%0t: %s", test_name, cycle, $time, message);
+      $fatal(1, "BENCH FAIL");
+    endfunction
+
+    function void check(bit condition, string message);
+      if (!condition) fail(message);
+    endfunction
+
+    function int unsigned pick(int unsigned low, int unsigned high);
+      return low + ($urandom % (high - low + 1));
+    endfunction
+
+    function longint current_tick();
+      return last_sample >> sb.model.tick_shift;
+    endfunction
+
+    // Report time is bits 25:0 of a venue sample taken at most 4096 cycles earlier
+    function bit time_plausible(int unsigned time_low);
+      longint oldest = sample_ring[(cycle + 1) % 4096];
+      longint span = last_sample - oldest;
+      longint offset = (longint'(time_low) - (oldest & 64'h3ff_ffff)) & 64'h3ff_ffff;
+      if (oldest > last_sample) return 1;
+      return offset <= span;
+    endfunction
+
+    // Port monitor, scoreboard feed and input drivers, all on the same edge
+
+    function void on_edge();
+      bit taker_fire;
+      bit quote_fire;
+      bit lpr_fire;
+      bit fill_fire;
+      bit rpt_fire;
+      string problem;
+
+      cycle++;
+      taker_fire = (vif.taker_valid === 1'b1) && (vif.taker_ready === 1'b1);
+      quote_fire = (vif.quote_valid === 1'b1) && (vif.quote_ready === 1'b1);
+      lpr_fire = (vif.lpr_valid === 1'b1) && (vif.lpr_ready === 1'b1);
+      fill_fire = (vif.fill_valid === 1'b1) && (vif.fill_ready === 1'b1);
+      rpt_fire = (vif.rpt_valid === 1'b1) && (vif.rpt_ready === 1'b1);
+
+      if (vif.rst_n !== 1'b1) judging = 1;
+
+      if (judging && (vif.rst_n !== 1'b1 || core_reset_seen)) begin
+        // no transfer while the core is in reset
+        check(vif.taker_ready === 1'b0 && vif.quote_ready === 1'b0 && vif.lpr_ready === 1'b0,
+              "an input ready is not low while rst_n is asserted");
+        check(vif.fill_valid === 1'b0 && vif.rpt_valid === 1'b0, "an output valid is not low while rst_n is asserted");
+        sb.reset();
+        answers.delete();
+        fill_waiting = 0;
+        rpt_waiting = 0;
+        core_in_reset = 1;
+        core_reset_seen = 0;
+        release_cycle = -1;
+        ready_cycle = -1;
+        taker_ready_cycle = -1;
+      end else if (judging) begin
+        if (core_in_reset) begin
+          core_in_reset = 0;
+          release_cycle = cycle;
+        end
+
+        check(!$isunknown({vif.taker_ready, vif.quote_ready, vif.lpr_ready, vif.fill_valid, vif.rpt_valid, vif.apb_pready}),
+              "a control output is unknown after reset");
+        if (taker_ready_cycle < 0 && vif.taker_ready === 1'b1) taker_ready_cycle = cycle;
+        if (ready_cycle < 0 && vif.taker_ready === 1'b1 && vif.quote_ready === 1'b1 && vif.lpr_ready === 1'b1)
+          ready_cycle = cycle;
+        if (ready_cycle < 0 && release_cycle >= 0 && cycle - release_cycle > 100)
+          fail("readies still low 100 cycles after rst_n was released");
+
+        // output handshake rules
+        if (fill_waiting) begin
+          check(vif.fill_valid === 1'b1, "fill_valid fell before its transfer");
+          check(vif.fill_data === fill_held, "fill_data changed while waiting for fill_ready");
+        end
+        if (rpt_waiting) begin
+          check(vif.rpt_valid === 1'b1, "rpt_valid fell before its transfer");
+          check(vif.rpt_data === rpt_held, "rpt_data changed while waiting for rpt_ready");
+        end
+        fill_waiting = (vif.fill_valid === 1'b1) && !fill_fire;
+        fill_held = vif.fill_data;
+        rpt_waiting = (vif.rpt_valid === 1'b1) && !rpt_fire;
+        rpt_held = vif.rpt_data;
+
+        if (vif.fill_ready === 1'b1 && vif.rpt_ready === 1'b1) flow++;
+        sb.max_tick = current_tick();
+        sb.commit_older_than(flow, 96);
+
+        // first fill latency
+        if (vif.fill_valid === 1'b1) begin
+          fill_fields_t offered = decode_fill(vif.fill_data);
+          if (order_taken_at.exists(offered.order_id) && !first_fill_latency.exists(offered.order_id))
+            first_fill_latency[offered.order_id] = cycle - order_taken_at[offered.order_id];
+        end
+
+        if (fill_fire) begin
+          fill_fields_t seen = decode_fill(vif.fill_data);
+          longint tick_lo = (cycle > 256) ? tick_ring[(cycle - 200) % 256] : 0;
+          if (tick_floor >= 0 && tick_floor < tick_lo) tick_lo = tick_floor;
+          fill_fires++;
+          if (trace) $display("%0d fill %h", cycle, vif.fill_data);
+          problem = sb.observe_fill(vif.fill_data, cycle, tick_lo, current_tick());
+          if (problem != "") begin
+            $display("model window %s", sb.model.window_text(seen.side));
+            foreach (sb.waiting[i]) $display("waiting input kind %0d taken at cycle %0d: %h", sb.waiting[i].kind, sb.waiting[i].cycle, sb.waiting[i].data);
+          end
+          if (problem != "")
+            fail($sformatf("fill id=%0d gen=%0d lp=%0d tier=%0d side=%0d price=%0d qty=%0d order=%0d: %s",
+                           seen.pending_id, seen.generation, seen.lp, seen.tier, seen.side, seen.price, seen.qty,
+                           seen.order_id, problem));
+          fills_seen.push_back(seen);
+          fill_cycles.push_back(cycle);
+          if (auto_respond) begin
+            answer_t answer;
+            answer.fill = seen;
+            answer.due = cycle + pick(2, 24);
+            answers.push_back(answer);
+          end
+        end
+
+        if (rpt_fire) begin
+          report_fields_t seen = decode_report(vif.rpt_data);
+          rpt_fires++;
+          if (trace) $display("%0d report %s", cycle, report_text(seen));
+          if (!time_plausible(seen.time_low))
+            fail($sformatf("report time %0d is not a recent venue time sample (last %0d)", seen.time_low,
+                           last_sample & 64'h3ff_ffff));
+          problem = sb.observe_report(vif.rpt_data, cycle);
+          if (problem != "") fail(problem);
+          reports_seen.push_back(seen);
+        end
+
+        if (taker_fire) begin
+          check(!forbid_taker_transfer, "taker order taken while every taker context is in use");
+          taker_fires++;
+          if (trace) $display("%0d order %h", cycle, vif.taker_data);
+          order_taken_at[vif.taker_data[31:0]] = cycle;
+          sb.take(EV_TAKER, vif.taker_data, cycle, flow);
+        end
+        if (quote_fire) begin
+          quote_fires++;
+          if (trace) $display("%0d quote %h", cycle, vif.quote_data);
+          sb.take(EV_QUOTE, vif.quote_data, cycle, flow);
+        end
+        if (lpr_fire) begin
+          lpr_fires++;
+          if (trace) $display("%0d response %h", cycle, vif.lpr_data);
+          sb.take(EV_RESPONSE, {64'b0, vif.lpr_data}, cycle, flow);
+        end
+        if (taker_fire || quote_fire || lpr_fire || fill_fire || rpt_fire || vif.fill_valid === 1'b1 || vif.rpt_valid === 1'b1)
+          last_activity = cycle;
+
+        if (auto_respond) respond();
+      end
+
+      // venue time samples
+      if (vif.vt_valid === 1'b1) last_sample = vif.vt_time;
+      sample_ring[cycle % 4096] = last_sample;
+      tick_ring[cycle % 256] = current_tick();
+
+      // input drivers
+      if (taker_fire) void'(taker_queue.pop_front());
+      if (quote_fire) void'(quote_queue.pop_front());
+      if (lpr_fire) void'(lpr_queue.pop_front());
+      if (garbage_inputs) begin
+        taker_valid_next = $urandom;
+        quote_valid_next = $urandom;
+        lpr_valid_next = $urandom;
+      end else begin
+        taker_valid_next = taker_queue.size() > 0;
+        quote_valid_next = quote_queue.size() > 0;
+        lpr_valid_next = lpr_queue.size() > 0;
+      end
+      taker_data_next = (taker_queue.size() > 0 && !garbage_inputs) ? taker_queue[0] : {$urandom, $urandom, $urandom, $urandom};
+      quote_data_next = (quote_queue.size() > 0 && !garbage_inputs) ? quote_queue[0] : {$urandom, $urandom, $urandom, $urandom};
+      lpr_data_next = (lpr_queue.size() > 0 && !garbage_inputs) ? lpr_queue[0] : {$urandom, $urandom};
+
+      // output readies
+      if (fill_fire && fill_budget > 0) fill_budget--;
+      fill_ready_next = (fill_budget != 0) && (pick(1, 100) <= fill_ready_percent);
+      rpt_ready_next = pick(1, 100) <= rpt_ready_percent;
+
+      // workload generator
+      if (generating) generate_traffic();
+
+      // venue time
+      if (venue_realtime) venue_ns = venue_base + longint'($realtime);
+      if (pick(1, 100) > vt_skip_percent) begin
+        vt_valid_next = 1'b1;
+        vt_time_next = venue_ns;
+      end else begin
+        vt_valid_next = 1'b0;
+        vt_time_next = {$urandom, $urandom};
+      end
+    endfunction
+
+
+
+    function void respond();
+      for (int i = 0; i < answers.size(); i++) begin
+        answer_t answer = answers[i];
+        bit sweep_over;
+        if (answer.due > cycle) continue;
+        sweep_over = 1;
+        if (sb.model.orders.exists(answer.fill.order_id)) sweep_over = !sb.model.orders[answer.fill.order_id].sweeping;
+        if (!sweep_over) continue;
+        begin
+          int roll = pick(1, 100);
+          bit accept = pick(1, 100) <= accept_percent;
+          logic [63:0] word = make_response(accept, answer.fill.pending_id, answer.fill.generation, answer.fill.lp);
+          if (roll <= wrong_lp_percent)
+            lpr_queue.push_back(make_response(accept, answer.fill.pending_id, answer.fill.generation,
+                                              (answer.fill.lp + 1) % NUM_LPS));
+          lpr_queue.push_back(word);
+          if (roll > 100 - duplicate_percent) lpr_queue.push_back(word);
+        end
+        answers.delete(i);
+        i--;
+      end
+    endfunction
+
+    // Watchdog
+
+    task watchdog();
+      forever begin
+        @(posedge vif.clk);
+        if (cycle > watchdog_cycles) fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      end
+    endtask
+
+    // Stimulus
+
+    function void send_quote(int unsigned op, bit side, int unsigned lp, int unsigned tier, int unsigned price,
+                              int unsigned qty);
+      quote_queue.push_back(make_quote(op, side, lp, tier, price, qty));
+    endfunction
+
+    function void send_order(int unsigned order_id, bit side, int unsigned limit, int unsigned qty);
+      taker_queue.push_back(make_order(order_id, side, limit, qty));
+    endfunction
+
+    function void send_response(bit accept, fill_fields_t fill);
+      lpr_queue.push_back(make_response(accept, fill.pending_id, fill.generation, fill.lp));
+    endfunction
+
+    task wait_cycles(int count);
+      repeat (count) @(posedge vif.clk);
+    endtask
+
+    task wait_inputs_taken(int bound = 20000);
+      longint start = cycle;
+      while (taker_queue.size() > 0 || quote_queue.size() > 0 || lpr_queue.size() > 0) begin
+        @(posedge vif.clk);
+        if (cycle - start > bound) fail("inputs were not taken in time");
+      end
+    endtask
+
+    // Waits until the ports are quiet, then every input must have been processed and nothing more owed
+    task settle(bit timeouts_owed = 0, int quiet = 40, int bound = 20000);
+      longint start = cycle;
+      string problem;
+      wait_inputs_taken(bound);
+      while (cycle - last_activity < quiet) begin
+        @(posedge vif.clk);
+        if (cycle - start > bound) fail("outputs did not go quiet");
+      end
+      problem = sb.settle(timeouts_owed, current_tick() - 1);
+      if (problem != "") fail(problem);
+    endtask
+
+    task wait_fill_count(int count, int bound = 4000);
+      longint start = cycle;
+      while (fills_seen.size() < count) begin
+        @(posedge vif.clk);
+        if (cycle - start > bound) fail($sformatf("expected %0d fills, saw %0d", count, fills_seen.size()));
+      end
+    endtask
+
+    function int fills_of(int unsigned order_id);
+      int count = 0;
+      foreach (fills_seen[i]) if (fills_seen[i].order_id == order_id) count++;
+      return count;
+    endfunction
+
+    function fill_fields_t fill_of(int unsigned order_id, int index);
+      int seen = 0;
+      foreach (fills_seen[i])
+        if (fills_seen[i].order_id == order_id) begin
+          if (seen == index) return fills_seen[i];
+          seen++;
+        end
+      fail($sformatf("order %0d has no fill %0d", order_id, index));
+      return fills_seen[0];
+    endfunction
+
+    task wait_order_fills(int unsigned order_id, int count, int bound = 4000);
+      longint start = cycle;
+      while (fills_of(order_id) < count) begin
+        @(posedge vif.clk);
+        if (cycle - start > bound) fail($sformatf("order %0d: expected %0d fills, saw %0d", order_id, count,
+                                                  fills_of(order_id)));
+      end
+    endtask
+
+    function int reports_of(report_kind_t kind, int unsigned order_id = 0, bit any_order = 1);
+      int count = 0;
+      foreach (reports_seen[i])
+        if (reports_seen[i].kind == kind && (any_order || reports_seen[i].order_id == order_id)) count++;
+      return count;
+    endfunction
+
+    task wait_report(report_kind_t kind, int unsigned order_id, int bound = 4000);
+      longint start = cycle;
+      while (reports_of(kind, order_id, 0) == 0) begin
+        @(posedge vif.clk);
+        if (cycle - start > bound) fail($sformatf("no %s report for order %0d", kind_name(kind), order_id));
+      end
+    endtask
+
+    function void respond_all(int unsigned order_id, bit accept);
+      for (int i = 0; i < fills_of(order_id); i++) send_response(accept, fill_of(order_id, i));
+    endfunction
+
+    // Accepts every fill of an order until it ends, including fills of later sweeps
+    task close_order(int unsigned order_id);
+      int answered = 0;
+      for (int round = 0; round < 8 && sb.model.orders.exists(order_id); round++) begin
+        for (int i = answered; i < fills_of(order_id); i++) send_response(1, fill_of(order_id, i));
+        answered = fills_of(order_id);
+        settle();
+      end
+      check(!sb.model.orders.exists(order_id), $sformatf("order %0d did not end", order_id));
+    endtask
+
+    function void set_venue_tick(longint tick);
+      venue_realtime = 0;
+      venue_ns = tick << sb.model.tick_shift;
+    endfunction
+
+    // Resets
+
+    task wait_core_ready(int bound = 400);
+      longint start = cycle;
+      while (!(vif.taker_ready === 1'b1 && vif.quote_ready === 1'b1 && vif.lpr_ready === 1'b1)) begin
+        @(posedge vif.clk);
+        if (cycle - start > bound) fail("readies did not rise after reset");
+      end
+    endtask
+
+    // Asserts rst_n a fraction of a cycle after an edge and releases it just after a later edge
+    task pulse_core_reset(int cycles, real offset = 0.3);
+      @(posedge vif.clk);
+      #(period_ns * offset);
+      rst_n_value = 1'b0;
+      apply();
+      repeat (cycles) @(posedge vif.clk);
+      #(period_ns * 0.2);
+      rst_n_value = 1'b1;
+      apply();
+    endtask
+
+    task pulse_apb_reset(int cycles, real offset = 2.0);
+      @(posedge vif.pclk);
+      #(offset);
+      presetn_value = 1'b0;
+      apply();
+      repeat (cycles) @(posedge vif.pclk);
+      #1.0;
+      presetn_value = 1'b1;
+      apply();
+    endtask
+
+    task start_up();
+      rst_n_value = 1'b0;
+      presetn_value = 1'b0;
+      apb_psel_value = 1'b0;
+      apb_penable_value = 1'b0;
+      apb_pwrite_value = 1'b0;
+      apb_paddr_value = '0;
+      apb_pwdata_value = '0;
+      apply();
+      repeat (12) @(posedge vif.clk);
+      @(posedge vif.pclk);
+      #1.0;
+      presetn_value = 1'b1;
+      apply();
+      @(posedge vif.clk);
+      #(period_ns * 0.2);
+      rst_n_value = 1'b1;
+      apply();
+      wait_core_ready();
+    endtask
+
+    // APB master
+
+    // Drives a little after each pclk edge and samples on the edge
+    task apb_access(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata,
+                              output bit slverr, output bit aborted);
+      int waited = 0;
+      aborted = 0;
+      rdata = '0;
+      slverr = 0;
+      @(posedge vif.pclk);
+      if (vif.presetn !== 1'b1) begin
+        aborted = 1;
+        return;
+      end
+      #0.5;
+      apb_psel_value = 1'b1;
+      apb_penable_value = 1'b0;
+      apb_pwrite_value = write;
+      apb_paddr_value = address;
+      apb_pwdata_value = wdata;
+      apply();
+      @(posedge vif.pclk);
+      #0.5;
+      apb_penable_value = 1'b1;
+      apply();
+      forever begin
+        @(posedge vif.pclk);
+        if (vif.presetn !== 1'b1) begin
+          aborted = 1;
+          break;
+        end
+        if (vif.apb_pready === 1'b1) begin
+          rdata = vif.apb_prdata;
+          slverr = vif.apb_pslverr;
+          break;
+        end
+        waited++;
+        if (waited > 2000) fail($sformatf("APB access to 0x%03x never completed", address));
+      end
+      #0.5;
+      apb_psel_value = 1'b0;
+      apb_penable_value = 1'b0;
+      apb_pwrite_value = 1'b0;
+      apply();
+    endtask
+
+    // Expected outcome of an access with the core up and idle; updates the register copy on a write
+    function bit apb_expect(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata);
+      llme_ref_model m = sb.model;
+      rdata = '0;
+      if (address == 12'h000) begin
+        if (!write) rdata = m.tick_shift;
+        else if (wdata < 4 || wdata > 16) return 1;
+        else m.tick_shift = wdata;
+        return 0;
+      end
+      if (address >= 12'h100 && address <= 12'h1fc && address[1:0] == 2'b00) begin
+        int unsigned lp = (address - 12'h100) >> 2;
+        if (!write) rdata = m.hold[lp];
+        else if (wdata > MAX_HOLD) return 1;
+        else m.hold[lp] = wdata;
+        return 0;
+      end
+      case (address)
+        12'h004: rdata = 1;
+        12'h010: rdata = m.stale_count;
+        12'h014: rdata = m.quote_reject_count;
+        12'h018: rdata = m.error_count;
+        12'h01c: rdata = m.timeout_count;
+        12'h020: rdata = m.fill_count;
+        default: return 1;
+      endcase
+      if (write) begin
+        rdata = '0;
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    // An access while the core is idle, checked against the register copy
+    task apb_checked(bit write, logic [11:0] address, logic [31:0] wdata = 0);
+      logic [31:0] rdata;
+      logic [31:0] expect_data;
+      bit slverr;
+      bit aborted;
+      bit expect_error;
+      apb_access(write, address, wdata, rdata, slverr, aborted);
+      check(!aborted, "APB access aborted with presetn high");
+      expect_error = apb_expect(write, address, wdata, expect_data);
+      check(slverr == expect_error, $sformatf("APB %s 0x%03x data 0x%0x: pslverr %0d, expected %0d",
+                                              write ? "write" : "read", address, wdata, slverr, expect_error));
+      if (!write)
+        check(rdata == expect_data, $sformatf("APB read 0x%03x gave 0x%0x, expected 0x%0x", address, rdata, expect_data));
+    endtask
+
+    task apb_read(logic [11:0] address, output logic [31:0] rdata, output bit slverr);
+      bit aborted;
+      apb_access(0, address, 0, rdata, slverr, aborted);
+      check(!aborted, "APB read aborted with presetn high");
+    endtask
+
+    task check_counters();
+      apb_checked(0, 12'h010);
+      apb_checked(0, 12'h014);
+      apb_checked(0, 12'h018);
+      apb_checked(0, 12'h01c);
+      apb_checked(0, 12'h020);
+    endtask
+
+    // Window building
+
+    // Fills one side with count entries of lps first_lp.., tier, prices from base in steps of step
+    function void build_side(bit side, int count, int unsigned first_lp, int unsigned tier, int unsigned base,
+                              int step, int unsigned qty);
+      for (int i = 0; i < count; i++)
+        send_quote(QUOTE_OP_SET, side, (first_lp + i) % NUM_LPS, tier, base + i * step, qty);
+    endfunction
+
+    task clear_side(bit side);
+      settle();
+      // one pull per entry: each takes the live entry of its LP and tier, else the best restored one
+      for (int round = 0; round < 3 && sb.model.window[side].size() > 0; round++) begin
+        for (int i = 0; i < sb.model.window[side].size(); i++)
+          send_quote(QUOTE_OP_PULL, side, sb.model.window[side][i].lp, sb.model.window[side][i].tier, 0, 0);
+        settle();
+      end
+      check(sb.model.window[side].size() == 0, "side not cleared");
+    endtask
+
+    int unsigned next_order_id = 1;
+
+    function int unsigned new_order_id();
+      next_order_id++;
+      return next_order_id;
+    endfunction
+
+    // Workload
+
+    bit generating = 0;
+    int active_order_target = 10;
+
+    function logic [127:0] workload_quote();
+      bit side = (sb.model.window[0].size() < sb.model.window[1].size()) ? 0 :
+                 (sb.model.window[1].size() < sb.model.window[0].size()) ? 1 : pick(0, 1);
+      bit full = sb.model.window[side].size() >= window_depth;
+      int roll = pick(1, 100);
+      longint anchor = sb.model.price_of_nth_with_lots(side, 10);
+      int unsigned lp = pick(0, NUM_LPS - 1);
+      int unsigned tier = pick(0, 3);
+
+      if (roll <= 1) return make_quote(pick(2, 3), side, lp, tier, 1000, 10);
+      if (roll <= 2) return make_quote(QUOTE_OP_SET, side, lp, tier, 1000, 0);
+      if (anchor < 0)
+        anchor = (sb.model.window[side].size() > 0) ? sb.model.window[side][$].price : (side ? 8000000 : 7000000);
+
+      // Only touch entries with ten entries with lots ahead, so no fill in flight can see the
+      // change. A side that is not full gets new LP and tier pairs only, which add an entry.
+      for (int attempt = 0; attempt < 32; attempt++) begin
+        int ahead;
+        lp = pick(0, NUM_LPS - 1);
+        tier = pick(0, 3);
+        ahead = sb.model.lots_ahead_of_live(side, lp, tier);
+        if (ahead >= 0 && (ahead < 10 || !full)) continue;
+        if (full && roll <= 8 && ahead >= 10) return make_quote(QUOTE_OP_PULL, side, lp, tier, 0, 0);
+        return make_quote(QUOTE_OP_SET, side, lp, tier,
+                          side ? (anchor + pick(0, 40)) : (anchor - pick(0, 40)), pick(100, 600));
+      end
+      return make_quote(pick(2, 3), side, lp, tier, 1000, 10);
+    endfunction
+
+    function int open_orders();
+      int count = sb.model.orders.size() + taker_queue.size();
+      foreach (sb.waiting[i]) if (sb.waiting[i].kind == EV_TAKER) count++;
+      return count;
+    endfunction
+
+    function void generate_traffic();
+        if (quote_queue.size() < 2) quote_queue.push_back(workload_quote());
+        if (taker_queue.size() == 0 && open_orders() < active_order_target) begin
+          bit side = pick(0, 1);
+          if (sb.model.count_with_lots(!side) < 16) side = !side;
+          if (sb.model.count_with_lots(!side) >= 16)
+            send_order(new_order_id(), side, side ? 0 : 24'hffffff, pick(20, 160));
+        end
+    endfunction
+
+
+    task fill_both_sides();
+      for (int i = 0; i < window_depth; i++) begin
+        send_quote(QUOTE_OP_SET, SIDE_ASK, i, 0, 8000000 + 16 * i, pick(200, 600));
+        send_quote(QUOTE_OP_SET, SIDE_BID, i, 0, 7000000 - 16 * i, pick(200, 600));
+      end
+      settle();
+    endtask
+
+    task drain_traffic(int bound = 20000);
+      longint start = cycle;
+      generating = 0;
+      while (sb.model.orders.size() > 0 || answers.size() > 0 || open_orders() > 0) begin
+        @(posedge vif.clk);
+        if (cycle - start > bound) fail($sformatf("%0d orders still open after the traffic stopped",
+                                                  sb.model.orders.size()));
+      end
+      settle();
+    endtask
+
+    task test_workload();
+      longint start_cycle;
+      longint end_cycle;
+      longint start_events;
+      longint events;
+      longint full_samples[2] = '{0, 0};
+      longint samples = 0;
+      int rate;
+
+      venue_realtime = 1;
+      venue_base = 5000;
+      auto_respond = 1;
+      fill_both_sides();
+      generating = 1;
+      wait_cycles(600);
+
+      start_cycle = cycle;
+      start_events = quote_fires + lpr_fires + fill_fires;
+      repeat (4000) begin
+        @(posedge vif.clk);
+        samples++;
+        for (int side = 0; side < 2; side++) if (sb.model.window[side].size() == window_depth) full_samples[side]++;
+      end
+      end_cycle = cycle;
+      events = quote_fires + lpr_fires + fill_fires - start_events;
+      rate = (events * 1000) / (end_cycle - start_cycle);
+
+      drain_traffic();
+      check_counters();
+      $display("FIGURE events_per_kcycle %0d", rate);
+      $display("workload: %0d fills, %0d responses, %0d quotes, %0d reports, bids full in %0d and asks in %0d of %0d cycles, %0d replays",
+               fill_fires, lpr_fires, quote_fires, rpt_fires, full_samples[0], full_samples[1], samples, sb.backtracks);
+      check(full_samples[0] * 2 >= samples && full_samples[1] * 2 >= samples,
+            "the workload did not keep each side of the window full for most of the run");
+      check(rate >= 500, $sformatf("sustained rate %0d events per 1,000 cycles is below 500", rate));
+    endtask
+
+    // Latency from a taken order to fill_valid, with nothing else going on
+
+    task test_latency();
+      int worst = 0;
+      send_quote(QUOTE_OP_SET, SIDE_ASK, 3, 1, 1000, 1000);
+      settle();
+      for (int trial = 0; trial < 8; trial++) begin
+        int unsigned order_id = new_order_id();
+        wait_cycles(trial % 3 + 5);
+        send_order(order_id, 0, 2000, 1 + trial);
+        wait_order_fills(order_id, 1, 100);
+        check(first_fill_latency.exists(order_id), "first fill latency not recorded");
+        if (first_fill_latency[order_id] > worst) worst = first_fill_latency[order_id];
+        send_response(1, fill_of(order_id, 0));
+        settle();
+      end
+      $display("FIGURE taker_to_fill_cycles %0d", worst);
+      check(worst <= 7, $sformatf("taker order to first fill took %0d cycles, the bound is 7", worst));
+    endtask
+
+    // Review findings R1 to R4 and R8
+
+    task test_review();
+      // R1: a stale tag offered in the slots around the fill that reuses its id
+      send_quote(QUOTE_OP_SET, SIDE_ASK, 9, 0, 1000, 1000);
+      settle();
+      begin
+        int unsigned order_id = new_order_id();
+        fill_fields_t previous;
+        send_order(order_id, 0, 1000, 1);
+        wait_order_fills(order_id, 1);
+        previous = fill_of(order_id, 0);
+        send_response(1, previous);
+        settle();
+        for (int offset = 0; offset < 10; offset++) begin
+          order_id = new_order_id();
+          send_order(order_id, 0, 1000, 1);
+          wait_inputs_taken();
+          wait_cycles(offset);
+          send_response(1, previous);
+          wait_order_fills(order_id, 1);
+          previous = fill_of(order_id, 0);
+          send_response(1, previous);
+          settle();
+        end
+        check(reports_of(RPT_STALE) == 10, "R1: every stale tag must give a STALE report");
+      end
+
+      // R1: an accept in the slots after a later fill of its own order
+      send_quote(QUOTE_OP_PULL, SIDE_ASK, 9, 0, 0, 0);
+      settle();
+      for (int delay = 0; delay < 6; delay++) begin
+        int unsigned order_id = new_order_id();
+        for (int lp = 0; lp < 4; lp++) send_quote(QUOTE_OP_SET, SIDE_ASK, 10 + lp, 0, 1001 + lp, 10);
+        settle();
+        send_order(order_id, 0, 1100, 40);
+        wait_order_fills(order_id, 1);
+        wait_cycles(delay);
+        send_response(1, fill_of(order_id, 0));
+        wait_order_fills(order_id, 4);
+        for (int i = 1; i < 4; i++) send_response(1, fill_of(order_id, i));
+        settle();
+      end
+
+      // R2: two rejects for one order in back-to-back transfers
+      for (int gap = 0; gap < 4; gap++) begin
+        int unsigned order_id = new_order_id();
+        send_quote(QUOTE_OP_SET, SIDE_ASK, 21, 0, 2000, 10);
+        send_quote(QUOTE_OP_SET, SIDE_ASK, 22, 0, 2001, 10);
+        send_quote(QUOTE_OP_SET, SIDE_ASK, 23, 0, 2002, 30);
+        send_quote(QUOTE_OP_SET, SIDE_ASK, 24, 0, 2003, 30);
+        settle();
+        send_order(order_id, 0, 3000, 20);
+        wait_order_fills(order_id, 2);
+        settle();
+        send_response(0, fill_of(order_id, 0));
+        wait_cycles(gap);
+        send_response(0, fill_of(order_id, 1));
+        wait_order_fills(order_id, 3);
+        settle();
+        for (int i = 2; i < fills_of(order_id); i++) send_response(1, fill_of(order_id, i));
+        settle();
+        check(sb.model.orders.size() == 0, "R2: order still open");
+      end
+      clear_side(SIDE_ASK);
+
+      // R3: a whole tier taken, rejected, refreshed, then pulled
+      begin
+        int unsigned order_id = new_order_id();
+        send_quote(QUOTE_OP_SET, SIDE_ASK, 5, 2, 3000, 10);
+        settle();
+        send_order(order_id, 0, 3000, 10);
+        wait_order_fills(order_id, 1);
+        settle();
+        send_response(0, fill_of(order_id, 0));
+        wait_report(RPT_ORDER_END, order_id);
+        settle();
+        send_quote(QUOTE_OP_SET, SIDE_ASK, 5, 2, 3000, 10);
+        settle();
+        order_id = new_order_id();
+        send_order(order_id, 0, 3000, 100);
+        wait_order_fills(order_id, 1);
+        settle();
+        check(fills_of(order_id) == 1 && fill_of(order_id, 0).qty == 10, "R3: the refreshed tier must fill 10 once");
+        send_response(0, fill_of(order_id, 0));
+        settle();
+        send_quote(QUOTE_OP_SET, SIDE_ASK, 5, 2, 3000, 10);
+        send_quote(QUOTE_OP_PULL, SIDE_ASK, 5, 2, 0, 0);
+        settle();
+        check(sb.model.window[SIDE_ASK].size() == 0, "R3: window should be empty after the pull");
+        order_id = new_order_id();
+        send_order(order_id, 0, 3000, 100);
+        wait_report(RPT_ORDER_END, order_id);
+        settle();
+        check(fills_of(order_id) == 0, "R3: nothing may fill after the pull");
+      end
+
+      // R4: responses race queued timeouts of the same tick, and their ids are reused at once
+      begin
+        int unsigned first_order = next_order_id + 1;
+        longint start_tick;
+        set_venue_tick(current_tick() + 2);
+        wait_cycles(250);
+        start_tick = current_tick();
+        send_quote(QUOTE_OP_SET, SIDE_ASK, 7, 0, 4000, 1000);
+        settle();
+        begin
+          int previous_value = fills_seen.size();
+          for (int i = 0; i < 40; i++) send_order(new_order_id(), 0, 4000, 1);
+          wait_fill_count(previous_value + 40, 2000);
+        end
+        settle();
+        set_venue_tick(start_tick + 17);
+        wait_cycles(2);
+        for (int i = 39; i >= 28; i--) send_response(1, fill_of(first_order + i, 0));
+        for (int i = 0; i < 10; i++) send_order(new_order_id(), 0, 4000, 1);
+        wait_cycles(300);
+        set_venue_tick(start_tick + 18);
+        wait_cycles(300);
+        settle(1);
+        for (int unsigned id = first_order + 40; id < first_order + 50; id++)
+          if (sb.model.orders.exists(id)) respond_all(id, 1);
+        settle();
+        check(sb.model.orders.size() == 0, "R4: orders still open");
+        check(reports_of(RPT_ORDER_END) >= 28, "R4: timed out orders must end");
+      end
+      clear_side(SIDE_ASK);
+
+      // R8: four rejects into a full window, every report in order. In the second variant the
+      // side fills with better one-lot quotes that other orders then reserve, so the returns
+      // rank below a full side and nothing is left for the rematch.
+      for (int variant = 0; variant < 2; variant++) begin
+        int unsigned order_id = new_order_id();
+        int unsigned blockers[$];
+        build_side(SIDE_ASK, window_depth, 0, 1, 5000, 1, 10);
+        settle();
+        send_order(order_id, 0, 5003, 40);
+        wait_order_fills(order_id, 4);
+        settle();
+        for (int lp = 0; lp < 4; lp++) send_quote(QUOTE_OP_SET, SIDE_ASK, lp, 1, 6000 + lp, 10);
+        settle();
+        if (variant == 1) begin
+          for (int lp = 32; lp < 64; lp++) send_quote(QUOTE_OP_SET, SIDE_ASK, lp, 1, 4000 + lp, 1);
+          settle();
+          for (int i = 0; i < window_depth / 4; i++) begin
+            int unsigned blocker = new_order_id();
+            send_order(blocker, 0, 5003, 4);
+            wait_order_fills(blocker, 4);
+            blockers.push_back(blocker);
+          end
+          settle();
+        end
+        for (int i = 0; i < 4; i++) send_response(0, fill_of(order_id, i));
+        wait_report(RPT_ORDER_END, order_id);
+        settle();
+        foreach (blockers[i]) close_order(blockers[i]);
+        check(reports_of(variant ? RPT_RETURN_DROPPED : RPT_EVICT) >= 4, "R8: the returns should all be reported");
+        clear_side(SIDE_ASK);
+      end
+    endtask
+
+    // Deadline cases: each record is the only one of its LP, and a canary one tick earlier
+    // shows when the slice has processed the tick before the deadline. Venue time only moves
+    // forward, so each case starts a little after the present tick, on a chosen residue of 64
+    // where it tests a coarse boundary.
+
+    task deadline_case(int unsigned shift, int unsigned hold, int residue = -1, int catch_up = 3000);
+      int unsigned main_order;
+      int unsigned canary_order;
+      longint start_tick;
+      longint deadline;
+      int unsigned main_lp = 40;
+      int unsigned canary_lp = 41;
+
+      if (sb.model.tick_shift != shift) apb_checked(1, 12'h000, shift);
+      apb_checked(1, 12'h100 + 4 * main_lp, hold);
+      if (hold > 0) apb_checked(1, 12'h100 + 4 * canary_lp, hold - 1);
+      start_tick = (venue_ns >> shift) + 10;
+      if (residue >= 0) start_tick += (residue - start_tick % 64 + 64) % 64;
+      set_venue_tick(start_tick);
+      wait_cycles(250);
+
+      send_quote(QUOTE_OP_SET, SIDE_ASK, main_lp, 0, 1000, 1);
+      if (hold > 0) send_quote(QUOTE_OP_SET, SIDE_ASK, canary_lp, 0, 1001, 1);
+      settle();
+      main_order = new_order_id();
+      send_order(main_order, 0, 1000, 1);
+      wait_order_fills(main_order, 1);
+      if (hold > 0) begin
+        canary_order = new_order_id();
+        send_order(canary_order, 0, 1001, 1);
+        wait_order_fills(canary_order, 1);
+      end
+      settle();
+      deadline = start_tick + hold + 1;
+
+      // up to the tick before the deadline
+      if (hold > 0) begin
+        set_venue_tick(deadline - 1);
+        wait_report(RPT_ORDER_END, canary_order, catch_up);
+      end
+      wait_cycles(200);
+      check(reports_of(RPT_ORDER_END, main_order, 0) == 0,
+            $sformatf("timeout before its deadline tick (shift %0d, hold %0d)", shift, hold));
+
+      // the deadline tick, then one more
+      set_venue_tick(deadline);
+      wait_cycles(150);
+      if (reports_of(RPT_ORDER_END, main_order, 0) == 0) begin
+        set_venue_tick(deadline + 1);
+        wait_report(RPT_ORDER_END, main_order, 300);
+      end
+      settle(1);
+      send_quote(QUOTE_OP_PULL, SIDE_ASK, main_lp, 0, 0, 0);
+      if (hold > 0) send_quote(QUOTE_OP_PULL, SIDE_ASK, canary_lp, 0, 0, 0);
+      settle();
+    endtask
+
+    task test_timer();
+      longint base;
+      int unsigned jump_orders[$];
+
+      // deadlines 63, 64 and 65 ticks after the fill, then across both wheels
+      deadline_case(8, 62);
+      deadline_case(8, 63);
+      deadline_case(8, 64);
+      deadline_case(8, 100);
+      deadline_case(8, 200);
+      // deadlines on a coarse boundary
+      deadline_case(8, 40, 23);
+      deadline_case(8, 63, 0);
+      // hold 0, 1 and 2 at the shortest tick, the last ending on a coarse boundary
+      deadline_case(4, 0);
+      deadline_case(4, 1);
+      deadline_case(4, 2, 61);
+      // the largest hold, reached by a jump of venue time
+      deadline_case(4, MAX_HOLD, -1, 60000);
+      deadline_case(16, 5);
+
+      // many inserts in one tick at shift 4, holds 0 to 7, three records each; each LP's
+      // entry is pulled once its records have timed out, so no return feeds another order
+      apb_checked(1, 12'h000, 4);
+      for (int lp = 0; lp < 8; lp++) apb_checked(1, 12'h100 + 4 * (48 + lp), lp);
+      base = (venue_ns >> 4) + 10;
+      base += (60 - base % 64 + 64) % 64;
+      set_venue_tick(base);
+      wait_cycles(250);
+      for (int lp = 0; lp < 8; lp++) send_quote(QUOTE_OP_SET, SIDE_ASK, 48 + lp, 0, 1000 + lp, 3);
+      settle();
+      begin
+        int unsigned first = next_order_id + 1;
+        for (int i = 0; i < 24; i++) send_order(new_order_id(), 0, 1010, 1);
+        settle();
+        for (int lp = 0; lp < 8; lp++) begin
+          set_venue_tick(base + lp);
+          wait_cycles(40);
+          for (int i = 0; i < 3; i++)
+            check(reports_of(RPT_ORDER_END, first + 3 * lp + i, 0) == 0,
+                  $sformatf("shift 4: hold %0d timed out before its deadline", lp));
+          set_venue_tick(base + lp + 1);
+          for (int i = 0; i < 3; i++) wait_report(RPT_ORDER_END, first + 3 * lp + i, 300);
+          send_quote(QUOTE_OP_PULL, SIDE_ASK, 48 + lp, 0, 0, 0);
+          settle(1);
+        end
+      end
+      check(sb.model.records.size() == 0, "records still open after all deadlines");
+      clear_side(SIDE_ASK);
+
+      // a jump of venue time far past open deadlines: each record times out exactly once
+      apb_checked(1, 12'h000, 8);
+      for (int lp = 48; lp < 56; lp++) apb_checked(1, 12'h100 + 4 * lp, 16);
+      base = (venue_ns >> 8) + 10;
+      set_venue_tick(base);
+      wait_cycles(250);
+      send_quote(QUOTE_OP_SET, SIDE_ASK, 30, 0, 1000, 100);
+      settle();
+      for (int i = 0; i < 6; i++) send_order(new_order_id(), 0, 1000, 1);
+      settle();
+      tick_floor = base;
+      set_venue_tick(base + 700);
+      wait_cycles(3000);
+      settle(1);
+      check(sb.model.records.size() == 0, "records still open after the jump");
+
+      // records made after the jump take their deadline from the new time
+      tick_floor = -1;
+      for (int i = 0; i < 3; i++) send_order(new_order_id(), 0, 1000, 1);
+      settle();
+      set_venue_tick(base + 700 + 16);
+      wait_cycles(300);
+      check(sb.model.records.size() == 3, "records made after the jump timed out early");
+      set_venue_tick(base + 700 + 18);
+      wait_cycles(300);
+      settle(1);
+      check(sb.model.records.size() == 0, "records made after the jump did not time out");
+      check_counters();
+      clear_side(SIDE_ASK);
+    endtask
+
+    // Second review cases 2 to 6
+
+    task test_second_review();
+      // 2: a pull with no live entry deletes the best restored entry of that LP, side and tier
+      begin
+        int unsigned first = new_order_id();
+        int unsigned second = new_order_id();
+        int unsigned third = new_order_id();
+        send_quote(QUOTE_OP_SET, SIDE_ASK, 9, 2, 1000, 10);
+        settle();
+        send_order(first, 0, 1000, 10);
+        wait_order_fills(first, 1);
+        send_quote(QUOTE_OP_SET, SIDE_ASK, 9, 2, 1005, 10);
+        settle();
+        send_response(0, fill_of(first, 0));
+        wait_report(RPT_ORDER_END, first);
+        settle();
+        send_order(second, 0, 1005, 20);
+        wait_order_fills(second, 2);
+        send_quote(QUOTE_OP_SET, SIDE_ASK, 9, 2, 1010, 10);
+        settle();
+        respond_all(second, 0);
+        wait_report(RPT_ORDER_END, second);
+        settle();
+        send_quote(QUOTE_OP_PULL, SIDE_ASK, 9, 2, 0, 0);
+        settle();
+        send_quote(QUOTE_OP_PULL, SIDE_ASK, 9, 2, 0, 0);
+        settle();
+        send_order(third, 0, 2000, 100);
+        wait_order_fills(third, 1);
+        settle();
+        close_order(third);
+        check(fills_of(third) == 1 && fill_of(third, 0).price == 1005, "case 2: only the restored entry at 1005 may remain");
+        clear_side(SIDE_ASK);
+      end
+
+      // 3: orders whose sweep finds nothing end and free their context, more than 128 of them
+      begin
+        int ends_before = reports_of(RPT_ORDER_END);
+        for (int i = 0; i < 129; i++) send_order(new_order_id(), 1, 0, 5);
+        settle(0, 40, 5000);
+        check(reports_of(RPT_ORDER_END) - ends_before == 129, "case 3: all 129 orders must end");
+      end
+
+      // 4: a reject that joins a running sweep restarts its count of four fills
+      begin
+        int unsigned order_id = new_order_id();
+        for (int lp = 0; lp < 5; lp++) send_quote(QUOTE_OP_SET, SIDE_ASK, 11 + lp, 0, 2000 + lp, 10);
+        settle();
+        fill_budget = 1;
+        send_order(order_id, 0, 3000, 40);
+        wait_order_fills(order_id, 1);
+        send_response(0, fill_of(order_id, 0));
+        wait_inputs_taken();
+        wait_cycles(12);
+        fill_budget = -1;
+        wait_order_fills(order_id, 5);
+        settle();
+        for (int i = 1; i < 5; i++) send_response(1, fill_of(order_id, i));
+        settle();
+        check(reports_of(RPT_ORDER_END, order_id, 0) == 0, "case 4: all 40 lots should have filled");
+        clear_side(SIDE_ASK);
+      end
+
+      // 5: an emptied live entry goes with its last accept, so a new quote takes its place
+      begin
+        int unsigned order_id = new_order_id();
+        int rejects_before;
+        build_side(SIDE_ASK, window_depth, 0, 3, 3000, 1, 10);
+        settle();
+        send_order(order_id, 0, 3000, 10);
+        wait_order_fills(order_id, 1);
+        settle();
+        send_response(1, fill_of(order_id, 0));
+        settle();
+        rejects_before = reports_of(RPT_QUOTE_REJECT);
+        send_quote(QUOTE_OP_SET, SIDE_ASK, 40, 3, 3100, 10);
+        settle();
+        check(reports_of(RPT_QUOTE_REJECT) == rejects_before && reports_of(RPT_EVICT) == 0,
+              "case 5: the quote must take the freed place");
+        send_quote(QUOTE_OP_SET, SIDE_ASK, 41, 3, 3200, 10);
+        settle();
+        check(reports_of(RPT_QUOTE_REJECT) == rejects_before + 1, "case 5: the window is full again");
+        clear_side(SIDE_ASK);
+      end
+
+      // 6: a response must match pending id, generation and LP
+      // The 16-bit generation wrap needs 65,536 reuses of one id, which no run here reaches.
+      begin
+        int unsigned order_id = new_order_id();
+        fill_fields_t fill;
+        int stale_before = reports_of(RPT_STALE);
+        send_quote(QUOTE_OP_SET, SIDE_ASK, 20, 0, 4000, 10);
+        settle();
+        send_order(order_id, 0, 4000, 10);
+        wait_order_fills(order_id, 1);
+        fill = fill_of(order_id, 0);
+        lpr_queue.push_back(make_response(1, fill.pending_id, fill.generation, 21));
+        lpr_queue.push_back(make_response(1, fill.pending_id, fill.generation + 1, 20));
+        lpr_queue.push_back(make_response(0, fill.pending_id ^ 1, fill.generation, 20));
+        settle();
+        check(reports_of(RPT_STALE) == stale_before + 3, "case 6: each mismatched response is stale");
+        send_response(1, fill);
+        send_response(1, fill);
+        settle();
+        check(reports_of(RPT_STALE) == stale_before + 4, "case 6: a duplicate accept is stale");
+        check_counters();
+      end
+    endtask
+
+    // Window limits, on each side in turn
+
+    task test_window();
+      for (int side = 0; side < 2; side++) begin
+        bit s = side;
+        int unsigned base = s ? 1000 : 9000;
+        int step = s ? 2 : -2;
+        int unsigned worst = base + (window_depth - 1) * step;
+        int unsigned order_id;
+
+        // full side: below the window, a tie with the tail, and a better quote that evicts
+        build_side(s, window_depth, 0, 0, base, step, 10);
+        settle();
+        send_quote(QUOTE_OP_SET, s, 40, 0, worst + step, 10);
+        settle();
+        send_quote(QUOTE_OP_SET, s, 41, 0, worst, 10);
+        settle();
+        send_quote(QUOTE_OP_SET, s, 42, 0, base + step / 2, 10);
+        settle();
+        // replacing a live entry of a full side needs no room, and a pull makes room for one
+        send_quote(QUOTE_OP_SET, s, 5, 0, base, 20);
+        settle();
+        send_quote(QUOTE_OP_PULL, s, 6, 0, 0, 0);
+        send_quote(QUOTE_OP_SET, s, 43, 1, worst + 5 * step, 7);
+        settle();
+        clear_side(s);
+
+        // equal prices fill in arrival order, and the limit ends the sweep
+        send_quote(QUOTE_OP_SET, s, 50, 2, base, 3);
+        send_quote(QUOTE_OP_SET, s, 51, 2, base, 3);
+        send_quote(QUOTE_OP_SET, s, 52, 2, base, 3);
+        send_quote(QUOTE_OP_SET, s, 53, 2, base + step, 3);
+        settle();
+        order_id = new_order_id();
+        send_order(order_id, !s, base, 12);
+        wait_order_fills(order_id, 3);
+        settle();
+        close_order(order_id);
+        check(reports_of(RPT_ORDER_END, order_id, 0) == 1, "the limit should have left 3 lots unfilled");
+        clear_side(s);
+
+        // a return into a full side after its LP moved evicts the tail
+        build_side(s, window_depth, 0, 0, base, step, 10);
+        settle();
+        order_id = new_order_id();
+        send_order(order_id, !s, base, 10);
+        wait_order_fills(order_id, 1);
+        settle();
+        send_quote(QUOTE_OP_SET, s, 0, 0, worst + step, 10);
+        settle();
+        respond_all(order_id, 0);
+        wait_report(RPT_ORDER_END, order_id);
+        settle();
+        clear_side(s);
+
+        // a return that ranks below a full side is dropped, and the rematch fills elsewhere
+        build_side(s, window_depth, 0, 0, base, step, 10);
+        settle();
+        order_id = new_order_id();
+        send_order(order_id, !s, base, 10);
+        wait_order_fills(order_id, 1);
+        settle();
+        send_quote(QUOTE_OP_SET, s, 0, 0, worst, 10);
+        for (int lp = 32; lp < 64; lp++) send_quote(QUOTE_OP_SET, s, lp, 1, base - (lp - 31) * step, 1);
+        settle();
+        respond_all(order_id, 0);
+        wait_order_fills(order_id, 5);
+        settle();
+        for (int i = 1; i < 5; i++) send_response(1, fill_of(order_id, i));
+        wait_report(RPT_ORDER_END, order_id);
+        settle();
+        clear_side(s);
+      end
+      check(reports_of(RPT_QUOTE_REJECT) >= 4 && reports_of(RPT_EVICT) >= 4 && reports_of(RPT_RETURN_DROPPED) >= 2,
+            "window limits: each kind of window report should have been made");
+
+      // invalid updates and orders
+      send_quote(2, SIDE_ASK, 1, 0, 1000, 10);
+      send_quote(3, SIDE_BID, 2, 1, 1000, 10);
+      send_quote(QUOTE_OP_SET, SIDE_ASK, 3, 2, 1000, 0);
+      send_quote(QUOTE_OP_PULL, SIDE_ASK, 3, 2, 1000, 0);
+      send_order(new_order_id(), 0, 1000, 0);
+      begin
+        logic [127:0] order = make_order(new_order_id(), 0, 1000, 5);
+        order[127] = 1'b1;
+        taker_queue.push_back(order);
+      end
+      settle();
+      check(reports_of(RPT_QUOTE_ERROR) == 3 && reports_of(RPT_ORDER_ERROR) == 2, "invalid inputs must be reported");
+      check_counters();
+    endtask
+
+    // Pending ids and taker contexts run out
+
+    task test_exhaust();
+      int unsigned orders[$];
+      int unsigned last_order;
+      fill_fields_t freed;
+      longint start_tick;
+      int stale_before;
+
+      start_tick = current_tick() + 2;
+      set_venue_tick(start_tick);
+      wait_cycles(250);
+
+      // 256 open records, four one-lot fills per order
+      for (int group = 0; group < 64; group++) begin
+        int unsigned order_id = new_order_id();
+        for (int i = 0; i < 4; i++) begin
+          int combination = group * 4 + i;
+          send_quote(QUOTE_OP_SET, SIDE_ASK, combination % NUM_LPS, combination / NUM_LPS, 100000 - combination, 1);
+        end
+        settle();
+        send_order(order_id, 0, 200000, 4);
+        wait_order_fills(order_id, 4);
+        orders.push_back(order_id);
+      end
+      settle();
+      check(sb.model.records.size() == NUM_PENDING, "all 256 pending ids should be open");
+
+      // no fill while every id is open
+      apb_checked(1, 12'h100, 40);
+      send_quote(QUOTE_OP_SET, SIDE_ASK, 0, 0, 50000, 1);
+      last_order = new_order_id();
+      send_order(last_order, 0, 200000, 1);
+      wait_cycles(300);
+      check(fills_of(last_order) == 0, "a fill went out with every pending id open");
+
+      // one accept frees exactly one id, which the waiting order must take
+      freed = fill_of(orders[10], 2);
+      send_response(1, freed);
+      wait_order_fills(last_order, 1);
+      check(fill_of(last_order, 0).pending_id == freed.pending_id, "the waiting fill must take the freed id");
+      settle();
+
+      // second review case 1: the reused id keeps its new deadline, not its old wheel slot
+      foreach (orders[i]) respond_all(orders[i], 1);
+      settle(0, 40, 8000);
+      set_venue_tick(start_tick + 17);
+      wait_cycles(300);
+      set_venue_tick(start_tick + 30);
+      wait_cycles(300);
+      check(reports_of(RPT_ORDER_END, last_order, 0) == 0, "case 1: the reused id timed out on its old deadline");
+      set_venue_tick(start_tick + 41);
+      wait_report(RPT_ORDER_END, last_order, 600);
+      settle(1);
+      clear_side(SIDE_ASK);
+      apb_checked(1, 12'h100, 16);
+
+      // 128 taker contexts in use: taker_ready stays low until an order ends
+      orders.delete();
+      send_quote(QUOTE_OP_SET, SIDE_BID, 30, 0, 1000, 1000);
+      settle();
+      for (int i = 0; i < NUM_CONTEXTS; i++) begin
+        int unsigned order_id = new_order_id();
+        send_order(order_id, 1, 0, 1);
+        orders.push_back(order_id);
+      end
+      wait_inputs_taken(4000);
+      settle(0, 40, 6000);
+      check(sb.model.orders.size() == NUM_CONTEXTS, "all contexts should be in use");
+      last_order = new_order_id();
+      forbid_taker_transfer = 1;
+      send_order(last_order, 1, 0, 1);
+      wait_cycles(300);
+      forbid_taker_transfer = 0;
+      check(taker_queue.size() == 1, "the 129th order must wait");
+      send_response(1, fill_of(orders[0], 0));
+      wait_order_fills(last_order, 1, 1000);
+      orders.push_back(last_order);
+      for (int i = 1; i < orders.size(); i++) respond_all(orders[i], i % 3 != 0);
+      settle(0, 40, 8000);
+
+      // stale and duplicate responses
+      stale_before = reports_of(RPT_STALE);
+      lpr_queue.push_back(make_response(1, 200, 0, 1));
+      send_response(1, fill_of(orders[0], 0));
+      send_response(0, fill_of(orders[3], 0));
+      settle();
+      check(reports_of(RPT_STALE) == stale_before + 3, "responses to closed records must be stale");
+      for (int i = 0; i < orders.size(); i++) if (sb.model.orders.exists(orders[i])) respond_all(orders[i], 1);
+      settle();
+      check_counters();
+      clear_side(SIDE_BID);
+    endtask
+
+    // Light mixed traffic for the reset runs, starting from an empty window
+
+    task start_traffic();
+      auto_respond = 1;
+      venue_realtime = 1;
+      venue_base = 5000;
+      fill_both_sides();
+      generating = 1;
+    endtask
+
+    task stop_traffic();
+      drain_traffic();
+      auto_respond = 0;
+    endtask
+
+    // Holds one quote and one order on the ports through a core reset, so both are taken in
+    // the first cycle that the readies rise; the buy order finds no asks and ends.
+    task core_reset_in_traffic(int cycles, real offset);
+      int unsigned order_id;
+      logic [31:0] rdata;
+      bit slverr;
+      bit aborted;
+      wait_cycles(300);
+      generating = 0;
+      wait_inputs_taken();
+      order_id = new_order_id();
+      fork
+        pulse_core_reset(cycles, offset);
+        begin
+          wait_cycles(3);
+          check(vif.rst_n === 1'b0, "rst_n should be asserted");
+          send_quote(QUOTE_OP_SET, SIDE_BID, 1, 0, 5000, 10);
+          send_order(order_id, 0, 24'hffffff, 10);
+        end
+      join
+      // an APB access at once after release finds the core initialising
+      apb_access(0, 12'h004, 0, rdata, slverr, aborted);
+      check(!aborted && slverr && rdata == 0, "an APB access while the core initialises must fail with 0");
+      wait_core_ready();
+      wait_inputs_taken(50);
+      check(order_taken_at.exists(order_id), "the held order was not taken");
+      check(order_taken_at[order_id] == taker_ready_cycle,
+            "the held order must be taken in the first cycle that taker_ready is high");
+      wait_report(RPT_ORDER_END, order_id);
+      settle();
+      fill_both_sides();
+      generating = 1;
+    endtask
+
+    task test_reset_traffic();
+      logic [31:0] rdata;
+      bit slverr;
+      bit aborted;
+
+      // random start: inputs toggle with no reset, then both resets at their minimum together
+      rst_n_value = 1'b1;
+      presetn_value = 1'b1;
+      apply();
+      garbage_inputs = 1;
+      repeat (40) begin
+        @(posedge vif.clk);
+        #0.1;
+        apb_psel_value = $urandom;
+        apb_penable_value = $urandom;
+        apb_pwrite_value = $urandom;
+        apb_paddr_value = $urandom;
+        apb_pwdata_value = $urandom;
+        apply();
+      end
+      apb_psel_value = 1'b0;
+      apb_penable_value = 1'b0;
+      apply();
+      fork
+        pulse_core_reset(8, 0.5);
+        pulse_apb_reset(4, 1.5);
+      join
+      garbage_inputs = 0;
+      wait_core_ready();
+      apb_checked(0, 12'h000);
+      apb_checked(0, 12'h100 + 4 * 17);
+
+      start_traffic();
+      apb_checked(1, 12'h100 + 4 * 3, 500);
+
+      // rst_n alone, at several offsets in a cycle, at its minimum length and longer
+      core_reset_in_traffic(8, 0.05);
+      core_reset_in_traffic(8, 0.35);
+      core_reset_in_traffic(8, 0.65);
+      core_reset_in_traffic(8, 0.95);
+      core_reset_in_traffic(30, 0.5);
+      apb_checked(0, 12'h100 + 4 * 3);
+
+      // presetn alone: the core keeps working, and an access right after release completes
+      apb_checked(1, 12'h100 + 4 * 3, 600);
+      wait_cycles(200);
+      fork
+        pulse_apb_reset(4, 3.0);
+        begin
+          apb_access(1, 12'h100 + 4 * 4, 700, rdata, slverr, aborted);
+        end
+      join
+      apb_checked(0, 12'h100 + 4 * 3);
+      apb_read(12'h100 + 4 * 4, rdata, slverr);
+      check(!slverr && (rdata == 16 || rdata == 700), "an access cut by presetn may only have completed or vanished");
+      sb.model.hold[4] = rdata;
+      wait_cycles(300);
+      apb_checked(0, 12'h100 + 4 * 4);
+
+      // both together at their minimum, presetn longer
+      wait_cycles(200);
+      generating = 0;
+      wait_inputs_taken();
+      fork
+        pulse_core_reset(8, 0.7);
+        pulse_apb_reset(6, 0.5);
+      join
+      wait_core_ready();
+      apb_checked(0, 12'h100 + 4 * 3);
+      fill_both_sides();
+      generating = 1;
+      wait_cycles(400);
+      stop_traffic();
+      check_counters();
+    endtask
+
+    // rst_n or presetn asserted in each cycle of an APB write crossing
+
+    task test_reset_apb();
+      logic [31:0] rdata;
+      bit slverr;
+      bit aborted;
+      logic [31:0] previous_value;
+      longint made;
+      realtime reset_at;
+      realtime done_at;
+
+      apb_checked(1, 12'h000, 9);
+      apb_checked(1, 12'h100, 77);
+
+      // rst_n: the write either ends with an error or completes, and the core reset clears it
+      for (int offset = 0; offset < 48; offset++) begin
+        fork
+          begin
+            apb_access(1, 12'h100 + 4 * 5, 200 + offset, rdata, slverr, aborted);
+            done_at = $realtime;
+          end
+          begin
+            @(posedge vif.pclk);
+            repeat (offset) @(posedge vif.clk);
+            #(period_ns * 0.4);
+            rst_n_value = 1'b0;
+            apply();
+            reset_at = $realtime;
+            repeat (8) @(posedge vif.clk);
+            #(period_ns * 0.2);
+            rst_n_value = 1'b1;
+            apply();
+          end
+        join
+        check(!aborted, "APB access aborted without presetn");
+        // three pclk cycles allow for the crossing of the reset into the APB domain
+        check(slverr || done_at < reset_at + 30.0,
+              $sformatf("an APB write still in progress when rst_n fell (offset %0d) ended without an error %0.1f ns later",
+                        offset, done_at - reset_at));
+        wait_core_ready();
+        apb_checked(0, 12'h100 + 4 * 5);
+        apb_checked(0, 12'h000);
+        apb_checked(0, 12'h100);
+        wait_cycles(100);
+        apb_checked(0, 12'h100 + 4 * 5);
+      end
+
+      // presetn: the write completes or vanishes, never lands later, and nothing else changes
+      apb_checked(1, 12'h000, 9);
+      apb_checked(1, 12'h100, 77);
+      for (int offset = 0; offset < 10; offset++) begin
+        apb_read(12'h100 + 4 * 6, previous_value, slverr);
+        fork
+          apb_access(1, 12'h100 + 4 * 6, 300 + offset, rdata, slverr, aborted);
+          begin
+            @(posedge vif.pclk);
+            repeat (offset) @(posedge vif.pclk);
+            #(3.0);
+            presetn_value = 1'b0;
+            apply();
+            repeat (4) @(posedge vif.pclk);
+            #1.0;
+            presetn_value = 1'b1;
+            apply();
+          end
+        join
+        if (!aborted) check(!slverr, "a write that completed before presetn must not fail");
+        apb_read(12'h100 + 4 * 6, rdata, slverr);
+        check(!slverr && (rdata == previous_value || rdata == 300 + offset),
+              $sformatf("HOLD[6] reads %0d after a write cut by presetn", rdata));
+        sb.model.hold[6] = rdata;
+        wait_cycles(300);
+        apb_checked(0, 12'h100 + 4 * 6);
+        apb_checked(0, 12'h000);
+        apb_checked(0, 12'h100);
+      end
+
+      // both resets overlapping, presetn released last, while the core still initialises
+      fork
+        pulse_apb_reset(4, 1.0);
+        begin
+          wait_cycles(20);
+          pulse_core_reset(12, 0.5);
+        end
+      join
+      made = cycle;
+      apb_access(0, 12'h004, 0, rdata, slverr, aborted);
+      check(slverr && rdata == 0, $sformatf("an access made %0d cycles after rst_n was released must fail while the core initialises",
+                                            made - release_cycle));
+      wait_core_ready();
+      apb_checked(0, 12'h004);
+      apb_checked(0, 12'h000);
+      apb_checked(0, 12'h100);
+    endtask
+
+    // Registers
+
+    task test_apb();
+      logic [31:0] rdata;
+      bit slverr;
+      bit aborted;
+      logic [11:0] unmapped[7] = '{12'h008, 12'h00c, 12'h024, 12'h0fc, 12'h200, 12'h7fc, 12'hffc};
+      longint start_tick;
+      int unsigned first_order;
+      int unsigned second_order;
+
+      // reset values
+      apb_checked(0, 12'h000);
+      apb_checked(0, 12'h004);
+      check_counters();
+      for (int lp = 0; lp < NUM_LPS; lp++) apb_checked(0, 12'h100 + 4 * lp);
+
+      // every hold window, written and read back
+      for (int lp = 0; lp < NUM_LPS; lp++) apb_checked(1, 12'h100 + 4 * lp, (lp * 61 + 7) % (MAX_HOLD + 1));
+      for (int lp = 0; lp < NUM_LPS; lp++) apb_checked(0, 12'h100 + 4 * lp);
+      apb_checked(1, 12'h100 + 4 * 9, MAX_HOLD);
+      apb_checked(1, 12'h100 + 4 * 9, MAX_HOLD + 1);
+      apb_checked(1, 12'h100 + 4 * 9, 4095);
+      apb_checked(1, 12'h100 + 4 * 9, 0);
+      apb_checked(0, 12'h100 + 4 * 9);
+
+      // tick shift range
+      apb_checked(1, 12'h000, 4);
+      apb_checked(0, 12'h000);
+      apb_checked(1, 12'h000, 16);
+      apb_checked(1, 12'h000, 3);
+      apb_checked(1, 12'h000, 17);
+      apb_checked(1, 12'h000, 0);
+      apb_checked(1, 12'h000, 31);
+      apb_checked(0, 12'h000);
+      apb_checked(1, 12'h000, 8);
+
+      // read-only and unmapped addresses
+      apb_checked(1, 12'h004, 0);
+      for (logic [11:0] address = 12'h010; address <= 12'h020; address += 4) apb_checked(1, address, 5);
+      foreach (unmapped[i]) begin
+        apb_checked(0, unmapped[i]);
+        apb_checked(1, unmapped[i], 32'hffff_ffff);
+      end
+
+      // counters follow the traffic
+      for (int lp = 0; lp < NUM_LPS; lp++) apb_checked(1, 12'h100 + 4 * lp, 16);
+      start_tick = current_tick() + 4;
+      set_venue_tick(start_tick);
+      wait_cycles(250);
+      build_side(SIDE_ASK, window_depth, 0, 0, 2000, 1, 5);
+      send_quote(QUOTE_OP_SET, SIDE_ASK, 40, 0, 3000, 5);
+      send_quote(2, SIDE_ASK, 40, 0, 3000, 5);
+      send_order(new_order_id(), 0, 2000, 0);
+      settle();
+      first_order = new_order_id();
+      send_order(first_order, 0, 2001, 10);
+      wait_order_fills(first_order, 2);
+      settle();
+      send_response(1, fill_of(first_order, 0));
+      send_response(1, fill_of(first_order, 0));
+      settle();
+      check_counters();
+
+      // a hold set over APB applies to later fills only: LP 1 keeps 16, LP 2 gets 2
+      apb_checked(1, 12'h100 + 4 * 1, 3);
+      apb_checked(1, 12'h100 + 4 * 2, 2);
+      set_venue_tick(start_tick + 4);
+      wait_cycles(300);
+      check(reports_of(RPT_ORDER_END, first_order, 0) == 0, "an open record took the hold written after its fill");
+      second_order = new_order_id();
+      send_order(second_order, 0, 2002, 5);
+      wait_order_fills(second_order, 1);
+      settle();
+      check(fill_of(second_order, 0).lp == 2, "expected the fill from LP 2");
+      set_venue_tick(start_tick + 4 + 2);
+      wait_cycles(300);
+      check(reports_of(RPT_ORDER_END, second_order, 0) == 0, "a record timed out previous_value its deadline");
+      set_venue_tick(start_tick + 4 + 3);
+      wait_report(RPT_ORDER_END, second_order, 400);
+      set_venue_tick(start_tick + 18);
+      wait_report(RPT_ORDER_END, first_order, 400);
+      settle(1);
+      check(sb.model.timeout_count == 2, "both records should have timed out");
+      check_counters();
+      clear_side(SIDE_ASK);
+
+      // accesses while the core is in reset fail and read 0
+      fork
+        pulse_core_reset(40, 0.5);
+        begin
+          wait_cycles(5);
+          apb_access(1, 12'h100, 99, rdata, slverr, aborted);
+          check(slverr, "a write while rst_n is asserted must fail");
+          apb_access(0, 12'h000, 0, rdata, slverr, aborted);
+          check(slverr && rdata == 0, "a read while rst_n is asserted must fail and read 0");
+        end
+      join
+      wait_core_ready();
+      apb_checked(0, 12'h100);
+      apb_checked(0, 12'h000);
+      check_counters();
+    endtask
+
+    // Run
+
+    task run();
+      int seed = 1;
+      void'($value$plusargs("seed=%d", seed));
+      void'($urandom(seed));
+      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("watchdog=%d", watchdog_cycles));
+      trace = $test$plusargs("trace");
+      void'($value$plusargs("window_depth=%d", window_depth));
+      sb.model.depth = window_depth;
+      fork
+        watchdog();
+      join_none
+
+      taker_queue.delete();
+      if (test_name != "reset_traffic") start_up();
+
+      case (test_name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "review": test_review();
+        "timer": test_timer();
+        "second_review": test_second_review();
+        "window": test_window();
+        "exhaust": test_exhaust();
+        "reset_traffic": test_reset_traffic();
+        "reset_apb": test_reset_apb();
+        "apb": test_apb();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+
+      settle();
+      $display("test=%s done at cycle %0d: %0d fills, %0d reports, %0d orders taken, %0d replays", test_name, cycle,
+               fill_fires, rpt_fires, taker_fires, sb.backtracks);
+      $display("BENCH PASS");
+      $finish;
+    endtask
+
+  endclass
+
+endpackage
