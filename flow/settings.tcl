@@ -1,0 +1,137 @@
+# Layout settings of llme_slice, by stage
+
+set design_top llme_slice
+
+# Kit
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $kit_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $kit_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $kit_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x64 fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64}
+
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz
+                 OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz
+                 SEQ_${vt}_SS_nldm_220123.lib} {
+    lappend slow_libs $kit_dir/lib/NLDM/asap7sc7p5t_[subst $group]
+  }
+}
+foreach macro $macro_masters {
+  lappend slow_libs $kit_dir/lib/NLDM/$macro.lib
+}
+
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+# As in synthesis: no RVT logic, no flop without a scan twin, and none of the cells that the
+# late kit update bans
+set dont_use_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx*
+  FAx1_* MAJx2_* MAJx3_* AO333x*_* OA333x*_* CKINVDCx5p33_* CKINVDCx6p67_* CKINVDCx9p33_*}
+
+# Floorplan
+# The core is counted as standard-cell plus macro area over core area, with every flop at
+# its scan twin's area, because the swap comes after the floorplan (review finding R9).
+set core_utilization 0.52
+set core_aspect 1.5
+set core_margin 2.16
+
+# Signals on M1 to M7 (cell pins on M1), M8 and M9 for power
+set routing_layers {M2 M7}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Macros
+# Macro corners go on a 2.16 um grid, which is a multiple of the row (0.27), the site
+# (0.054) and the M4 track (0.048), so the macro pins sit on M4 tracks.
+set macro_grid 2.16
+set macro_halo 1.08
+
+# A channel carries every pin's net north past the macro on M3, M5 and M7, and takes
+# the hold buffers of the macro's inputs.
+set channel_vertical_tracks_per_um [expr {1 / 0.036 + 1 / 0.048 + 1 / 0.064}]
+set channel_track_share 0.4
+set hold_buffers_per_input 5
+set hold_buffer_master BUFx2_ASAP7_75t_L
+set channel_cell_density 0.5
+# Row pieces narrower than this beside a macro get no tap
+set channel_min_width 14.04
+
+# Placement of each macro: instance pattern, master, side, and order along that side
+set macro_plan {
+  {*u_fine_wheel*      fakeram7_64x256    south 0}
+  {*u_coarse_wheel*    fakeram7_64x256    south 1}
+  {*u_pending_mem_lo*  fakeram_256x64     south 2}
+  {*u_pending_mem_hi*  fakeram_256x64     south 3}
+  {*u_context_mem_hi*  fakeram7_128x64    north_west 0}
+  {*u_context_mem_lo*  fakeram7_128x64    north_west 1}
+  {*u_report_queue*    fakeregfile_64x64  east 0}
+}
+# The pending-record pair share one address, so they face one channel
+set shared_channels {{u_pending_mem_lo u_pending_mem_hi}}
+# Height of the report queue's lower edge over the core, as a share of the core height
+set report_queue_height 0.25
+
+# Pins
+# Each group: port patterns, edge, and the share of the edge from its start (west or south end)
+set pin_groups {
+  {{taker_*}                               west  0.40 0.60}
+  {{quote_*}                               north 0.00 0.333}
+  {{lpr_*}                                 north 0.333 0.667}
+  {{fill_*}                                north 0.667 1.00}
+  {{rpt_*}                                 east  0.00 1.00}
+  {{apb_* vt_* scan_* test_mode clk rst_n pclk presetn} south 0.00 1.00}
+}
+set pin_min_distance 2
+set pin_corner_avoidance 2.16
+
+# Power grid
+set rail_width 0.018
+# Straps: width, spacing, pitch and offset in um
+set strap_m5 {0.12 0.072 5.4 0.300}
+set strap_m6 {0.288 0.096 5.4 0.513}
+set strap_m7 {0.544 0.352 10.8 2.0}
+set strap_m8 {1.6 1.0 21.6 4.0}
+set strap_m9 {1.6 1.0 21.6 4.0}
+set macro_strap_m5 {0.12 0.072 2.7 1.0}
+set macro_grid_halo 0.54
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+# The platform gives M8 and M9 no resistance, which stops grid analysis (ohm per square)
+set resistance_m8 8.4e-3
+set resistance_m9 8.9e-3
+set tap_distance 25
+
+# Scan
+# Each flop master maps to its scan twin, and flops with Q only also get an inverter on QN
+set scan_twins {
+  DFFHQNx1_ASAP7_75t_R  {SDFHx1_ASAP7_75t_R ""}
+  DFFHQNx2_ASAP7_75t_R  {SDFHx2_ASAP7_75t_R ""}
+  DFFHQNx3_ASAP7_75t_R  {SDFHx3_ASAP7_75t_R ""}
+  DFFHQx4_ASAP7_75t_R   {SDFHx4_ASAP7_75t_R INVx2_ASAP7_75t_R}
+  DFFHQNx1_ASAP7_75t_L  {SDFHx1_ASAP7_75t_L ""}
+  DFFHQNx2_ASAP7_75t_L  {SDFHx2_ASAP7_75t_L ""}
+  DFFHQNx3_ASAP7_75t_L  {SDFHx3_ASAP7_75t_L ""}
+  DFFHQx4_ASAP7_75t_L   {SDFHx4_ASAP7_75t_L INVx2_ASAP7_75t_L}
+  DFFHQNx1_ASAP7_75t_SL {SDFHx1_ASAP7_75t_SL ""}
+  DFFHQNx2_ASAP7_75t_SL {SDFHx2_ASAP7_75t_SL ""}
+  DFFHQNx3_ASAP7_75t_SL {SDFHx3_ASAP7_75t_SL ""}
+  DFFHQx4_ASAP7_75t_SL  {SDFHx4_ASAP7_75t_SL INVx2_ASAP7_75t_SL}
+}
+# Reset and crossing synchronizers stay out of the chains, by instance name
+set sync_patterns {*_sync.* *_sync/* u_core_reset.* u_apb_reset.*}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set core_clock_port clk
+set apb_clock_port pclk
+set core_chain_count 15
+
+# Global placement
+set place_density 0.62
+set place_seed 1
+
+# Repair
+# Setup slack kept in hand at placement, in ps, for the tree and the late kit's wires
+set setup_margin 30
