@@ -1,0 +1,158 @@
+# Implementation of llme_slice: synthesis, layout, equivalence and sign-off
+
+DESIGN := llme_slice
+TOP := llme_slice
+VARIANT ?= base
+THREADS ?= 8
+# The window depth is the RTL's own default, so every netlist matches the RTL that sign-off reads
+WINDOW_DEPTH := $(shell sed -n 's/.*parameter int WINDOW_DEPTH = \([0-9]*\).*/\1/p' rtl/llme_slice.sv)
+
+BUILD_DIR := build/$(VARIANT)
+SDC_FUNC := constraints/$(DESIGN).func.sdc
+SDC_SHIFT := constraints/$(DESIGN).shift.sdc
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+.DEFAULT_GOAL := synth
+.PHONY: synth place equiv early check model ci signoff kit FORCE
+FORCE:
+
+include tools/tools.mk
+
+# A stage reruns only when the content of its inputs changes. Its stamp holds the sums of its input
+# files and its settings, and is rewritten only when they differ from the last run.
+# Usage in a recipe: $(call content_stamp,FILES,SETTINGS)
+define content_stamp
+@mkdir -p $(@D)
+@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# RTL, as listed in design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Kit
+# Run-time copies of the installed ASAP7 Liberty, unpacked, at the slow corner for synthesis
+FLOW_HOME ?= /opt/orfs/flow
+KIT_SOURCE := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_DIR := build/kit
+kit_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(KIT_DIR)/asap7sc7p5t_,SIMPLE_$(vt)_$(1)_nldm_211120.lib \
+	INVBUF_$(vt)_$(1)_nldm_220122.lib AO_$(vt)_$(1)_nldm_211120.lib OA_$(vt)_$(1)_nldm_211120.lib \
+	SEQ_$(vt)_$(1)_nldm_220123.lib))
+SLOW_LIBS := $(call kit_libs,SS)
+MACRO_LIBS := $(addprefix $(KIT_SOURCE)/,fakeram_256x64.lib fakeram7_128x64.lib fakeram7_64x256.lib fakeregfile_64x64.lib)
+
+kit: $(SLOW_LIBS)
+
+$(KIT_DIR)/%.lib: $(KIT_SOURCE)/%.lib.gz
+	@mkdir -p $(@D)
+	gzip -dc $< > $@.tmp && mv -f $@.tmp $@
+
+$(KIT_DIR)/%.lib: $(KIT_SOURCE)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Cells
+# The late kit update bans these, so no stage uses them from the start.
+LATE_BANNED_CELLS := FAx1_* HAxp5_* MAJx2_* MAJx3_* MAJIxp5_* AOI333xp33_* OAI333xp33_* AO333x*_* OA333x*_* \
+	INVxp33_* INVxp67_* HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_* CKINVDCx5p33_* CKINVDCx6p67_* CKINVDCx9p33_*
+
+# Synthesis maps to LVT and SLVT flops that have a scan twin (SDFHx1 to x3), and leaves the scan
+# flops themselves to the layout's swap. RVT stays readable for the port drivers of the SDC.
+SYNTH_DONT_USE := *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF* $(LATE_BANNED_CELLS)
+
+# Synthesis
+SYNTH_DIR := $(BUILD_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_SETTINGS := top=$(TOP) window_depth=$(WINDOW_DEPTH) threads=$(THREADS) dont_use=$(SYNTH_DONT_USE) $(TOOL_VERSIONS)
+SYNTH_ENV := TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) THREADS=$(THREADS) \
+	WINDOW_DEPTH=$(WINDOW_DEPTH) SDC_FUNC=$(SDC_FUNC) SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	DONT_USE_CELLS="$(SYNTH_DONT_USE)" RTL_FILES="$(RTL_FILES)"
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: design.json $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SLOW_LIBS) $(MACRO_LIBS) FORCE
+	$(call content_stamp,design.json $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SLOW_LIBS) $(MACRO_LIBS),$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synthesis of $(TOP), WINDOW_DEPTH $(WINDOW_DEPTH), log in $(SYNTH_DIR)/synth.log"
+	@$(SYNTH_ENV) $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	tclsh scripts/slvt_share.tcl $@ 100 > $(SYNTH_DIR)/slvt.txt
+	@head -4 $(SYNTH_DIR)/results.txt; cat $(SYNTH_DIR)/slvt.txt
+
+# Layout, floorplan to detailed placement
+# flow/layout.mk reads BUILD_DIR, THREADS, SYNTH_NETLIST, SDC_FUNC, SDC_SHIFT and PNR, and writes each
+# stage to $(LAYOUT_DIR)/STAGE.odb, with a DEF and a Verilog netlist for the stages that others read.
+include flow/layout.mk
+
+place: layout
+
+# The stage that equivalence and the early sign-off read; CI stops at global placement.
+LAYOUT_LAST ?= 7_detail_place
+
+# Equivalence
+EQUIV_DIR := $(BUILD_DIR)/equiv
+EQUIV_NETLIST := $(LAYOUT_DIR)/$(LAYOUT_LAST).v
+EQUIV_ENV := TOP=$(TOP) WINDOW_DEPTH=$(WINDOW_DEPTH) RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SLOW_LIBS)" \
+	MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) EQUIV_WALL_SECONDS=$(EQUIV_WALL_SECONDS)
+EQUIV_INPUTS := design.json $(RTL_FILES) tools/equiv.sh tools/equiv_job.yaml scripts/remove_ports.tcl \
+	$(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_NETLIST)
+
+equiv: $(EQUIV_DIR)/pass
+
+$(EQUIV_DIR)/inputs.sha256: $(EQUIV_INPUTS) $(LAYOUT_DIR)/$(LAYOUT_LAST).odb FORCE
+	$(call content_stamp,$(EQUIV_INPUTS) $(EQUIV_NETLIST),window_depth=$(WINDOW_DEPTH) threads=$(THREADS) $(TOOL_VERSIONS))
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
+	@rm -f $@
+	@echo "equivalence of $(EQUIV_NETLIST) with the RTL, log in $(EQUIV_DIR)/equiv.log"
+	@$(EQUIV_ENV) $(EQUIV_CMD) $(EQUIV_NETLIST) $(EQUIV_DIR) > $(EQUIV_DIR)/equiv.log 2>&1 \
+		|| { tail -20 $(EQUIV_DIR)/equiv.log; exit 1; }
+	@tail -1 $(EQUIV_DIR)/equiv.log
+	@touch $@
+
+# Early sign-off: constraints and taps of the placed design
+EARLY_DIR := $(BUILD_DIR)/early
+EARLY_DEF := $(LAYOUT_DIR)/$(LAYOUT_LAST).def
+EARLY_INPUTS := $(SIGNOFF_CONFIG) signoff/$(DESIGN).limits.toml design.json $(SDC_FUNC) $(SDC_SHIFT)
+
+early: $(EARLY_DIR)/pass
+
+$(EARLY_DIR)/inputs.sha256: $(EARLY_INPUTS) $(LAYOUT_DIR)/$(LAYOUT_LAST).odb FORCE
+	$(call content_stamp,$(EARLY_INPUTS) $(EARLY_DEF),variant=$(VARIANT))
+
+$(EARLY_DIR)/pass: $(EARLY_DIR)/inputs.sha256
+	@rm -f $@
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $(EARLY_DEF) > $(EARLY_DIR)/early.log 2>&1 \
+		|| { tail -30 $(EARLY_DIR)/early.log; exit 1; }
+	@tail -1 $(EARLY_DIR)/early.log
+	@touch $@
+
+# Floorplan and scan targets of the placed design
+check: layout-check
+
+# Protocol models, outside CI
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model/model.mk is missing" >&2; exit 1
+endif
+
+# What CI runs on every landing
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) synth
+	$(MAKE) layout-6_global_place
+	$(MAKE) equiv early LAYOUT_LAST=6_global_place
+	$(MAKE) check
+
+# Sign-off from a clean checkout: every level to GDS, the late kit by ECO, then the checks
+signoff:
+	$(MAKE) synth place
+	$(MAKE) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG)
+	tclsh scripts/slvt_share.tcl $(LAYOUT_DIR)/final.v
+	$(MAKE) eco VARIANT=late
+	signoff run $(SIGNOFF_CONFIG) -D variant=late
+	tclsh scripts/slvt_share.tcl build/late/layout/final.v
