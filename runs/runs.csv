@@ -1,0 +1,3 @@
+run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,note
+synth-01,2026-12-22,7b42935,synthesis,-166,-100489,,,,17634,WINDOW_DEPTH 32; 102174 cells; estimate by fan-out wires before repair
+place-01,2026-12-22,96235b1,detailed placement,-108.2,-1947.1,-6.4,,,36786,WINDOW_DEPTH 32; ideal clocks; every failing path from the pending record read data
