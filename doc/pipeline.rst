@@ -157,19 +157,30 @@ result to fit the two buffer entries. It also requires the free places of queue 
 together to cover the same worst cases, which matters when ``rpt_ready`` is low and the queue
 fills.
 
-A sweep whose fill is still in flight is passed over while any other event qualifies, because
-that fill may end the sweep. When nothing else qualifies it is granted again, and squashed if the
-fill before it ended the sweep.
+Two kinds of event in flight can end a sweep before its next fill is prepared: the sweep's own
+fill, and a reject or timeout whose order turns out to be the sweep's (which is only known once the
+record is read). While either is in flight, the sweeps concerned are passed over if any other
+event qualifies. For a reject or timeout that means every sweep. When nothing else qualifies, a
+sweep is granted anyway and is squashed if the slot before ended it. A timeout is passed over in
+the same way while a response in flight names its pending id, since that response may close it.
 
 Sweeps
 ------
 
 The sweep table has four entries. A new order is granted together with its first fill and takes
 the lowest free entry at the grant edge, so the order waits at the taker port while the table is
-full. A reject or timeout whose order has no running sweep takes an entry in its phase B; the
+full. A reject or timeout whose order has no running sweep takes an entry in its phase B, and the
 arbiter keeps one entry for every such event in flight. A sweep ends after its fourth fill, when
-its order's remaining lots reach 0, or when its lookup finds no eligible entry; the entry is then
-freed, and the order ends too if it has no open record.
+its order's remaining lots reach 0, or when no eligible entry is left. The entry is then freed, and
+the order ends too if it has no open record.
+
+A fill's lookup also tells whether the window holds another eligible entry (``r_more``), so a sweep
+normally ends with its last successful fill rather than with a lookup that finds nothing. In phase
+A the window registers the second match of the best lookup (entry with lots whose LP is not
+excluded) as a one-hot vector. In phase B, when the window's price mux and limit comparator are
+otherwise idle, they test that entry's price against the limit. Because prices fall in rank order,
+a second entry that fails the limit means that no entry behind it can pass. Only the first lookup
+of a new sweep (a new order, or a rematch after a reject or timeout) can still find nothing.
 
 A reject or timeout on a sweeping order joins the sweep: the lots are added, the LP is excluded,
 and the count of fills restarts at 0. When the returning LP is the fourth excluded one, the
@@ -196,6 +207,11 @@ ahead of the next tick:
   or the next one, and otherwise to its coarse slot. The target is chosen when the insert is
   merged, not when it was queued.
 
+Due ids are offered round robin. The search for the next candidate starts one past the id last
+timed out and wraps round, so once an id is due, every other id is timed out at most once before
+it. The candidate is taken from the registered due mask, and is withdrawn for one cycle if a
+response closes it at that edge.
+
 An expiry waits while any queued insert has the same fine slot, and every wheel access goes
 through the merge register, so no bit lands in a slot after that slot was read. A fill that read
 the old target reaches the queue at the same edge as the target moves, so it is always queued
@@ -203,6 +219,16 @@ before the expiry of the new tick looks at the queue.
 
 Each wheel slot has an occupancy flag. An empty fine slot is expired without a memory access and
 an empty coarse slot is cascaded at once, which keeps a catch-up at one cycle a tick.
+
+The timeout bound follows from these rules. With the timer in step with venue time, the expiry of
+tick *D* starts at most 32 cycles after the target reaches *D* (eight queued inserts of four cycles
+each) and sets the due bits five cycles later. The candidate register adds two cycles. Ahead of a
+due id there are then at most 255 other timeouts. The arbiter serves its five request classes
+round robin, so a qualifying timeout is granted within five slots, and each timeout takes at most
+ten cycles. A record therefore times out at most 2,600 cycles (2.9 us) after the slice reaches its
+deadline tick, provided that the report buffer has room for two reports and a sweep entry is free
+whenever a timeout is up for grant. For example, with 40 ids due in one tick the last of them is
+granted within 400 cycles of the expiry.
 
 Fills are granted only while the target tick is in the same coarse period as the next tick to
 process (or the timer is caught up). Without this rule a fill made while the timer lags could get
@@ -224,9 +250,14 @@ RETURN_DROPPED carries the record's fields and its order id.
 Rate
 ----
 
-The arbiter grants an event in every slot while one qualifies. A slot that completes no event
-arises in three cases: a fill whose lookup finds no eligible entry (the sweep's end), a fill
-squashed behind the end of its own sweep, and a timeout whose id was closed by a response in the
-slot before. The first is the common one: a workload whose orders often ask for more lots than
-the window holds within their limits loses one slot per such sweep, while marketable orders
-against a deep window lose almost none.
+The arbiter grants an event in every slot while one qualifies, and every granted slot completes
+an event, except in two cases:
+
+- the first lookup of a new sweep finds no eligible entry;
+- a sweep is granted when nothing else qualifies, and the slot before ended it (squashed fill).
+
+The second only happens when no other event is waiting, so it costs no rate, and the first is part
+of a new order's or a rematch's own work. A timeout that a response in flight may close is not
+granted at all, so it never takes a slot for nothing. A steady mix of quote updates, LP responses
+with rejects and marketable orders against a full window at depth 24 therefore completes one event
+in every slot.

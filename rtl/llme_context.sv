@@ -52,6 +52,7 @@ module llme_context
     .WIDTH(NUM_CONTEXTS)
   ) u_free_context (
     .bits(~in_use),
+    .start('0),
     .found(free_found),
     .index(free_index)
   );

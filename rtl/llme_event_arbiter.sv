@@ -149,9 +149,9 @@ module llme_event_arbiter
   logic quote_ok;
   logic response_ok;
   logic timeout_ok;
-  logic [SWEEPS-1:0] recent_sweep;
+  logic [SWEEPS-1:0] sweep_waits;
   logic [SWEEPS-1:0] sweep_ready;
-  logic [SWEEPS-1:0] sweep_again;
+  logic [SWEEPS-1:0] sweep_candidate;
   logic sweep_ok;
   logic order_ok;
   logic [CLASSES-1:0] request;
@@ -166,21 +166,33 @@ module llme_event_arbiter
     end
   end
 
+  // A timeout whose id a response in flight names may be closed by it, so it waits a slot.
+  logic response_in_flight;
+  logic timeout_answered;
+
+  assign response_in_flight = grant_valid & ((grant_kind == EVENT_ACCEPT) | (grant_kind == EVENT_REJECT));
+  assign timeout_answered = response_in_flight & (grant_id == timeout_id);
+
   assign quote_ok = quote_valid & ((quote_kind == EVENT_QUOTE_PULL) | report_ok_one);
   assign response_ok = response_valid & report_ok_two & (response_accept | sweep_room);
-  assign timeout_ok = timeout_valid & report_ok_two & sweep_room;
+  assign timeout_ok = timeout_valid & report_ok_two & sweep_room & ~timeout_answered;
 
-  // A sweep whose fill is still in phase A may be ending, so it waits a slot unless nothing else
-  // is waiting.
+  // A sweep whose fill is still in flight may be ending, and any sweep may be stopped by a reject
+  // or timeout in flight, whose order is not known until its record is read. Such sweeps wait a
+  // slot while anything else can go, and are granted anyway when nothing else can, to be squashed
+  // if they did end.
   always_comb begin
-    recent_sweep = '0;
+    sweep_waits = '0;
     if (fill_in_flight) begin
-      recent_sweep[grant_sweep] = 1'b1;
+      sweep_waits[grant_sweep] = 1'b1;
+    end
+    if (return_in_flight) begin
+      sweep_waits = '1;
     end
   end
 
-  assign sweep_ready = sweep_valid & ~recent_sweep;
-  assign sweep_again = sweep_valid & recent_sweep;
+  assign sweep_ready = sweep_valid & ~sweep_waits;
+  assign sweep_candidate = (|sweep_ready) ? sweep_ready : sweep_valid;
   assign sweep_ok = fill_room & (|sweep_ready);
   assign order_ok = order_valid
                   & (order_error ? report_ok_one : (fill_room & context_free_valid & sweep_room));
@@ -216,14 +228,14 @@ module llme_event_arbiter
     chosen_sweep = last_sweep;
     for (int step = SWEEPS; step >= 1; step--) begin
       for (int candidate = 0; candidate < SWEEPS; candidate++) begin
-        if (candidate == (int'(last_sweep) + step) % SWEEPS && sweep_ready[candidate]) begin
+        if (candidate == (int'(last_sweep) + step) % SWEEPS && sweep_candidate[candidate]) begin
           chosen_sweep = SWEEP_W'(candidate);
         end
       end
     end
   end
 
-  assign repeat_sweep = ~chosen_any & fill_room & (|sweep_again);
+  assign repeat_sweep = ~chosen_any & fill_room & (|sweep_valid);
 
   // Grant decision, taken in A cycles only
   logic deciding;
@@ -269,7 +281,7 @@ module llme_event_arbiter
       if (grant_now && chosen_any) begin
         last_class <= chosen_class;
       end
-      if (grant_now && chosen_any && chosen_class == 3'(CLASS_SWEEP)) begin
+      if (grant_now && (repeat_sweep || chosen_class == 3'(CLASS_SWEEP))) begin
         last_sweep <= chosen_sweep;
       end
     end
@@ -293,7 +305,7 @@ module llme_event_arbiter
       end
       if (chosen_any && chosen_class == 3'(CLASS_ORDER)) begin
         grant_sweep <= sweep_free_index;
-      end else if (chosen_any) begin
+      end else begin
         grant_sweep <= chosen_sweep;
       end
     end

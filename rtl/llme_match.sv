@@ -57,12 +57,17 @@ module llme_match
   output logic [EXCLUDE_SLOTS*LP_W-1:0] win_a_exclude_lp,
 
   // Window phase A results
+  // Only the fields that the fill and the reports use are read.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic bid_hit,
   input  logic [DEPTH-1:0] bid_hit_onehot,
   input  window_entry_t bid_hit_entry,
+  input  logic bid_more,
   input  logic ask_hit,
   input  logic [DEPTH-1:0] ask_hit_onehot,
   input  window_entry_t ask_hit_entry,
+  input  logic ask_more,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Window phase B
   output logic bid_b_valid,
@@ -73,12 +78,14 @@ module llme_match
   output window_entry_t win_b_entry,
 
   // Window phase B results
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic bid_dropped,
   input  logic bid_evicted,
   input  window_entry_t bid_evicted_entry,
   input  logic ask_dropped,
   input  logic ask_evicted,
   input  window_entry_t ask_evicted_entry,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Pending records
   output logic record_read_valid,
@@ -422,7 +429,10 @@ module llme_match
   logic [LP_W-1:0] hit_lp;
   logic [TIER_W-1:0] hit_tier;
 
+  logic more;
+
   assign hit = slot_b_side ? ask_hit : bid_hit;
+  assign more = slot_b_side ? ask_more : bid_more;
   assign hit_onehot = slot_b_side ? ask_hit_onehot : bid_hit_onehot;
   assign hit_price = slot_b_side ? ask_hit_entry.price : bid_hit_entry.price;
   assign hit_arrival = slot_b_side ? ask_hit_entry.arrival : bid_hit_entry.arrival;
@@ -514,7 +524,7 @@ module llme_match
 
   assign fill_left = fill_remaining - fill_qty;
   assign fill_number = sweep_fills[slot_b_sweep] + 1'b1;
-  assign fill_continues = ~fill_whole_order & (fill_number != 3'(FILLS_PER_SWEEP));
+  assign fill_continues = ~fill_whole_order & (fill_number != 3'(FILLS_PER_SWEEP)) & more;
 
   always_comb begin
     fill_context = '0;

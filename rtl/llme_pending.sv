@@ -72,6 +72,7 @@ module llme_pending
     .WIDTH(NUM_PENDING)
   ) u_free_id (
     .bits(free_mask),
+    .start('0),
     .found(free_found),
     .index(free_index)
   );

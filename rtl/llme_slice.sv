@@ -44,7 +44,9 @@ module llme_slice
 
   input  logic scan_en,
   input  logic test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0] scan_out
 );
 
@@ -299,12 +301,14 @@ module llme_slice
   logic bid_hit;
   logic [WINDOW_DEPTH-1:0] bid_hit_onehot;
   window_entry_t bid_hit_entry;
+  logic bid_more;
   logic bid_dropped;
   logic bid_evicted;
   window_entry_t bid_evicted_entry;
   logic ask_hit;
   logic [WINDOW_DEPTH-1:0] ask_hit_onehot;
   window_entry_t ask_hit_entry;
+  logic ask_more;
   logic ask_dropped;
   logic ask_evicted;
   window_entry_t ask_evicted_entry;
@@ -329,7 +333,7 @@ module llme_slice
     .r_hit(bid_hit),
     .r_hit_onehot(bid_hit_onehot),
     .r_hit_entry(bid_hit_entry),
-    .r_full(),
+    .r_more(bid_more),
     .b_valid(bid_b_valid),
     .b_op(win_b_op),
     .b_onehot(win_b_onehot),
@@ -360,7 +364,7 @@ module llme_slice
     .r_hit(ask_hit),
     .r_hit_onehot(ask_hit_onehot),
     .r_hit_entry(ask_hit_entry),
-    .r_full(),
+    .r_more(ask_more),
     .b_valid(ask_b_valid),
     .b_op(win_b_op),
     .b_onehot(win_b_onehot),
@@ -446,9 +450,11 @@ module llme_slice
     .bid_hit(bid_hit),
     .bid_hit_onehot(bid_hit_onehot),
     .bid_hit_entry(bid_hit_entry),
+    .bid_more(bid_more),
     .ask_hit(ask_hit),
     .ask_hit_onehot(ask_hit_onehot),
     .ask_hit_entry(ask_hit_entry),
+    .ask_more(ask_more),
     .bid_b_valid(bid_b_valid),
     .ask_b_valid(ask_b_valid),
     .win_b_op(win_b_op),

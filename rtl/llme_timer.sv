@@ -637,22 +637,38 @@ module llme_timer
     end
   end
 
-  // The candidate comes from the registered mask, less this cycle's clears, to keep the expiry
-  // compare off the find-first path. A newly due id is offered a cycle later.
+  // Timeout candidate
+  // The search starts one past the id last taken and wraps round, so a due id waits for at most
+  // one timeout of every other id. It reads the registered mask only, which keeps the grant off
+  // this path. A candidate that a response closes at this edge is withdrawn for a cycle instead.
+  logic [PENDING_ID_W-1:0] due_start;
+  logic candidate_closed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      due_start <= '0;
+    end else if (timeout_take) begin
+      due_start <= timeout_id + 1'b1;
+    end
+  end
+
   llme_find_first #(
     .WIDTH(NUM_PENDING)
   ) u_due_first (
-    .bits(due & ~due_clear),
+    .bits(due),
+    .start(due_start),
     .found(due_found),
     .index(due_first)
   );
+
+  assign candidate_closed = close_valid & (close_id == due_first);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       timeout_valid <= 1'b0;
       timeout_id <= '0;
     end else begin
-      timeout_valid <= due_found;
+      timeout_valid <= due_found & ~timeout_take & ~candidate_closed;
       timeout_id <= due_first;
     end
   end

@@ -28,7 +28,9 @@ module llme_window
   output logic r_hit,
   output logic [DEPTH-1:0] r_hit_onehot,
   output window_entry_t r_hit_entry,
-  output logic r_full,
+
+  // Whether a best lookup left another eligible entry, valid in the phase B cycle
+  output logic r_more,
 
   // Phase B: change the window
   input  logic b_valid,
@@ -236,16 +238,43 @@ module llme_window
   assign a_first = a_match & ~(a_prefix << 1);
   assign b_prefix = prefix_or(b_onehot);
 
+  // Second match of a best lookup
+  // The register is cleared at the end of every B cycle, because no lookup runs then, so it is
+  // nonzero only in the B cycle after a best lookup.
+  logic [DEPTH-1:0] a_rest;
+  logic [DEPTH-1:0] a_second;
+  logic [DEPTH-1:0] second_onehot;
+
+  assign a_rest = a_match & (a_prefix << 1);
+  assign a_second = a_rest & ~(prefix_or(a_rest) << 1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_onehot <= '0;
+    end else begin
+      second_onehot <= a_second & {DEPTH{find_best}};
+    end
+  end
+
   // Delete shift
   assign shift_up = ({DEPTH{a_shift_enable}} & a_prefix) | ({DEPTH{b_deleting}} & b_prefix);
 
   // Found entry, before any deletion
+  // In the B cycle the price mux and the limit comparator are idle, so they test the second match
+  // instead. That tells whether the sweep can go on after this fill.
   window_entry_t hit_entry;
+  logic [DEPTH-1:0] price_select;
+
+  assign price_select = a_first | second_onehot;
 
   always_comb begin
     hit_entry = '0;
     for (int index = 0; index < DEPTH; index++) begin
       hit_entry = window_entry_t'(hit_entry | ({ENTRY_W{a_first[index]}} & entries[index]));
+    end
+    hit_entry.price = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      hit_entry.price = hit_entry.price | ({PRICE_W{price_select[index]}} & entries[index].price);
     end
   end
 
@@ -263,6 +292,7 @@ module llme_window
   end
 
   assign a_found = ~find_best | meets_limit;
+  assign r_more = (|second_onehot) & meets_limit;
 
   // Phase A result
   always_ff @(posedge clk) begin
@@ -280,6 +310,8 @@ module llme_window
 
   // Taken straight from the last place, so in the phase B cycle it already counts a phase A
   // deletion.
+  logic r_full;
+
   assign r_full = entries[DEPTH-1].valid;
 
   // Phase B result
