@@ -144,8 +144,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 	$(MAKE) synth
 	$(MAKE) layout-6_global_place
-	$(MAKE) equiv early LAYOUT_LAST=6_global_place
-	$(MAKE) check
+	$(MAKE) equiv early check LAYOUT_LAST=6_global_place
 
 # Sign-off from a clean checkout: every level to GDS, the late kit by ECO, then the checks
 signoff:
