@@ -18,15 +18,17 @@ An event granted for slot N touches the pipeline in four cycles. Names below are
 cycle       stage            work
 ==========  ===============  ===============================================================
 A of N-1    grant            the arbiter picks the event and registers it (``grant_*``) at the
-                             end of the cycle; the ingress unit, the due mask and the id and
-                             context allocators see the grant at the same edge
-B of N-1    prepare          the record read starts (responses, timeouts, fills); the
+                             end of the cycle; the record read goes out in this same cycle,
+                             addressed by the id being granted; the ingress unit, the due mask
+                             and the id and context allocators see the grant at the same edge
+B of N-1    prepare          the record arrives and is registered with the forwarded writes;
+                             the context read starts with the record's context id; the
                              window's phase A operands are registered (``win_a_*``)
-A of N      phase A          the window looks up; the record arrives and the stale check is
-                             made; the context read starts with the record's context id
-B of N      phase B          the window changes; the context arrives; every other change of
-                             the event is registered at the end of the cycle: record write,
-                             context write, sweep table, id masks, deadline insert, fill
+A of N      phase A          the window looks up with the registered record; the stale check
+                             is made; the context arrives and is registered
+B of N      phase B          the window changes; every other change of the event is
+                             registered at the end of the cycle: record write, context
+                             write, sweep table, id masks, deadline insert, fill
 A of N+1    report           the window's insert result arrives; up to two reports go to the
                              report unit at the end of the cycle
 ==========  ===============  ===============================================================
@@ -65,28 +67,37 @@ both sides, so at most one side can hit.
 Memory schedule and forwarding
 ------------------------------
 
-Both memories that events share have one read cycle and one write cycle in every slot, and each holds its
-write in a register for one slot and forwards it into the next slot's read when the ids match.
-These two forwards are the only bypasses in the engine.
+Both memories that events share have one read cycle and one write cycle in every slot. Each
+holds a slot's write in a register and stores it one slot later, and the read data is registered
+before any logic compares it, with the newer writes forwarded into that register when the ids
+match. These forwards are the only bypasses in the engine.
 
-================  ==========  ===========  =======================================  ==========
-memory            read        data         write (held from the end of phase B)      forward
-================  ==========  ===========  =======================================  ==========
-pending records   B of N-1    A of N       A of N+1                                  in A of N+1
-taker contexts    A of N      B of N       B of N+1                                  in B of N+1
-================  ==========  ===========  =======================================  ==========
+================  ==========  ==============  =============================  ===================
+memory            read        registered      write (held from the end of    forwarded into the
+                              at the end of   phase B of N)                  read of slot N+1
+================  ==========  ==============  =============================  ===================
+pending records   A of N-1    B of N-1        B of N+1                       writes of N-1, N
+taker contexts    B of N-1    A of N          A of N+1                       write of N
+================  ==========  ==============  =============================  ===================
 
-Note that the context is read one cycle later than the record, because its address (the
-record's context id) only arrives with the record. The window's key for a response also comes
-straight from the record read, so the find-equal compare starts from the memory output.
+The record read goes out in the grant cycle, so the registered record is ready when phase A
+starts and the window's find-equal compare starts from a flip-flop. The cost is that the read
+address comes from the arbiter's choice in the same cycle (``record_read_id``), and that two
+writes can be newer than the memory word: slot N-1's is still held (it is stored in the same B
+cycle that the read data arrives in) and slot N's is only being formed in that cycle. Slot N's
+write wins when both name the id. The context is read in the B cycle of the record's arrival,
+addressed by the record's context id on its way into the record register, and the context is
+registered at the end of phase A, so phase B works only from flip-flops. Only the held write of
+the slot before can be newer than a context word.
 
 Two cases that the forwards cover, both from the design review's finding R1:
 
 - Id 17 is freed, refilled in slot N with generation 5, and a late response with tag (17, 4)
-  arrives in slot N+1. Its record read sees the old record in memory, but the held write of slot
-  N names id 17, so the new record is forwarded and the response is stale.
+  arrives in slot N+1. Its record read went out before slot N's write was formed, but that write
+  names id 17, so the new record is forwarded into the register and the response is stale. Had
+  the refill been in slot N-1, its held write would be forwarded the same way.
 - An accept in slot N+1 on an order whose fill was made in slot N reads that order's context
-  before the fill's write lands; the held write is forwarded, so the open-record count includes
+  before the fill's write lands. The held write is forwarded, so the open-record count includes
   the fill.
 
 Other state that later slots must see is in flip-flops and is forwarded where a slot's operands
@@ -109,9 +120,10 @@ arbiter             phase, grant registers, round-robin pointers over the five r
                     over the sweeps
 match               slot stage registers, arrival counter (48 bits), sweep table (4 entries),
                     fill buffer (3 places, place 0 is the fill port register)
-pending             record memory and its held write, live mask, claimed mask, used mask,
-                    next free id (registered)
-context             context memory and its held write, in-use mask, next free context
+pending             record memory, its held write and the registered record, live mask,
+                    claimed mask, used mask, next free id (registered)
+context             context memory, its held write and the registered context, in-use mask,
+                    next free context
 timer               venue time sample, target tick, next tick, insert queue (8 entries),
                     deadline per id (12 bits), merge register, cascade word, occupancy flags
                     of both wheels, due mask, timeout candidate
@@ -246,6 +258,28 @@ RETURN_DROPPED), then the event's own (FILL, STALE, QUOTE_ERROR, ORDER_ERROR), t
 A report's time field is filled in by the report unit when the report is taken. Fields that a
 report kind does not name are 0; ORDER_END carries the order id and the unfilled lots, and
 RETURN_DROPPED carries the record's fields and its order id.
+
+Resets and port gates
+---------------------
+
+The core flops reset synchronously from ``u_core_reset``. The five port gates (``taker_ready``,
+``quote_ready``, ``lpr_ready``, ``fill_valid`` and ``rpt_valid``) are ANDed with the output of a
+second synchronizer, ``u_port_reset_sync``, which has the same input and the same ``test_mode``
+bypass. Its output drives those five gates and nothing else, so it can be placed near the port
+pins. The core reset net reaches every flop of the slice from the reset pin on the south edge,
+while the taker pins are on the west edge, and the taker port leaves its ready only about 355 ps
+inside the block. A ready gated by that large net would spend most of it on the net alone.
+
+The two synchronizers can release one cycle apart. That is harmless in either order, because the
+readies stay low until ``core_ready`` rises 64 cycles after the core's release, and the fill and
+report valids come from flops that the core reset has cleared.
+
+Window delete
+-------------
+
+A lookup that deletes in phase A is always a live or pull lookup, so the window builds the delete's
+shift selects from a prefix of those matches alone. A response's find-equal match, which compares
+the 72-bit record key in every entry, feeds only the lookup result and never the shift muxes.
 
 Rate
 ----

@@ -1,7 +1,8 @@
 // Taker contexts and their allocation.
-// A context is read in the A cycle of the slot that needs it, once the record has named it, and
-// written in the B cycle of the slot after. The write is held in a register meanwhile and
-// forwarded into the next slot's read when the context ids match.
+// A context is read in the B cycle before the slot that needs it, addressed by the record as it
+// leaves the record memory, and registered at the end of the next A cycle. A slot's write is held
+// and stored in the A cycle after the slot, so only the slot just before can be newer than the
+// memory word, and it is forwarded from the held register.
 module llme_context
   import llme_pkg::*;
 (
@@ -10,12 +11,12 @@ module llme_context
   input  logic scan_en,
   input  logic phase_b,
 
-  // Read, started in an A cycle, data in the B cycle
+  // Read, started in a B cycle, registered context from the next B cycle
   input  logic read_valid,
   input  logic [CONTEXT_ID_W-1:0] read_id,
   output taker_context_t read_context,
 
-  // Write, given at the end of a B cycle and stored in the next B cycle
+  // Write, given at the end of a B cycle and stored in the next A cycle
   input  logic write_valid,
   input  logic [CONTEXT_ID_W-1:0] write_id,
   input  taker_context_t write_context,
@@ -94,14 +95,14 @@ module llme_context
     held_context <= write_context;
   end
 
-  // Memory port
+  // Memory port, reads in B cycles and writes in A cycles
   logic memory_write;
   logic memory_enable;
   logic [CONTEXT_ID_W-1:0] memory_address;
   logic [63:0] read_low;
   logic [63:0] read_high;
 
-  assign memory_write = held_valid & phase_b;
+  assign memory_write = held_valid & ~phase_b;
   assign memory_enable = read_valid | memory_write;
   assign memory_address = memory_write ? held_id : read_id;
 
@@ -132,10 +133,17 @@ module llme_context
     end
   end
 
-  assign read_context = (held_valid && (held_id == read_id_q)) ? held_context
-                                                               : taker_context_t'({read_high, read_low});
+  always_ff @(posedge clk) begin
+    if (!phase_b) begin
+      if (held_valid && (held_id == read_id_q)) begin
+        read_context <= held_context;
+      end else begin
+        read_context <= taker_context_t'({read_high, read_low});
+      end
+    end
+  end
 
-  // Reads only in A cycles
-  read_in_phase_a: assert property (@(posedge clk) disable iff (rst) !(read_valid && phase_b));
+  // Reads only in B cycles
+  read_in_phase_b: assert property (@(posedge clk) disable iff (rst) !(read_valid && !phase_b));
 
 endmodule

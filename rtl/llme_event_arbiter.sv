@@ -64,6 +64,10 @@ module llme_event_arbiter
   input  logic [1:0] report_level,
   input  logic [5:0] report_free,
 
+  // Record read for the event being granted, in the A cycle of the grant
+  output logic record_read_valid,
+  output logic [PENDING_ID_W-1:0] record_read_id,
+
   // Grant, valid from the end of the A cycle until the next grant
   output logic grant_valid,
   output event_kind_t grant_kind,
@@ -266,6 +270,25 @@ module llme_event_arbiter
   assign context_allocate = intake;
   assign id_claim = grant_now & (kind_now == EVENT_FILL);
 
+  // Pending id of the event
+  // The record is read in the grant cycle itself, so that it is registered before phase A. The
+  // id mux therefore drives the memory address directly and must stay shallow.
+  logic [PENDING_ID_W-1:0] id_now;
+
+  always_comb begin
+    if (kind_now == EVENT_FILL) begin
+      id_now = id_free;
+    end else if (chosen_class == 3'(CLASS_TIMEOUT)) begin
+      id_now = timeout_id;
+    end else begin
+      id_now = response_id;
+    end
+  end
+
+  assign record_read_valid = grant_now & ((kind_now == EVENT_FILL) | (kind_now == EVENT_ACCEPT)
+                                          | (kind_now == EVENT_REJECT) | (kind_now == EVENT_TIMEOUT));
+  assign record_read_id = id_now;
+
   // Grant registers
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -296,13 +319,7 @@ module llme_event_arbiter
       grant_qty <= quote_qty;
       grant_generation <= response_generation;
       grant_order_id <= order_id;
-      if (kind_now == EVENT_FILL) begin
-        grant_id <= id_free;
-      end else if (chosen_class == 3'(CLASS_TIMEOUT)) begin
-        grant_id <= timeout_id;
-      end else begin
-        grant_id <= response_id;
-      end
+      grant_id <= id_now;
       if (chosen_any && chosen_class == 3'(CLASS_ORDER)) begin
         grant_sweep <= sweep_free_index;
       end else begin

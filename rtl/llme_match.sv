@@ -87,9 +87,7 @@ module llme_match
   input  window_entry_t ask_evicted_entry,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Pending records
-  output logic record_read_valid,
-  output logic [PENDING_ID_W-1:0] record_read_id,
+  // Pending records, the record registered from the A cycle of its slot
   input  pending_record_t record_read,
   input  logic record_read_used,
   output logic record_write_valid,
@@ -103,9 +101,8 @@ module llme_match
   output logic [PENDING_ID_W-1:0] id_close,
   input  logic [NUM_PENDING-1:0] live,
 
-  // Taker contexts
+  // Taker contexts, the context registered from the B cycle of its slot
   output logic context_read_valid,
-  output logic [CONTEXT_ID_W-1:0] context_read_id,
   input  taker_context_t context_read,
   output logic context_write_valid,
   output logic [CONTEXT_ID_W-1:0] context_write_id,
@@ -192,9 +189,8 @@ module llme_match
   assign grant_live = (live[grant_id] & ~(id_close_valid & (id_close == grant_id)))
                     | (id_open_valid & (id_open == grant_id));
 
-  // Record read for the slot
-  assign record_read_valid = phase_b & (grant_record | grant_fill);
-  assign record_read_id = grant_id;
+  // Context read for the slot, addressed by the record on its way into its register
+  assign context_read_valid = phase_b & grant_record;
 
   // Slot registers for phase A
   logic slot_a_valid;
@@ -299,22 +295,12 @@ module llme_match
     end
   end
 
-  // The record key goes to the comparators straight from the memory read.
   assign win_a_price = record_read.price;
   assign win_a_arrival = record_read.arrival;
 
   // ---------------------------------------------------------------------------------------
   // Phase A
   // ---------------------------------------------------------------------------------------
-
-  logic slot_a_record;
-
-  assign slot_a_record = slot_a_valid & ((slot_a_kind == EVENT_ACCEPT) | (slot_a_kind == EVENT_REJECT)
-                                         | (slot_a_kind == EVENT_TIMEOUT));
-
-  // Context read, addressed by the record
-  assign context_read_valid = ~phase_b & slot_a_record & slot_a_live;
-  assign context_read_id = record_read.context_id;
 
   // Checks on the record
   // A response must name a live id with the record's generation and LP. A timeout only needs

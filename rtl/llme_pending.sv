@@ -1,22 +1,24 @@
 // Pending records and the allocation of pending ids.
-// A record is read in the B cycle before the slot that needs it and written in the A cycle after
-// the slot that changed it, so the write of one slot lands after the read of the next. The write
-// is held in a register and forwarded into that read when the ids match. Ids are handed out from
-// the live and claimed masks; a generation read from a record that was never written counts as 0.
+// A record is read in the A cycle before its slot and registered at the end of the following B
+// cycle, so phase A compares a flip-flop. Each write is held for one slot and stored in the next B
+// cycle, so the writes of the two slots before can both be newer than the word read, and both are
+// forwarded. Ids come from the live and claimed masks. A record never written reads as generation 0.
 module llme_pending
   import llme_pkg::*;
 (
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
+  input  logic phase_b,
 
-  // Read, started in a B cycle, data in the next cycle
+  // Read, started in an A cycle, registered record from the next A cycle
   input  logic read_valid,
   input  logic [PENDING_ID_W-1:0] read_id,
   output pending_record_t read_record,
   output logic read_used,
+  output logic [CONTEXT_ID_W-1:0] read_context_id,
 
-  // Write, stored in the cycle after it is given
+  // Write, given at the end of a B cycle and stored in the next B cycle
   input  logic write_valid,
   input  logic [PENDING_ID_W-1:0] write_id,
   input  pending_record_t write_record,
@@ -97,7 +99,7 @@ module llme_pending
   always_ff @(posedge clk) begin
     if (rst) begin
       held_valid <= 1'b0;
-    end else begin
+    end else if (phase_b) begin
       held_valid <= write_valid;
     end
   end
@@ -116,19 +118,21 @@ module llme_pending
     held_record <= write_record;
   end
 
-  // Memory port
+  // Memory port, reads in A cycles and writes in B cycles
+  logic memory_write;
   logic memory_enable;
   logic [PENDING_ID_W-1:0] memory_address;
   logic [63:0] read_low;
   logic [63:0] read_high;
 
-  assign memory_enable = read_valid | held_valid;
-  assign memory_address = held_valid ? held_id : read_id;
+  assign memory_write = held_valid & phase_b;
+  assign memory_enable = read_valid | memory_write;
+  assign memory_address = memory_write ? held_id : read_id;
 
   llme_sram_256x64 u_pending_mem_lo (
     .clk(clk),
     .ce(memory_enable),
-    .we(held_valid),
+    .we(memory_write),
     .addr(memory_address),
     .wdata(held_record[63:0]),
     .rdata(read_low)
@@ -137,26 +141,52 @@ module llme_pending
   llme_sram_256x64 u_pending_mem_hi (
     .clk(clk),
     .ce(memory_enable),
-    .we(held_valid),
+    .we(memory_write),
     .addr(memory_address),
     .wdata(held_record[127:64]),
     .rdata(read_high)
   );
 
   // Forwarding
+  // The write given in this B cycle is the newest, then the held one that the memory stores in
+  // this same cycle. Both selects come from flip-flops and id compares, so the memory data only
+  // passes the last mux before the register.
   logic [PENDING_ID_W-1:0] read_id_q;
+  logic forward_new;
+  logic forward_held;
+  pending_record_t read_next;
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
       read_id_q <= read_id;
-      read_used <= used[read_id];
     end
   end
 
-  assign read_record = (held_valid && (held_id == read_id_q)) ? held_record
-                                                              : pending_record_t'({read_high, read_low});
+  assign forward_new = write_valid & (write_id == read_id_q);
+  assign forward_held = held_valid & (held_id == read_id_q);
 
-  // One access per cycle
-  read_and_write_apart: assert property (@(posedge clk) disable iff (rst) !(read_valid && held_valid));
+  always_comb begin
+    if (forward_new) begin
+      read_next = write_record;
+    end else if (forward_held) begin
+      read_next = held_record;
+    end else begin
+      read_next = pending_record_t'({read_high, read_low});
+    end
+  end
+
+  // The context read goes out in the same B cycle, addressed from the unregistered record.
+  assign read_context_id = read_next.context_id;
+
+  // A forwarded write always comes from a fill, which also marks the id used.
+  always_ff @(posedge clk) begin
+    if (phase_b) begin
+      read_record <= read_next;
+      read_used <= used[read_id_q] | forward_new;
+    end
+  end
+
+  // Reads only in A cycles
+  read_in_phase_a: assert property (@(posedge clk) disable iff (rst) !(read_valid && phase_b));
 
 endmodule

@@ -54,8 +54,10 @@ module llme_slice
   assign scan_out = '0;
 
   // Resets
-  // port_enable is the core reset synchronizer output itself, asserted asynchronously, so the
-  // port handshakes stop at once while the core flops clear at the next edge.
+  // The port gates get a synchronizer of their own, placed near the port pins, so that the
+  // reset net of every core flop stays off the ready and valid outputs. Its output is asserted
+  // asynchronously and stops the handshakes at once, while the core flops clear at the next edge.
+  logic core_rst_n;
   logic port_enable;
   logic rst;
   logic apb_rst_n;
@@ -64,10 +66,17 @@ module llme_slice
     .clk(clk),
     .rst_n_in(rst_n),
     .test_mode(test_mode),
-    .rst_n_out(port_enable)
+    .rst_n_out(core_rst_n)
   );
 
-  assign rst = ~port_enable;
+  assign rst = ~core_rst_n;
+
+  llme_reset_sync u_port_reset_sync (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(port_enable)
+  );
 
   llme_reset_sync u_apb_reset (
     .clk(pclk),
@@ -221,6 +230,8 @@ module llme_slice
   logic [QTY_W-1:0] grant_qty;
   logic [PENDING_ID_W-1:0] grant_id;
   logic [GEN_W-1:0] grant_generation;
+  logic record_read_valid;
+  logic [PENDING_ID_W-1:0] record_read_id;
   logic [ORDER_ID_W-1:0] grant_order_id;
   logic [SWEEP_W-1:0] grant_sweep;
 
@@ -266,6 +277,8 @@ module llme_slice
     .report_count(report_count),
     .report_level(report_level),
     .report_free(report_free),
+    .record_read_valid(record_read_valid),
+    .record_read_id(record_read_id),
     .grant_valid(grant_valid),
     .grant_kind(grant_kind),
     .grant_side(grant_side),
@@ -376,8 +389,6 @@ module llme_slice
   );
 
   // Match and reserve
-  logic record_read_valid;
-  logic [PENDING_ID_W-1:0] record_read_id;
   pending_record_t record_read;
   logic record_read_used;
   logic record_write_valid;
@@ -467,8 +478,6 @@ module llme_slice
     .ask_dropped(ask_dropped),
     .ask_evicted(ask_evicted),
     .ask_evicted_entry(ask_evicted_entry),
-    .record_read_valid(record_read_valid),
-    .record_read_id(record_read_id),
     .record_read(record_read),
     .record_read_used(record_read_used),
     .record_write_valid(record_write_valid),
@@ -482,7 +491,6 @@ module llme_slice
     .id_close(id_close),
     .live(live),
     .context_read_valid(context_read_valid),
-    .context_read_id(context_read_id),
     .context_read(context_read),
     .context_write_valid(context_write_valid),
     .context_write_id(context_write_id),
@@ -510,10 +518,12 @@ module llme_slice
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
+    .phase_b(phase_b),
     .read_valid(record_read_valid),
     .read_id(record_read_id),
     .read_record(record_read),
     .read_used(record_read_used),
+    .read_context_id(context_read_id),
     .write_valid(record_write_valid),
     .write_id(record_write_id),
     .write_record(record_write),

@@ -162,6 +162,7 @@ module llme_window
   // Places
   logic [DEPTH-1:0] better;
   logic [DEPTH-1:0] shift_up;
+  logic [DEPTH-1:0] match_live;
   logic [DEPTH-1:0] match_primary;
   logic [DEPTH-1:0] match_fallback;
 
@@ -211,6 +212,7 @@ module llme_window
       .a_arrival(a_arrival),
       .a_exclude_valid(a_exclude_valid),
       .a_exclude_lp(a_exclude_lp),
+      .match_live(match_live[place]),
       .match_primary(match_primary[place]),
       .match_fallback(match_fallback[place])
     );
@@ -257,7 +259,14 @@ module llme_window
   end
 
   // Delete shift
-  assign shift_up = ({DEPTH{a_shift_enable}} & a_prefix) | ({DEPTH{b_deleting}} & b_prefix);
+  // Only the live and pull lookups delete in phase A, so the delete has its own prefix built from
+  // their matches alone. That keeps the record key and its equality compare off the shift path.
+  logic [DEPTH-1:0] delete_match;
+  logic [DEPTH-1:0] delete_prefix;
+
+  assign delete_match = match_live | (match_fallback & {DEPTH{~(|match_live)}});
+  assign delete_prefix = prefix_or(delete_match);
+  assign shift_up = ({DEPTH{a_shift_enable}} & delete_prefix) | ({DEPTH{b_deleting}} & b_prefix);
 
   // Found entry, before any deletion
   // In the B cycle the price mux and the limit comparator are idle, so they test the second match

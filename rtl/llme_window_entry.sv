@@ -39,6 +39,7 @@ module llme_window_entry
   input  logic [ARRIVAL_W-1:0] a_arrival,
   input  logic [EXCLUDE_SLOTS-1:0] a_exclude_valid,
   input  logic [EXCLUDE_SLOTS*LP_W-1:0] a_exclude_lp,
+  output logic match_live,
   output logic match_primary,
   output logic match_fallback
 );
@@ -133,7 +134,8 @@ module llme_window_entry
   assign excluded = |exclude_hit;
 
   assign has_qty = entry.valid & (entry.qty != '0);
-  assign match_primary = (find_live & lp_tier_hit & ~entry.restored)
+  assign match_live = find_live & lp_tier_hit & ~entry.restored;
+  assign match_primary = match_live
                        | (find_equal & equal_hit)
                        | (find_best & has_qty & ~excluded);
   assign match_fallback = find_pull & lp_tier_hit & entry.restored;
