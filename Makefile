@@ -131,6 +131,9 @@ $(EARLY_DIR)/pass: $(EARLY_DIR)/inputs.sha256
 # Floorplan and scan targets of the placed design
 check: layout-check
 
+# Scan flush and four-state reset checks
+include tests/checks.mk
+
 # Protocol models, outside CI
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
@@ -144,7 +147,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 	$(MAKE) synth
 	$(MAKE) layout-6_global_place
-	$(MAKE) equiv early check LAYOUT_LAST=6_global_place
+	$(MAKE) equiv early check scan-flush reset-check checks-test LAYOUT_LAST=6_global_place
 
 # Sign-off from a clean checkout: every level to GDS, the late kit by ECO, then the checks
 signoff:

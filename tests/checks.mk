@@ -1,0 +1,94 @@
+# Scan flush and four-state reset checks, and the broken inputs that each must fail on
+
+CHECKS_DIR := $(BUILD_DIR)/checks
+CHECK_TIMEOUT ?= 900
+CHECK_ENV := THREADS=$(THREADS)
+
+# Cell models
+# The kit ships simulation models of its RVT cells only. The LVT and SLVT cells that synthesis
+# uses have the same functions and pins, so each model file is copied once for each suffix.
+# The copies give every flop output 10 ps of delay. Without it, in a netlist without timing, a
+# flop behind a few zero-delay clock buffers or a clock gate can see its neighbour's new value at
+# the same edge, and a macro model can read a flop's new address.
+KIT_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS := $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v) $(KIT_MODEL_DIR)/empty.v
+CELL_MODELS := $(CHECKS_DIR)/cells/models.f
+
+$(CELL_MODELS): $(KIT_MODELS) tests/checks.mk
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@test -n "$(filter %SEQ_RVT_TT_220101.v,$(KIT_MODELS))" || { echo "no kit cell models in $(KIT_MODEL_DIR)" >&2; exit 1; }
+	@for model in $(KIT_MODELS); do \
+		for vt in R L SL; do \
+			copy=$(abspath $(@D))/$$(basename $$model .v)_$$vt.v; \
+			{ echo "// Copy of $$model for the $$vt cells, written by tests/checks.mk"; \
+			  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e 's/^\(\s*\)buf (\(QN*\), /\1buf #0.01 (\2, /' $$model; \
+			} > $$copy; \
+			echo $$copy >> $@.tmp; \
+		done; \
+	done
+	@test $$(grep -c 'buf #0.01 (QN,' $(@D)/asap7sc7p5t_SEQ_RVT_TT_220101_L.v) -gt 10
+	@mv $@.tmp $@
+
+MACRO_MODELS := $(wildcard sim/*.sv)
+
+# Scan flush on the stitched netlist of the last layout stage
+SCAN_NETLIST := $(LAYOUT_DIR)/$(LAYOUT_LAST).v
+STITCH_LOG := $(LAYOUT_DIR)/logs/6_global_place.log
+
+# Usage: $(call scan_flush,NETLIST,STITCH_LOG,WORK,TIMEOUT)
+scan_flush = $(CHECK_ENV) python3 scripts/scan_flush.py --netlist $(1) --stitch-log $(2) \
+	--models $(MACRO_MODELS) --model-list $(CELL_MODELS) --bench tests/scan/llme_scan_flush_tb.sv \
+	--work $(3) --simulator tools/scan_flush.sh --timeout $(4)
+
+.PHONY: scan-flush reset-check reset-check-rtl reset-check-netlist checks-test
+
+scan-flush: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
+	$(call scan_flush,$(SCAN_NETLIST),$(STITCH_LOG),$(CHECKS_DIR)/scan_flush,$(CHECK_TIMEOUT))
+
+# Four-state reset check on the RTL and the synthesized netlist
+# Usage: $(call reset_check,DESIGN FILES,WORK,EXTRA OPTIONS)
+reset_check = $(CHECK_ENV) python3 scripts/reset_check.py --design $(1) --models $(MACRO_MODELS) \
+	--model-list $(CELL_MODELS) --bench tests/reset/llme_reset_check_tb.sv --work $(2) \
+	--simulator tools/reset_check.sh --timeout $(CHECK_TIMEOUT) $(3)
+
+reset-check: reset-check-rtl reset-check-netlist
+
+reset-check-rtl: $(CELL_MODELS)
+	$(call reset_check,$(RTL_FILES),$(CHECKS_DIR)/reset_rtl,--define LLME_WINDOW_DEPTH=$(WINDOW_DEPTH))
+
+# The bench takes field positions from the package, which the netlist does not carry.
+reset-check-netlist: $(SYNTH_NETLIST) $(CELL_MODELS)
+	$(call reset_check,rtl/llme_pkg.sv $(SYNTH_NETLIST),$(CHECKS_DIR)/reset_netlist)
+
+# Each case in tests/cases/checks breaks a copy of the inputs, and names the check that must
+# fail and a line that its failure must print. A case may also shorten the time-out.
+CHECK_CASES := $(wildcard tests/cases/checks/*.sh)
+
+checks-test: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
+	@test -n "$(CHECK_CASES)" || { echo "no cases in tests/cases/checks" >&2; exit 1; }
+	@for case in $(CHECK_CASES); do \
+		scratch=$(CHECKS_DIR)/cases/$$(basename $$case .sh); \
+		rm -rf $$scratch; \
+		mkdir -p $$scratch/rtl; \
+		cp $(RTL_FILES) $$scratch/rtl/; \
+		cp $(SCAN_NETLIST) $$scratch/stitched.v; \
+		cp $(STITCH_LOG) $$scratch/stitch.log; \
+		sh $$case $$scratch || exit 1; \
+		check=; message=; timeout=$(CHECK_TIMEOUT); \
+		. $$scratch/expect; \
+		case $$check in \
+		scan-flush) \
+			$(call scan_flush,$$scratch/stitched.v,$$scratch/stitch.log,$$scratch/run,$$timeout) \
+				> $$scratch/check.log 2>&1;; \
+		reset-check-rtl) \
+			$(call reset_check,$(addprefix $$scratch/,$(RTL_FILES)),$$scratch/run,--define LLME_WINDOW_DEPTH=$(WINDOW_DEPTH)) \
+				> $$scratch/check.log 2>&1;; \
+		*) echo "$$case: no check named '$$check'"; exit 1;; \
+		esac; \
+		status=$$?; \
+		if [ $$status -ne 1 ] || ! grep -q "FAIL: $$message" $$scratch/check.log; then \
+			echo "$$case: $$check did not fail with '$$message' (exit $$status)"; exit 1; \
+		fi; \
+		echo "$$case: $$check fails as it should ($$message)"; \
+	done
