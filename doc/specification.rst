@@ -425,7 +425,8 @@ Hazards and bypasses
    * - hazard
      - how it is closed
    * - slot N+1 reads a record or context before slot N's write to it
-     - write forwarding in the pending-record and taker-context stores
+     - write forwarding in the pending-record and taker-context stores (the record store
+       forwards the writes of both earlier slots into its read register)
    * - an insert lands in a wheel slot after that slot was read
      - queued inserts and the merge register for a slot are written before the slot is read
    * - a queued timeout is granted after a response freed its id and a fill reused it
@@ -630,8 +631,11 @@ Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 2 fF.
 An SRAM read arrives 240 ps after the edge (the derated estimate), which leaves
 (1048 - 240) / 1.05 = 770 ps for the logic after it, the forwarding multiplexer included. An
 SRAM input needs 50 ps of setup, which leaves (1048 - 50) / 1.05 = 950 ps. That has to cover
-about five hold buffers, which are 25 to 35 ps each at SS, so every SRAM input is driven from a
-flop near the macro. The SRAM clock pins are balanced with the flops that talk to them, not put
+about five hold buffers, which are 25 to 35 ps each at SS. Most SRAM inputs come straight from a
+flop. The record and context addresses come through a short selection instead (the grant's
+id, and the record's context id on its way into its register), because that is what lets the
+record be read a cycle early and registered before the window compares it; both had over 160 ps
+to spare after placement. The SRAM clock pins are balanced with the flops that talk to them, not put
 on a separate macro tree.
 
 SLVT cells may make up at most 35% of the cells, and LVT is unrestricted.
