@@ -49,6 +49,8 @@ module llme_apb_regs
   logic response_error;
 
   logic request_seen;
+  logic settling_seen;
+  logic park_hold;
   logic parked;
   logic acknowledge_seen;
   logic park_seen;
@@ -68,7 +70,7 @@ module llme_apb_regs
   ) u_settling_sync (
     .clk(clk),
     .d(apb_settling),
-    .q(parked)
+    .q(settling_seen)
   );
 
   llme_sync #(
@@ -85,19 +87,19 @@ module llme_apb_regs
     .STAGES(2)
   ) u_park_sync (
     .clk(pclk),
-    .d(parked),
+    .d(park_hold),
     .q(park_seen)
   );
 
   // APB side reset and settling
-  // A reset of the APB side first parks the core's side of the handshake, where the acknowledge
-  // follows the request toggle and nothing is performed. Only then is the toggle brought back to
-  // 0, and the park is left once the acknowledge has followed it there, so neither a replay nor a
+  // A reset of the APB side first parks the core's side of the handshake, where nothing is
+  // performed. Once the park has been seen here the request toggle is cleared, and the settling
+  // ends. The core holds its park until it has seen both toggles at 0, so neither a replay nor a
   // phantom access can come out of the reset. Accesses start again when the core has left the park.
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       apb_settling <= 1'b1;
-    end else if (park_seen && !request_toggle && !acknowledge_seen) begin
+    end else if (park_seen && !request_toggle) begin
       apb_settling <= 1'b0;
     end
   end
@@ -117,16 +119,12 @@ module llme_apb_regs
   assign answered = launched & ~pready_reg & idle;
   assign complete = pready_reg & apb_psel & apb_penable;
 
-  // While settling, the toggle is cleared only when the core has caught up with it, so the core
-  // sees one clean change. The test is written this way round so that an unknown toggle in a
-  // four-state simulation is cleared too.
+  // The toggle is cleared under the park, whatever the acknowledge holds, and has no reset of its
+  // own. A clear made by presetn itself could reach the core before the park and replay the last
+  // access.
   always_ff @(posedge pclk) begin
     if (apb_settling && park_seen) begin
-      if (request_toggle != acknowledge_seen) begin
-        request_toggle <= request_toggle;
-      end else begin
-        request_toggle <= 1'b0;
-      end
+      request_toggle <= 1'b0;
     end else if (launch) begin
       request_toggle <= ~request_toggle;
     end
@@ -195,6 +193,7 @@ module llme_apb_regs
   logic write_hold;
 
   assign pending = request_seen != acknowledge_toggle;
+  assign parked = settling_seen | park_hold;
   assign perform = pending & ~parked & ~rst;
 
   assign select_config = request_addr == 12'h000;
@@ -239,13 +238,18 @@ module llme_apb_regs
   assign write_hold = perform & ~access_error & request_write & select_hold;
 
   // Core side handshake
-  // The acknowledge follows the request toggle in every state. While parked nothing is performed
-  // and the response is left alone, and in core reset every request is answered with an error,
-  // so nothing is left over to be replayed after either reset.
+  // The acknowledge copies the synchronized request in every cycle, so it is known as soon as the
+  // request is. While parked nothing is performed and the response is left alone, and in core
+  // reset every request is answered with an error, so nothing is left over to be replayed after
+  // either reset.
   always_ff @(posedge clk) begin
-    if (parked || pending) begin
-      acknowledge_toggle <= request_seen;
-    end
+    acknowledge_toggle <= request_seen;
+  end
+
+  // The park is held after the settling ends until both toggles read 0 here, because the cleared
+  // request can arrive a cycle after the end of the settling.
+  always_ff @(posedge clk) begin
+    park_hold <= settling_seen | (park_hold & (request_seen | acknowledge_toggle));
   end
 
   always_ff @(posedge clk) begin
