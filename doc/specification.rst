@@ -505,8 +505,11 @@ cycles of the synchronizer that is about 70 cycles, inside the 100 that the inte
 The APB crossing survives either reset alone. The core side's acknowledge follows the request
 toggle at all times, and the core performs an access only when it is neither in reset nor
 parked. In reset it answers every request with an error. ``presetn`` first parks the core side
-(through a synchronizer), then brings the request toggle back to 0 once the acknowledge has
-caught up with it, and leaves the park only when both toggles are 0. The ``pclk`` side takes no
+(through a synchronizer), and the ``pclk`` side clears its request toggle as soon as it has seen
+the park come back, which ends its settling. The core holds its park (``park_hold``) until both
+toggles read 0 on its own side, because the cleared request can arrive a cycle after the
+settling ends. Nothing compares two unknown toggles, so every flop of the crossing is known
+after both resets in a four-state simulation of the netlist. The ``pclk`` side takes no
 new access until then. Neither reset can leave a request standing that the other side would
 replay or invent.
 
