@@ -312,17 +312,17 @@ cycles after release. The first transfer can then complete in the first cycle th
 high. Register values set over APB are lost with ``rst_n`` and return to their reset values.
 
 A reset of one domain alone leaves the other working. An APB access that reaches the core while
-``rst_n`` is low or before the core is ready ends with ``apb_pslverr`` and has no effect. So
-every access whose setup phase is sampled by ``pclk`` while ``rst_n`` is low, or within 50
-``clk`` cycles of its release, ends with an error, and one whose setup phase is sampled 100
-``clk`` cycles or more after the release completes normally. Between the two either outcome is
-allowed, because the core becomes ready about 67 cycles after the release and the crossing takes
-a few cycles of each clock.
-An access that the core had already performed when ``rst_n`` fell may still end without an
-error, since its acknowledgement was on its way back; the reset clears its effect with the rest
-of the core's registers. An access cut off by ``presetn`` either took effect in the core before
-the reset reached it (within three ``clk`` cycles of ``presetn`` falling) or has no effect, and
-it never takes effect later.
+``rst_n`` is low or before the core is ready ends with ``apb_pslverr`` and has no effect. An
+access whose setup phase is sampled by ``pclk`` while ``rst_n`` is low therefore never takes
+effect, and one whose setup phase is sampled 100 ``clk`` cycles or more after the release (with
+``presetn`` released too) completes normally. In between, either outcome is allowed, because the
+core becomes ready about 67 cycles after the release, and an access that waits for the ``pclk``
+side to settle after ``presetn`` can reach the core after that. An access that completes
+without an error took effect. An access that the core had already performed when ``rst_n`` fell
+may still end without an error, since its acknowledgement was on its way back; the reset then
+clears its effect with the rest of the core's registers. An access cut off by ``presetn`` either
+took effect in the core before the reset reached it (within three ``clk`` cycles of ``presetn``
+falling) or has no effect, and it never takes effect later.
 
 Requests that meet
 ------------------

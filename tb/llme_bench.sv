@@ -78,7 +78,8 @@ package llme_bench_tests_pkg;
     longint last_sample = 0;
     longint sample_ring[4096];
     longint tick_ring[256];
-    longint tick_floor = -1;
+    bit fill_stall_ring[256];
+    longint fill_offer_cycle = 0;
 
     fill_fields_t fills_seen[$];
     longint fill_cycles[$];
@@ -90,7 +91,8 @@ package llme_bench_tests_pkg;
     longint lpr_fires = 0;
     longint fill_fires = 0;
     longint rpt_fires = 0;
-    bit forbid_taker_transfer = 0;
+    // taker orders the slice may still take; below 0 there is no limit
+    int taker_room = -1;
     bit trace = 0;
 
     // The specification fixes 24 entries a side; +window_depth=N checks a trial build of another depth
@@ -140,6 +142,28 @@ package llme_bench_tests_pkg;
       return offset <= span;
     endfunction
 
+    // Ticks that a fill can have taken its lots in. The take comes at most FILL_TAKE_CYCLES
+    // before the fill is offered, unless fill_ready was low in that span and held the fill back
+    // inside the slice, and then the span reaches back past that stall.
+    localparam int FILL_TAKE_CYCLES = 16;
+
+    // The ring entry of the present cycle is written at the end of the edge, so the span ends
+    // in the cycle before the offer.
+    function void fill_take_ticks(output longint tick_lo, output longint tick_hi);
+      longint latest = (fill_offer_cycle > 1) ? fill_offer_cycle - 1 : 1;
+      longint earliest = latest - FILL_TAKE_CYCLES;
+      longint oldest = (cycle > 240) ? cycle - 240 : 1;
+      for (longint c = latest; c >= earliest && c >= oldest; c--)
+        if (fill_stall_ring[c % 256]) earliest = c - FILL_TAKE_CYCLES;
+      if (earliest < oldest) earliest = oldest;
+      tick_lo = tick_ring[earliest % 256];
+      tick_hi = tick_lo;
+      for (longint c = earliest; c <= latest; c++) begin
+        if (tick_ring[c % 256] < tick_lo) tick_lo = tick_ring[c % 256];
+        if (tick_ring[c % 256] > tick_hi) tick_hi = tick_ring[c % 256];
+      end
+    endfunction
+
     // Port monitor, scoreboard feed and input drivers, all on the same edge
 
     function void on_edge();
@@ -187,6 +211,8 @@ package llme_bench_tests_pkg;
         if (ready_cycle < 0 && release_cycle >= 0 && cycle - release_cycle > 100)
           fail("readies still low 100 cycles after rst_n was released");
 
+        if (vif.fill_valid === 1'b1 && !fill_waiting) fill_offer_cycle = cycle;
+
         // output handshake rules
         if (fill_waiting) begin
           check(vif.fill_valid === 1'b1, "fill_valid fell before its transfer");
@@ -214,11 +240,12 @@ package llme_bench_tests_pkg;
 
         if (fill_fire) begin
           fill_fields_t seen = decode_fill(vif.fill_data);
-          longint tick_lo = (cycle > 256) ? tick_ring[(cycle - 200) % 256] : 0;
-          if (tick_floor >= 0 && tick_floor < tick_lo) tick_lo = tick_floor;
+          longint tick_lo;
+          longint tick_hi;
+          fill_take_ticks(tick_lo, tick_hi);
           fill_fires++;
           if (trace) $display("%0d fill %h", cycle, vif.fill_data);
-          problem = sb.observe_fill(vif.fill_data, cycle, tick_lo, current_tick());
+          problem = sb.observe_fill(vif.fill_data, cycle, tick_lo, tick_hi);
           if (problem != "") begin
             $display("model window %s", sb.model.window_text(seen.side));
             foreach (sb.waiting[i]) $display("waiting input kind %0d taken at cycle %0d: %h", sb.waiting[i].kind, sb.waiting[i].cycle, sb.waiting[i].data);
@@ -250,7 +277,8 @@ package llme_bench_tests_pkg;
         end
 
         if (taker_fire) begin
-          check(!forbid_taker_transfer, "taker order taken while every taker context is in use");
+          check(taker_room != 0, "a third taker order was taken while two already waited for a context");
+          if (taker_room > 0) taker_room--;
           taker_fires++;
           if (trace) $display("%0d order %h", cycle, vif.taker_data);
           order_taken_at[vif.taker_data[31:0]] = cycle;
@@ -276,6 +304,7 @@ package llme_bench_tests_pkg;
       if (vif.vt_valid === 1'b1) last_sample = vif.vt_time;
       sample_ring[cycle % 4096] = last_sample;
       tick_ring[cycle % 256] = current_tick();
+      fill_stall_ring[cycle % 256] = vif.fill_ready !== 1'b1;
 
       // input drivers
       if (taker_fire) void'(taker_queue.pop_front());
@@ -512,6 +541,10 @@ package llme_bench_tests_pkg;
 
     // APB master
 
+    // setup phase of the latest access
+    realtime apb_setup_time;
+    longint apb_setup_cycle;
+
     // Drives a little after each pclk edge and samples on the edge
     task apb_access(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata,
                               output bit slverr, output bit aborted);
@@ -531,6 +564,8 @@ package llme_bench_tests_pkg;
       apb_paddr_value = address;
       apb_pwdata_value = wdata;
       apply();
+      apb_setup_time = $realtime;
+      apb_setup_cycle = cycle;
       @(posedge vif.pclk);
       #0.5;
       apb_penable_value = 1'b1;
@@ -1012,6 +1047,37 @@ package llme_bench_tests_pkg;
       deadline_case(4, MAX_HOLD, -1, 60000);
       deadline_case(16, 5);
 
+      // venue time at its own pace, so deadlines two and three coarse periods out are cascaded
+      // tick by tick rather than during a catch-up
+      apb_checked(1, 12'h000, 4);
+      for (int i = 0; i < 3; i++) apb_checked(1, 12'h100 + 4 * (40 + i), 70 * (i + 1));
+      venue_base = venue_ns - longint'($realtime) + 16;
+      venue_realtime = 1;
+      wait_cycles(4);
+      for (int i = 0; i < 3; i++) send_quote(QUOTE_OP_SET, SIDE_ASK, 40 + i, 0, 1000 + i, 1);
+      settle();
+      base = current_tick();
+      begin
+        int unsigned first = next_order_id + 1;
+        for (int i = 0; i < 3; i++) send_order(new_order_id(), 0, 1000 + i, 1);
+        settle();
+        while (current_tick() < base + 214) @(posedge vif.clk);
+        settle(1);
+        for (int i = 0; i < 3; i++) begin
+          fill_fields_t fill = fill_of(first + i, 0);
+          check(!(sb.model.records.exists(fill.pending_id) && sb.model.records[fill.pending_id].generation == fill.generation),
+                $sformatf("the record of hold %0d is still open two ticks after its deadline", 70 * (i + 1)));
+        end
+
+        // the rematches after each timeout hold new records, which are accepted
+        for (int i = 0; i < 3; i++)
+          for (int k = 1; k < fills_of(first + i); k++) send_response(1, fill_of(first + i, k));
+        settle();
+        check(sb.model.records.size() == 0, "records still open after the rematches were accepted");
+      end
+      for (int i = 0; i < 3; i++) send_quote(QUOTE_OP_PULL, SIDE_ASK, 40 + i, 0, 0, 0);
+      settle();
+
       // many inserts in one tick at shift 4, holds 0 to 7, three records each; each LP's
       // entry is pulled once its records have timed out, so no return feeds another order
       apb_checked(1, 12'h000, 4);
@@ -1051,16 +1117,15 @@ package llme_bench_tests_pkg;
       settle();
       for (int i = 0; i < 6; i++) send_order(new_order_id(), 0, 1000, 1);
       settle();
-      tick_floor = base;
       set_venue_tick(base + 700);
+
+      // records made just after the jump, while the timer still catches up, take their
+      // deadline from the new time
+      wait_cycles(20);
+      for (int i = 0; i < 3; i++) send_order(new_order_id(), 0, 1000, 1);
       wait_cycles(3000);
       settle(1);
-      check(sb.model.records.size() == 0, "records still open after the jump");
-
-      // records made after the jump take their deadline from the new time
-      tick_floor = -1;
-      for (int i = 0; i < 3; i++) send_order(new_order_id(), 0, 1000, 1);
-      settle();
+      check(sb.model.records.size() == 3, "the records made before the jump should have timed out, and only those");
       set_venue_tick(base + 700 + 16);
       wait_cycles(300);
       check(sb.model.records.size() == 3, "records made after the jump timed out early");
@@ -1072,7 +1137,7 @@ package llme_bench_tests_pkg;
       clear_side(SIDE_ASK);
     endtask
 
-    // Second review cases 2 to 6
+    // Second review cases 2 to 6, and the excluded list
 
     task test_second_review();
       // 2: a pull with no live entry deletes the best restored entry of that LP, side and tier
@@ -1158,6 +1223,31 @@ package llme_bench_tests_pkg;
         clear_side(SIDE_ASK);
       end
 
+      // 5, with more than eight records open on one emptied live entry: it stays until the
+      // last of them is answered, so the two rejects add back to it and the LP's next set
+      // replaces it
+      begin
+        int unsigned first = next_order_id + 1;
+        int unsigned order_id;
+        send_quote(QUOTE_OP_SET, SIDE_ASK, 50, 0, 6000, 12);
+        settle();
+        for (int i = 0; i < 12; i++) send_order(new_order_id(), 0, 6000, 1);
+        settle();
+        for (int i = 0; i < 10; i++) send_response(1, fill_of(first + i, 0));
+        settle();
+        for (int i = 10; i < 12; i++) send_response(0, fill_of(first + i, 0));
+        settle();
+        send_quote(QUOTE_OP_SET, SIDE_ASK, 50, 0, 6001, 5);
+        settle();
+        order_id = new_order_id();
+        send_order(order_id, 0, 7000, 10);
+        wait_order_fills(order_id, 1);
+        settle();
+        check(fills_of(order_id) == 1 && fill_of(order_id, 0).price == 6001, "case 5: the emptied live entry went early");
+        close_order(order_id);
+        clear_side(SIDE_ASK);
+      end
+
       // 6: a response must match pending id, generation and LP
       // The 16-bit generation wrap needs 65,536 reuses of one id, which no run here reaches.
       begin
@@ -1179,6 +1269,64 @@ package llme_bench_tests_pkg;
         settle();
         check(reports_of(RPT_STALE) == stale_before + 4, "case 6: a duplicate accept is stale");
         check_counters();
+      end
+      clear_side(SIDE_ASK);
+
+      // An LP that rejects twice holds one place on the excluded list. LP 11 fills two tiers,
+      // and the first of them, LP 12 and LP 13 reject in turn. The second reject of LP 11 then
+      // starts a sweep from a context that lists three LPs, which must reach LP 15. The reject of
+      // LP 14 is the fourth exclusion, so the return from LP 15 after it is cancelled.
+      begin
+        int unsigned order_id = new_order_id();
+        int reject_order[5] = '{0, 2, 3, 1, 4};
+        send_quote(QUOTE_OP_SET, SIDE_ASK, 11, 0, 2000, 10);
+        send_quote(QUOTE_OP_SET, SIDE_ASK, 11, 1, 2001, 10);
+        for (int lp = 12; lp < 17; lp++) send_quote(QUOTE_OP_SET, SIDE_ASK, lp, 0, 1990 + lp, 10);
+        settle();
+        send_order(order_id, 0, 3000, 20);
+        wait_order_fills(order_id, 2);
+        settle();
+        foreach (reject_order[i]) begin
+          send_response(0, fill_of(order_id, reject_order[i]));
+          if (i < 4) wait_order_fills(order_id, i + 3);
+          settle();
+        end
+        check(fill_of(order_id, 5).lp == 15, "exclusions: LP 11 took a second place on the list");
+        check(reports_of(RPT_ORDER_END, order_id, 0) == 0, "exclusions: the order ended with a record open");
+        send_response(0, fill_of(order_id, 5));
+        wait_report(RPT_ORDER_END, order_id);
+        settle();
+        check(fills_of(order_id) == 6, "exclusions: a return after the fourth exclusion was rematched");
+        clear_side(SIDE_ASK);
+      end
+
+      // Four rejects: the first starts a sweep, which fill_ready low holds running, the next two
+      // join it and the fourth stops it. A record of that sweep that is rejected later returns
+      // nothing to the order.
+      begin
+        int unsigned order_id = new_order_id();
+        int count;
+        for (int lp = 21; lp < 25; lp++) send_quote(QUOTE_OP_SET, SIDE_ASK, lp, 0, 3000 + lp, 10);
+        for (int lp = 25; lp < 37; lp++) send_quote(QUOTE_OP_SET, SIDE_ASK, lp, 0, 3100 + lp, 10);
+        settle();
+        send_order(order_id, 0, 4000, 200);
+        wait_order_fills(order_id, 4);
+        settle();
+        fill_budget = 1;
+        send_response(0, fill_of(order_id, 0));
+        wait_order_fills(order_id, 5);
+        for (int i = 1; i < 4; i++) send_response(0, fill_of(order_id, i));
+        wait_inputs_taken();
+        wait_cycles(12);
+        fill_budget = -1;
+        settle();
+        count = fills_of(order_id);
+        send_response(0, fill_of(order_id, 4));
+        for (int i = 5; i < count; i++) send_response(1, fill_of(order_id, i));
+        wait_report(RPT_ORDER_END, order_id);
+        settle();
+        check(fills_of(order_id) == count, "exclusions: the order was filled after its fourth exclusion");
+        clear_side(SIDE_ASK);
       end
     endtask
 
@@ -1258,6 +1406,22 @@ package llme_bench_tests_pkg;
       check(reports_of(RPT_QUOTE_REJECT) >= 4 && reports_of(RPT_EVICT) >= 4 && reports_of(RPT_RETURN_DROPPED) >= 2,
             "window limits: each kind of window report should have been made");
 
+      // The report port held off while 80 quotes rank below a full side. The report queue fills
+      // and the quote port must stop taking updates, and then every report arrives in order.
+      begin
+        int rejects_before = reports_of(RPT_QUOTE_REJECT);
+        build_side(SIDE_ASK, window_depth, 0, 0, 1000, 2, 10);
+        settle();
+        rpt_ready_percent = 0;
+        for (int i = 0; i < 80; i++) send_quote(QUOTE_OP_SET, SIDE_ASK, 40 + i / 4, i % 4, 5000 + i, 5);
+        wait_cycles(400);
+        check(quote_queue.size() > 0, "the quote port took 80 updates that make reports with rpt_ready low");
+        rpt_ready_percent = 100;
+        settle();
+        check(reports_of(RPT_QUOTE_REJECT) == rejects_before + 80, "a stalled report was lost");
+        clear_side(SIDE_ASK);
+      end
+
       // invalid updates and orders
       send_quote(2, SIDE_ASK, 1, 0, 1000, 10);
       send_quote(3, SIDE_BID, 2, 1, 1000, 10);
@@ -1331,7 +1495,8 @@ package llme_bench_tests_pkg;
       clear_side(SIDE_ASK);
       apb_checked(1, 12'h100, 16);
 
-      // 128 taker contexts in use: taker_ready stays low until an order ends
+      // 128 taker contexts in use: the port takes two more orders and holds them, then
+      // taker_ready stays low until an order ends
       orders.delete();
       send_quote(QUOTE_OP_SET, SIDE_BID, 30, 0, 1000, 1000);
       settle();
@@ -1343,16 +1508,31 @@ package llme_bench_tests_pkg;
       wait_inputs_taken(4000);
       settle(0, 40, 6000);
       check(sb.model.orders.size() == NUM_CONTEXTS, "all contexts should be in use");
-      last_order = new_order_id();
-      forbid_taker_transfer = 1;
-      send_order(last_order, 1, 0, 1);
-      wait_cycles(300);
-      forbid_taker_transfer = 0;
-      check(taker_queue.size() == 1, "the 129th order must wait");
-      send_response(1, fill_of(orders[0], 0));
-      wait_order_fills(last_order, 1, 1000);
-      orders.push_back(last_order);
-      for (int i = 1; i < orders.size(); i++) respond_all(orders[i], i % 3 != 0);
+      begin
+        int unsigned held[$];
+        taker_room = 2;
+        for (int i = 0; i < 3; i++) begin
+          held.push_back(new_order_id());
+          send_order(held[i], 1, 0, 1);
+        end
+        wait_cycles(300);
+        check(taker_queue.size() == 1, $sformatf("the port should hold two orders while no context is free, %0d of 3 were taken",
+                                                 3 - taker_queue.size()));
+        foreach (held[i]) check(fills_of(held[i]) == 0, "an order without a context was filled");
+        check(vif.taker_ready === 1'b0, "taker_ready must be low while two orders wait");
+        taker_room = -1;
+
+        // each accept ends one order and frees one context
+        for (int i = 0; i < 3; i++) begin
+          send_response(1, fill_of(orders[i], 0));
+          wait_inputs_taken(1000);
+        end
+        foreach (held[i]) begin
+          wait_order_fills(held[i], 1, 1000);
+          orders.push_back(held[i]);
+        end
+      end
+      for (int i = 3; i < orders.size(); i++) respond_all(orders[i], i % 3 != 0);
       settle(0, 40, 8000);
 
       // stale and duplicate responses
@@ -1452,6 +1632,13 @@ package llme_bench_tests_pkg;
       start_traffic();
       apb_checked(1, 12'h100 + 4 * 3, 500);
 
+      // outputs taken at random
+      fill_ready_percent = 70;
+      rpt_ready_percent = 70;
+      wait_cycles(1500);
+      rpt_ready_percent = 100;
+      fill_ready_percent = 100;
+
       // rst_n alone, at several offsets in a cycle, at its minimum length and longer
       core_reset_in_traffic(8, 0.05);
       core_reset_in_traffic(8, 0.35);
@@ -1500,14 +1687,17 @@ package llme_bench_tests_pkg;
       bit slverr;
       bit aborted;
       logic [31:0] previous_value;
-      longint made;
+      int release_delays[8] = '{0, 1, 5, 20, 45, 100, 120, 56};
       realtime reset_at;
       realtime done_at;
 
       apb_checked(1, 12'h000, 9);
       apb_checked(1, 12'h100, 77);
 
-      // rst_n: the write either ends with an error or completes, and the core reset clears it
+      // rst_n: the write ends with an error, or the core had performed it and the reset clears it.
+      // A write that the core performed had met a clk edge before rst_n fell, and its
+      // acknowledgement comes back within four pclk cycles (two synchronizer stages, the ready
+      // register and the master's sampling edge), so an error-free end outside these is a fault.
       for (int offset = 0; offset < 48; offset++) begin
         fork
           begin
@@ -1528,10 +1718,13 @@ package llme_bench_tests_pkg;
           end
         join
         check(!aborted, "APB access aborted without presetn");
-        // three pclk cycles allow for the crossing of the reset into the APB domain
-        check(slverr || done_at < reset_at + 30.0,
-              $sformatf("an APB write still in progress when rst_n fell (offset %0d) ended without an error %0.1f ns later",
-                        offset, done_at - reset_at));
+        if (!slverr) begin
+          check(reset_at - apb_setup_time >= period_ns,
+                $sformatf("an APB write set up %0.1f ns before rst_n fell ended without an error", reset_at - apb_setup_time));
+          check(done_at - reset_at <= 40.0 + period_ns,
+                $sformatf("an APB write in progress when rst_n fell (offset %0d) ended without an error %0.1f ns later",
+                          offset, done_at - reset_at));
+        end
         wait_core_ready();
         apb_checked(0, 12'h100 + 4 * 5);
         apb_checked(0, 12'h000);
@@ -1570,6 +1763,39 @@ package llme_bench_tests_pkg;
         apb_checked(0, 12'h100);
       end
 
+      // rst_n alone, then a write started a chosen number of cycles after the release: from 100
+      // cycles on it completes, and before that its outcome and effect agree
+      foreach (release_delays[i]) begin
+        longint started;
+        pulse_core_reset(8, 0.5);
+        wait_cycles(release_delays[i]);
+        apb_access(1, 12'h100 + 4 * 7, 500 + i, rdata, slverr, aborted);
+        started = apb_setup_cycle - release_cycle;
+        check(!aborted, "APB access aborted without presetn");
+        if (started < 0)
+          check(slverr, $sformatf("a write started %0d cycles before rst_n was released ended without an error at cycle %0d, readies up at cycle %0d",
+                                  -started, cycle - release_cycle, ready_cycle - release_cycle));
+        if (started >= 100)
+          check(!slverr, $sformatf("a write started %0d cycles after rst_n was released ended with an error", started));
+        if (!slverr) sb.model.hold[7] = 500 + i;
+        wait_core_ready();
+        apb_checked(0, 12'h100 + 4 * 7);
+        apb_checked(0, 12'h004);
+      end
+
+      // a write set up while rst_n is low never takes effect
+      fork
+        pulse_core_reset(60, 0.5);
+        begin
+          wait_cycles(10);
+          apb_access(1, 12'h100 + 4 * 7, 900, rdata, slverr, aborted);
+          check(!aborted, "APB access aborted without presetn");
+          check(slverr, "a write set up while rst_n was low ended without an error");
+        end
+      join
+      wait_core_ready();
+      apb_checked(0, 12'h100 + 4 * 7);
+
       // both resets overlapping, presetn released last, while the core still initialises
       fork
         pulse_apb_reset(4, 1.0);
@@ -1578,10 +1804,12 @@ package llme_bench_tests_pkg;
           pulse_core_reset(12, 0.5);
         end
       join
-      made = cycle;
+      // Either outcome is allowed this early, but an error reads 0 and a completed read reads ready.
       apb_access(0, 12'h004, 0, rdata, slverr, aborted);
-      check(slverr && rdata == 0, $sformatf("an access made %0d cycles after rst_n was released must fail while the core initialises",
-                                            made - release_cycle));
+      check(apb_setup_cycle - release_cycle < 100, "the access after both resets should start within 100 cycles of the release");
+      check(slverr ? rdata == 0 : rdata == 1, $sformatf("a STATUS read started %0d cycles after rst_n was released, with presetn released later, ended with pslverr %0d and data %0d at cycle %0d, readies up at cycle %0d",
+                                            apb_setup_cycle - release_cycle, slverr, rdata, cycle - release_cycle,
+                                            ready_cycle < 0 ? -1 : ready_cycle - release_cycle));
       wait_core_ready();
       apb_checked(0, 12'h004);
       apb_checked(0, 12'h000);
@@ -1594,7 +1822,8 @@ package llme_bench_tests_pkg;
       logic [31:0] rdata;
       bit slverr;
       bit aborted;
-      logic [11:0] unmapped[7] = '{12'h008, 12'h00c, 12'h024, 12'h0fc, 12'h200, 12'h7fc, 12'hffc};
+      logic [11:0] unmapped[15] = '{12'h008, 12'h00c, 12'h024, 12'h0fc, 12'h200, 12'h7fc, 12'hffc,
+                                    12'h001, 12'h002, 12'h007, 12'h011, 12'h01e, 12'h101, 12'h106, 12'h1ff};
       longint start_tick;
       int unsigned first_order;
       int unsigned second_order;
@@ -1614,6 +1843,16 @@ package llme_bench_tests_pkg;
       apb_checked(1, 12'h100 + 4 * 9, 0);
       apb_checked(0, 12'h100 + 4 * 9);
 
+      // a set bit above a field is out of range, even with a legal field value
+      apb_checked(1, 12'h100 + 4 * 9, 32'h0000_1010);
+      apb_checked(1, 12'h100 + 4 * 9, 32'h0001_0005);
+      apb_checked(1, 12'h100 + 4 * 9, 32'h8000_0007);
+      apb_checked(0, 12'h100 + 4 * 9);
+      apb_checked(1, 12'h000, 32'h0000_0028);
+      apb_checked(1, 12'h000, 32'h0000_0108);
+      apb_checked(1, 12'h000, 32'h8000_0008);
+      apb_checked(0, 12'h000);
+
       // tick shift range
       apb_checked(1, 12'h000, 4);
       apb_checked(0, 12'h000);
@@ -1631,7 +1870,10 @@ package llme_bench_tests_pkg;
       foreach (unmapped[i]) begin
         apb_checked(0, unmapped[i]);
         apb_checked(1, unmapped[i], 32'hffff_ffff);
+        apb_checked(1, unmapped[i], 9);
       end
+      apb_checked(0, 12'h000);
+      for (int lp = 0; lp < 8; lp++) apb_checked(0, 12'h100 + 4 * lp);
 
       // counters follow the traffic
       for (int lp = 0; lp < NUM_LPS; lp++) apb_checked(1, 12'h100 + 4 * lp, 16);

@@ -43,7 +43,7 @@ package llme_ref_pkg;
     int unsigned excluded_count;
   } ref_order_t;
 
-  // Expected report, with a mask of the fields that the specification fixes
+  // Expected report; every field is compared, those that a kind does not fill are 0
   typedef struct {
     report_kind_t kind;
     int unsigned pending_id;
@@ -54,10 +54,6 @@ package llme_ref_pkg;
     int unsigned tier;
     bit side;
     bit last;
-    bit check_pending_id;
-    bit check_order_id;
-    bit check_fields;
-    bit check_lp;
   } ref_report_t;
 
   // Decoded port words
@@ -187,7 +183,7 @@ package llme_ref_pkg;
 
     int unsigned hold[NUM_LPS];
     int unsigned tick_shift;
-    int depth = 32;
+    int depth = 24;
 
     function new();
       reset();
@@ -258,8 +254,7 @@ package llme_ref_pkg;
 
     function void push_report(report_kind_t kind, int unsigned pending_id, int unsigned order_id,
                               int unsigned price, int unsigned qty, int unsigned lp, int unsigned tier,
-                              bit side, bit last, bit check_pending_id, bit check_order_id,
-                              bit check_fields, bit check_lp);
+                              bit side, bit last);
       ref_report_t r;
       r.kind = kind;
       r.pending_id = pending_id;
@@ -270,15 +265,11 @@ package llme_ref_pkg;
       r.tier = tier;
       r.side = side;
       r.last = last;
-      r.check_pending_id = check_pending_id;
-      r.check_order_id = check_order_id;
-      r.check_fields = check_fields;
-      r.check_lp = check_lp;
       predicted.push_back(r);
     endfunction
 
     function void report_entry(report_kind_t kind, bit side, ref_entry_t entry);
-      push_report(kind, 0, 0, entry.price, entry.qty, entry.lp, entry.tier, side, 0, 0, 0, 1, 1);
+      push_report(kind, 0, 0, entry.price, entry.qty, entry.lp, entry.tier, side, 0);
     endfunction
 
     // Insert at rank; into a full side it either drops the new entry or pushes the tail out
@@ -327,7 +318,7 @@ package llme_ref_pkg;
       if (order.committed == order.qty) begin
         if (after_accept && predicted.size() > 0) predicted[$].last = 1;
       end else begin
-        push_report(RPT_ORDER_END, 0, order_id, 0, order.qty - order.committed, 0, 0, 0, 1, 0, 1, 0, 0);
+        push_report(RPT_ORDER_END, 0, order_id, 0, order.qty - order.committed, 0, 0, 0, 1);
       end
       orders.delete(order_id);
     endfunction
@@ -368,7 +359,7 @@ package llme_ref_pkg;
       int index;
 
       if (op > 1 || (op == QUOTE_OP_SET && qty == 0)) begin
-        push_report(RPT_QUOTE_ERROR, 0, 0, price, qty, lp, tier, side, 0, 1, 1, 1, 1);
+        push_report(RPT_QUOTE_ERROR, 0, 0, price, qty, lp, tier, side, 0);
         error_count++;
         return;
       end
@@ -397,7 +388,7 @@ package llme_ref_pkg;
         entry.tier = tier;
         arrival_next++;
         if (!insert_entry(side, entry, evicted, tail)) begin
-          push_report(RPT_QUOTE_REJECT, 0, 0, price, qty, lp, tier, side, 0, 1, 1, 1, 1);
+          push_report(RPT_QUOTE_REJECT, 0, 0, price, qty, lp, tier, side, 0);
           quote_reject_count++;
         end else if (evicted) begin
           report_entry(RPT_EVICT, side, tail);
@@ -413,7 +404,7 @@ package llme_ref_pkg;
       order.qty = data[TAKER_QTY_LSB +: QTY_W];
       order.side = data[TAKER_SIDE_BIT];
       if (order.qty == 0 || data[127:TAKER_RESERVED_LSB] != '0) begin
-        push_report(RPT_ORDER_ERROR, 0, order.order_id, 0, 0, 0, 0, 0, 1, 0, 1, 0, 0);
+        push_report(RPT_ORDER_ERROR, 0, order.order_id, 0, 0, 0, 0, 0, 1);
         error_count++;
         return;
       end
@@ -522,7 +513,7 @@ package llme_ref_pkg;
         orders[record.order_id].committed += record.qty;
       end
       push_report(RPT_FILL, pending_id, record.order_id, record.price, record.qty, record.lp, record.tier,
-                  record.side, 0, 1, 1, 1, 1);
+                  record.side, 0);
       end_order_if_done(record.order_id, 1);
       mark_dry_sweeps();
     endfunction
@@ -551,7 +542,7 @@ package llme_ref_pkg;
         entry.tier = record.tier;
         if (!insert_entry(record.side, entry, evicted, tail))
           push_report(RPT_RETURN_DROPPED, pending_id, record.order_id, record.price, record.qty, record.lp,
-                      record.tier, record.side, 0, 1, 1, 1, 1);
+                      record.tier, record.side, 0);
         else if (evicted)
           report_entry(RPT_EVICT, record.side, tail);
       end
@@ -595,7 +586,7 @@ package llme_ref_pkg;
       if (records.exists(pending_id)) stale = records[pending_id].generation != generation || records[pending_id].lp != lp;
       else stale = 1;
       if (stale) begin
-        push_report(RPT_STALE, pending_id, 0, 0, 0, lp, 0, 0, 0, 1, 0, 0, 1);
+        push_report(RPT_STALE, pending_id, 0, 0, 0, lp, 0, 0, 0);
         stale_count++;
         return;
       end
@@ -618,13 +609,13 @@ package llme_ref_pkg;
       expect_report = predicted[0];
       if (seen.kind != expect_report.kind) problem = "kind";
       else if (seen.last != expect_report.last) problem = "last";
-      else if (expect_report.check_pending_id && seen.pending_id != expect_report.pending_id) problem = "pending_id";
-      else if (expect_report.check_order_id && seen.order_id != expect_report.order_id) problem = "order_id";
-      else if (expect_report.check_lp && seen.lp != expect_report.lp) problem = "lp";
-      else if (expect_report.check_fields && (seen.price != expect_report.price || seen.qty != expect_report.qty ||
-                                              seen.tier != expect_report.tier || seen.side != expect_report.side))
-        problem = "price, qty, tier or side";
-      else if (expect_report.kind == RPT_ORDER_END && seen.qty != expect_report.qty) problem = "qty";
+      else if (seen.pending_id != expect_report.pending_id) problem = "pending_id";
+      else if (seen.order_id != expect_report.order_id) problem = "order_id";
+      else if (seen.lp != expect_report.lp) problem = "lp";
+      else if (seen.price != expect_report.price) problem = "price";
+      else if (seen.qty != expect_report.qty) problem = "qty";
+      else if (seen.tier != expect_report.tier) problem = "tier";
+      else if (seen.side != expect_report.side) problem = "side";
       if (problem != "")
         return $sformatf("report %s differs in %s from expected %s", report_text(seen), problem,
                          expected_text(expect_report));

@@ -33,8 +33,10 @@ package llme_bench_pkg;
     int unsigned backtracks;
     int unsigned explained;
 
-    localparam int HISTORY_KEPT = 24;
+    localparam int HISTORY_KEPT = 96;
     localparam int BACKTRACK_DEPTH = 16;
+    localparam int DEEP_INPUTS = 2;
+    localparam int DEEP_PREFIX = 6;
     localparam int PORT_PREFIX_CAP = 5;
     localparam int TIMEOUT_CAP = 6;
 
@@ -196,6 +198,26 @@ package llme_bench_pkg;
       end
     endfunction
 
+    // A serial order must keep each port's inputs in the order taken, and no input may come
+    // before an output that was seen by the time it was taken
+    function bit causal(bench_event_t steps[$]);
+      longint port_cycle[3] = '{-1, -1, -1};
+      longint latest_output = -1;
+      for (int i = steps.size() - 1; i >= 0; i--) begin
+        case (steps[i].kind)
+          EV_FILL, EV_REPORT: if (latest_output < 0 || steps[i].cycle < latest_output) latest_output = steps[i].cycle;
+          EV_QUOTE, EV_RESPONSE, EV_TAKER: begin
+            int port = (steps[i].kind == EV_QUOTE) ? 0 : (steps[i].kind == EV_RESPONSE) ? 1 : 2;
+            if (latest_output >= 0 && steps[i].cycle >= latest_output) return 0;
+            if (port_cycle[port] >= 0 && steps[i].cycle > port_cycle[port]) return 0;
+            port_cycle[port] = steps[i].cycle;
+          end
+          default: ;
+        endcase
+      end
+      return 1;
+    endfunction
+
     function bit run_sequence(llme_ref_model start, bench_event_t steps[$], output llme_ref_model result,
                               output string problem);
       result = start.copy();
@@ -261,8 +283,57 @@ package llme_bench_pkg;
         end
     endfunction
 
+    // True when the counts per port are those of the first n waiting inputs, n at most limit
+    function bit take_order_prefix(int quote_count, int response_count, int taker_count, int limit);
+      int counts[3] = '{0, 0, 0};
+      for (int n = 0; n < waiting.size() && n < limit; n++) begin
+        counts[(waiting[n].kind == EV_QUOTE) ? 0 : (waiting[n].kind == EV_RESPONSE) ? 1 : 2]++;
+        if (counts[0] == quote_count && counts[1] == response_count && counts[2] == taker_count) return 1;
+      end
+      return 0;
+    endfunction
+
     function void drop_used(int used[$]);
       for (int i = used.size() - 1; i >= 0; i--) waiting.delete(used[i]);
+    endfunction
+
+    function int waiting_of(int port);
+      int count = 0;
+      foreach (waiting[i]) if (((waiting[i].kind == EV_QUOTE) ? 0 : (waiting[i].kind == EV_RESPONSE) ? 1 : 2) == port) count++;
+      return count;
+    endfunction
+
+    // One replay from history position base: the chosen inputs and timeouts, then the observed
+    // output before or after the rest of history
+    function bit replay(int base, int unsigned timeouts[$], int quote_count, int response_count, int taker_count,
+                        bench_event_t observed);
+      bench_event_t tail[$] = history[base:$];
+      bench_event_t steps[$];
+      int used[$];
+      llme_ref_model result;
+      string problem;
+      build_candidate(timeouts, quote_count, response_count, taker_count, steps, used);
+      for (int placement = 0; placement < 2; placement++) begin
+        bench_event_t attempt[$] = steps;
+        if (steps.size() == 0 && placement == 1) continue;
+        if (placement == 0) begin
+          attempt.push_back(observed);
+          foreach (tail[i]) attempt.push_back(tail[i]);
+        end else begin
+          foreach (tail[i]) attempt.push_back(tail[i]);
+          attempt.push_back(observed);
+        end
+        if (!causal(attempt)) continue;
+        if (run_sequence(snapshots[base], attempt, result, problem)) begin
+          replace_history(base, attempt);
+          model = result;
+          drop_used(used);
+          backtracks++;
+          explained++;
+          return 1;
+        end
+      end
+      return 0;
     endfunction
 
     // Explains one output; returns an empty string, or what the model expected instead.
@@ -308,37 +379,35 @@ package llme_bench_pkg;
         end
       end
 
-      // Replays with the new events placed before recent history
-      for (int back = 1; back <= BACKTRACK_DEPTH && back <= history.size(); back++) begin
-        int base = history.size() - back;
-        bench_event_t tail[$] = history[base:$];
+      // Replays with the new events placed before recent history, with every timeout set
+      for (int back = 1; back <= BACKTRACK_DEPTH && back <= history.size(); back++)
         // replays try single timeouts only, to bound the work on a real failure
         for (int set = 0; set < set_first.size() && set <= 8; set++) begin
           timeout_set(due, set_first[set], set_second[set], set_prefix[set], timeouts);
-          foreach (quote_counts[k]) begin
-            for (int placement = 0; placement < 2; placement++) begin
-              bench_event_t attempt[$];
-              build_candidate(timeouts, quote_counts[k], response_counts[k], taker_counts[k], steps, used);
-              if (steps.size() == 0 && placement == 1) continue;
-              attempt = steps;
-              if (placement == 0) begin
-                attempt.push_back(observed);
-                foreach (tail[i]) attempt.push_back(tail[i]);
-              end else begin
-                foreach (tail[i]) attempt.push_back(tail[i]);
-                attempt.push_back(observed);
-              end
-              if (run_sequence(snapshots[base], attempt, result, problem)) begin
-                replace_history(base, attempt);
-                model = result;
-                drop_used(used);
-                backtracks++;
-                explained++;
-                return "";
-              end
-            end
-          end
+          foreach (quote_counts[k])
+            if (replay(history.size() - back, timeouts, quote_counts[k], response_counts[k], taker_counts[k], observed))
+              return "";
         end
+
+      // A stalled report port can leave reports far behind the fills, and the inputs that made
+      // them far back in history. These deeper replays try no timeouts, and only small sets of
+      // inputs, the first few in take order, or a run of one port's inputs.
+      timeouts.delete();
+      for (int back = 1; back <= history.size(); back++) begin
+        bit deep = back > BACKTRACK_DEPTH;
+        if (deep)
+          foreach (quote_counts[k]) begin
+            int total = quote_counts[k] + response_counts[k] + taker_counts[k];
+            if (total > DEEP_INPUTS && !take_order_prefix(quote_counts[k], response_counts[k], taker_counts[k], DEEP_PREFIX))
+              continue;
+            if (replay(history.size() - back, timeouts, quote_counts[k], response_counts[k], taker_counts[k], observed))
+              return "";
+          end
+        for (int port = 0; port < 3; port++)
+          for (int count = deep ? 1 : PORT_PREFIX_CAP + 1; count <= waiting_of(port); count++)
+            if (replay(history.size() - back, timeouts, port == 0 ? count : 0, port == 1 ? count : 0,
+                       port == 2 ? count : 0, observed))
+              return "";
       end
       return first_problem;
     endfunction
