@@ -211,10 +211,14 @@ ahead of the next tick:
 - Expiry of tick *t*: the merge register is loaded with fine slot *t* mod 64 (writing back the
   word it held). Live ids whose deadline equals *t* become due, and only live ids whose deadline
   is *t* + 64 stay in the word.
-- Cascade: while the next tick is in coarse period *c*, coarse slot *c* + 1 is read into the
-  cascade word and cleared, and then for each fine slot *f* the live ids whose deadline is
-  (*c* + 1, *f*) are ORed into fine slot *f*. The first tick of a period is not processed until
-  the cascade for that period is done.
+- Cascade: the timer keeps the last period it cascaded (``cascaded_slot``), and the period to
+  cascade is always the one after it, never one worked out from the next tick. While that period
+  is not yet the next one, its coarse slot *c* is read into the cascade word and cleared, and
+  then for each fine slot *f* the live ids whose deadline is (*c*, *f*) are ORed into fine slot
+  *f*. The first tick of a period is not processed until the cascade for that period is done.
+  A catch-up after a jump of venue time therefore cascades every period in turn: taking the
+  period from the next tick instead would skip one whose last tick was processed before its
+  cascade started (the pipeline model's counterexample in the protocol models' page).
 - Insert: the head of the queue goes to the fine wheel when its deadline's period is the current
   or the next one, and otherwise to its coarse slot. The target is chosen when the insert is
   merged, not when it was queued.
