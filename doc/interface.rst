@@ -104,10 +104,10 @@ bits     field       meaning
 =======  ==========  ============================================
 
 A response is stale when its pending id is not open, or its generation or LP differs from the
-open record's. An id's generation repeats after 65,536 uses, and an id cannot be closed and
-reused faster than once every four slots, so a response is recognised as stale whenever it comes
-less than 580 us after its fill. A later response from the same LP may be taken for the id's
-current use, so an LP must not answer a fill more than 580 us after receiving it. A stale response changes nothing, adds one to ``STALE_COUNT`` and gives a
+open record's. An id's generation repeats after 65,536 uses, and the slice makes at most one fill per
+two-cycle slot, so a response is recognised as stale whenever it comes less than 145 us
+(65,536 slots) after its fill. A later response from the same LP may be taken for the id's
+current use, so an LP must not answer a fill more than 145 us after receiving it. A stale response changes nothing, adds one to ``STALE_COUNT`` and gives a
 ``STALE`` report.
 
 Provisional fill
