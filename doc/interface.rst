@@ -105,9 +105,10 @@ bits     field       meaning
 
 A response is stale when its pending id is not open, or its generation or LP differs from the
 open record's. An id's generation repeats after 65,536 uses, and the slice makes at most one fill per
-two-cycle slot, so a response is recognised as stale whenever it comes less than 145 us
-(65,536 slots) after its fill. A later response from the same LP may be taken for the id's
-current use, so an LP must not answer a fill more than 145 us after receiving it. A stale response changes nothing, adds one to ``STALE_COUNT`` and gives a
+two-cycle slot, so a late response is recognised as stale whenever it comes less than 145 us
+(65,536 slots) after its record was closed by a timeout. A response later than that, from the
+same LP, may be taken for the id's current use. An LP therefore must not answer a fill more than
+145 us after its hold window has run out. A stale response changes nothing, adds one to ``STALE_COUNT`` and gives a
 ``STALE`` report.
 
 Provisional fill
