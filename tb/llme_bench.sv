@@ -298,6 +298,14 @@ package llme_bench_tests_pkg;
           last_activity = cycle;
 
         if (auto_respond) respond();
+
+        if (measuring) begin
+          span_inputs_full.push_back(vif.quote_valid === 1'b1 && vif.quote_ready === 1'b0 && vif.lpr_valid === 1'b1 &&
+                                     vif.lpr_ready === 1'b0);
+          span_fill.push_back(fill_fire);
+          span_report.push_back(vif.rpt_valid === 1'b1);
+          span_events.push_back(quote_fires + lpr_fires + fill_fires);
+        end
       end
 
       // venue time samples
@@ -672,6 +680,14 @@ package llme_bench_tests_pkg;
         settle();
       end
       check(sb.model.window[side].size() == 0, "side not cleared");
+
+      // a sweep of the whole side must find nothing in the slice either
+      begin
+        int unsigned probe = new_order_id();
+        send_order(probe, !side, side ? 24'hffffff : 0, 1);
+        wait_report(RPT_ORDER_END, probe);
+        settle();
+      end
     endtask
 
     int unsigned next_order_id = 1;
@@ -685,6 +701,13 @@ package llme_bench_tests_pkg;
 
     bit generating = 0;
     int active_order_target = 10;
+
+    // per-cycle port state over the measured span
+    bit measuring = 0;
+    bit span_inputs_full[$];
+    bit span_fill[$];
+    bit span_report[$];
+    longint span_events[$];
 
     function logic [127:0] workload_quote();
       bit side = (sb.model.window[0].size() < sb.model.window[1].size()) ? 0 :
@@ -751,14 +774,23 @@ package llme_bench_tests_pkg;
       settle();
     endtask
 
+    localparam int SPAN_CYCLES = 4400;
+    localparam int END_RANGE = 400;
+    localparam int FILL_MATCH = 16;
+
+    function bit same_fills(int first, int second);
+      for (int i = 0; i < FILL_MATCH; i++)
+        if (span_fill[first + i] != span_fill[second + i]) return 0;
+      return 1;
+    endfunction
+
     task test_workload();
-      longint start_cycle;
-      longint end_cycle;
-      longint start_events;
-      longint events;
       longint full_samples[2] = '{0, 0};
       longint samples = 0;
-      int rate;
+      longint windows = 0;
+      longint low_events = 0;
+      longint low_cycles = 0;
+      int rate = 0;
 
       venue_realtime = 1;
       venue_base = 5000;
@@ -767,22 +799,48 @@ package llme_bench_tests_pkg;
       generating = 1;
       wait_cycles(600);
 
-      start_cycle = cycle;
-      start_events = quote_fires + lpr_fires + fill_fires;
-      repeat (4000) begin
+      span_inputs_full.delete();
+      span_fill.delete();
+      span_report.delete();
+      span_events.delete();
+      measuring = 1;
+      repeat (SPAN_CYCLES + FILL_MATCH) begin
         @(posedge vif.clk);
         samples++;
         for (int side = 0; side < 2; side++) if (sb.model.window[side].size() == window_depth) full_samples[side]++;
       end
-      end_cycle = cycle;
-      events = quote_fires + lpr_fires + fill_fires - start_events;
-      rate = (events * 1000) / (end_cycle - start_cycle);
+      measuring = 0;
+
+      // Inputs are counted when taken and fills when they leave, so a window whose buffers hold
+      // more at one end than at the other miscounts by an event or two. We therefore only use
+      // windows an even number of cycles long that start and end with both input ports offering
+      // and not ready (skid buffers full, so an input is taken exactly when one enters the
+      // engine) and with the same fill pattern over the next 16 cycles (so the fills in flight
+      // behind the port are the same, however deep the fill path). Every such window then counts
+      // exactly the events of its own slots, and the figure is the lowest of them.
+      for (int first = 0; first < END_RANGE; first++) begin
+        if (!span_inputs_full[first]) continue;
+        for (int last = SPAN_CYCLES - END_RANGE; last < SPAN_CYCLES; last++) begin
+          longint events;
+          if ((last - first) % 2 != 0 || !span_inputs_full[last]) continue;
+          if (span_report[first] != span_report[last] || !same_fills(first, last)) continue;
+          events = span_events[last] - span_events[first];
+          windows++;
+          if (windows == 1 || events * low_cycles < low_events * (last - first)) begin
+            low_events = events;
+            low_cycles = last - first;
+          end
+        end
+      end
+      check(windows > 0, "no two cycles of the workload had the same buffer state at the ports");
+      rate = (low_events * 1000) / low_cycles;
 
       drain_traffic();
       check_counters();
       $display("FIGURE events_per_kcycle %0d", rate);
       $display("workload: %0d fills, %0d responses, %0d quotes, %0d reports, bids full in %0d and asks in %0d of %0d cycles, %0d replays",
                fill_fires, lpr_fires, quote_fires, rpt_fires, full_samples[0], full_samples[1], samples, sb.backtracks);
+      $display("workload: lowest of %0d windows is %0d events in %0d cycles", windows, low_events, low_cycles);
       check(full_samples[0] * 2 >= samples && full_samples[1] * 2 >= samples,
             "the workload did not keep each side of the window full for most of the run");
       check(rate >= 500, $sformatf("sustained rate %0d events per 1,000 cycles is below 500", rate));
@@ -935,6 +993,52 @@ package llme_bench_tests_pkg;
         check(reports_of(RPT_ORDER_END) >= 28, "R4: timed out orders must end");
       end
       clear_side(SIDE_ASK);
+
+      // R1 with a timeout: the rematch reuses the freed id at once, and the old LP's accept is
+      // offered in each cycle around the timeout. Either the accept or the timeout takes effect.
+      for (int offset = 0; offset < 24; offset++) begin
+        int unsigned order_id = new_order_id();
+        fill_fields_t first;
+        longint start_tick = current_tick() + 2;
+        set_venue_tick(start_tick);
+        wait_cycles(40);
+        send_quote(QUOTE_OP_SET, SIDE_ASK, 60, 0, 1000, 1);
+        send_quote(QUOTE_OP_SET, SIDE_ASK, 61, 0, 1001, 1);
+        settle();
+        send_order(order_id, 0, 1001, 1);
+        wait_order_fills(order_id, 1);
+        settle();
+        first = fill_of(order_id, 0);
+        set_venue_tick(start_tick + 17);
+        wait_cycles(offset);
+        send_response(1, first);
+        wait_cycles(60);
+        settle(1);
+        for (int i = 1; i < fills_of(order_id); i++) send_response(1, fill_of(order_id, i));
+        settle();
+        check(!sb.model.orders.exists(order_id), "R1: the order did not end after its timeout or accept");
+        send_quote(QUOTE_OP_PULL, SIDE_ASK, 60, 0, 0, 0);
+        send_quote(QUOTE_OP_PULL, SIDE_ASK, 61, 0, 0, 0);
+        settle();
+      end
+      clear_side(SIDE_ASK);
+
+      // R2: a reject of an order's first fill in the slots after its second fill, while the
+      // sweep still runs. The reject joins the sweep, and the LP gets no further fill.
+      for (int delay = 0; delay < 6; delay++) begin
+        int unsigned order_id = new_order_id();
+        for (int lp = 0; lp < 6; lp++) send_quote(QUOTE_OP_SET, SIDE_ASK, 10 + lp, 0, 1001 + lp, 10);
+        settle();
+        send_order(order_id, 0, 1100, 40);
+        wait_order_fills(order_id, 2);
+        wait_cycles(delay);
+        send_response(0, fill_of(order_id, 0));
+        settle();
+        for (int i = 1; i < fills_of(order_id); i++) send_response(1, fill_of(order_id, i));
+        settle();
+        check(!sb.model.orders.exists(order_id), "R2: the order did not end");
+        clear_side(SIDE_ASK);
+      end
 
       // R8: four rejects into a full window, every report in order. In the second variant the
       // side fills with better one-lot quotes that other orders then reserve, so the returns
@@ -1137,6 +1241,190 @@ package llme_bench_tests_pkg;
       clear_side(SIDE_ASK);
     endtask
 
+    // Catch-up after jumps of venue time
+
+    function bit record_open(fill_fields_t fill);
+      if (!sb.model.records.exists(fill.pending_id)) return 0;
+      return sb.model.records[fill.pending_id].generation == fill.generation;
+    endfunction
+
+    // The timer works through about one tick a cycle when it is behind, so this is ample
+    task jump_venue(longint tick);
+      longint ticks = tick - current_tick();
+      set_venue_tick(tick);
+      wait_cycles(2 * (ticks > 0 ? ticks : 0) + 300);
+    endtask
+
+    // Hold windows and one-lot quotes for a set of records that are made in one tick. The
+    // entries are priced so that a longer hold has a lower price, which keeps every return away
+    // from the orders that are still open.
+    function int hold_rank(int unsigned holds[$], int i);
+      int rank = 0;
+      foreach (holds[j]) if (holds[j] > holds[i] || (holds[j] == holds[i] && j > i)) rank++;
+      return rank;
+    endfunction
+
+    task prepare_records(int unsigned lps[$], int unsigned holds[$]);
+      foreach (lps[i]) begin
+        apb_checked(1, 12'h100 + 4 * lps[i], holds[i]);
+        send_quote(QUOTE_OP_SET, SIDE_ASK, lps[i], 0, 2000 + 10 * hold_rank(holds, i), 1);
+      end
+      settle();
+    endtask
+
+    // Orders that fill the prepared quotes in the present tick, longest hold first
+    task make_records(int unsigned lps[$], int unsigned holds[$], output fill_fields_t fills[$],
+                      output longint deadlines[$]);
+      longint tick = current_tick();
+      fills.delete();
+      deadlines.delete();
+      for (int rank = 0; rank < lps.size(); rank++)
+        foreach (lps[i])
+          if (hold_rank(holds, i) == rank) begin
+            int unsigned order_id = new_order_id();
+            send_order(order_id, 0, 2000 + 10 * rank, 1);
+            wait_order_fills(order_id, 1);
+          end
+      foreach (lps[i]) begin
+        fill_fields_t found;
+        bit seen = 0;
+        foreach (fills_seen[k])
+          if (fills_seen[k].lp == lps[i] && record_open(fills_seen[k])) begin
+            found = fills_seen[k];
+            seen = 1;
+          end
+        check(seen, $sformatf("LP %0d has no open record", lps[i]));
+        fills.push_back(found);
+        deadlines.push_back(tick + holds[i] + 1);
+        check(sb.model.records[found.pending_id].deadline_lo == deadlines[i] &&
+              sb.model.records[found.pending_id].deadline_hi == deadlines[i],
+              $sformatf("LP %0d: the fill was not made in tick %0d", lps[i], tick));
+      end
+    endtask
+
+    // Drives venue time to each target in turn. Records due before the target must have timed
+    // out, and records due after it must still be open.
+    task walk_deadlines(fill_fields_t fills[$], longint deadlines[$], longint targets[$]);
+      foreach (targets[t]) begin
+        jump_venue(targets[t]);
+        settle(1);
+        foreach (fills[i]) begin
+          if (deadlines[i] < targets[t])
+            check(!record_open(fills[i]), $sformatf("the record due at tick %0d is open at tick %0d", deadlines[i],
+                                                    targets[t]));
+          if (deadlines[i] > targets[t])
+            check(record_open(fills[i]), $sformatf("the record due at tick %0d timed out by tick %0d", deadlines[i],
+                                                   targets[t]));
+        end
+      end
+    endtask
+
+    task pull_lps(int unsigned lps[$]);
+      foreach (lps[i]) send_quote(QUOTE_OP_PULL, SIDE_ASK, lps[i], 0, 0, 0);
+      settle();
+    endtask
+
+    task test_catch_up();
+      int unsigned lps[$];
+      int unsigned holds[$];
+      longint deadlines[$];
+      longint targets[$];
+      fill_fields_t fills[$];
+      longint base;
+      int offsets[12] = '{-4, 2, 4, 6, 9, 0, 0, 0, 0, 1, 1, 1};
+      int jump_cases = 12;
+
+      watchdog_cycles = cycle + 400000;
+      apb_checked(1, 12'h000, 4);
+
+      // Records made in the last ticks of coarse period p, due in the first and last fine slots
+      // of periods p + 1 to p + 3. The first jump crosses into p + 1 and ends just before
+      // p + 2, whose coarse slot must have been cascaded on the way.
+      lps = '{48, 49, 50, 51, 52, 53, 54, 55};
+      holds = '{3, 66, 67, 68, 98, 130, 131, 194};
+      prepare_records(lps, holds);
+      base = (current_tick() / 64 + 2) * 64;
+      jump_venue(base - 4);
+      make_records(lps, holds, fills, deadlines);
+      targets = '{base + 63, base + 64, base + 65, base + 95, base + 127, base + 128, base + 192};
+      walk_deadlines(fills, deadlines, targets);
+      pull_lps(lps);
+
+      // One jump across two coarse boundaries into the middle of the deadlines
+      lps = '{48, 49, 50, 51, 52};
+      holds = '{65, 66, 67, 68, 128};
+      prepare_records(lps, holds);
+      base = (current_tick() / 64 + 2) * 64;
+      jump_venue(base - 2);
+      make_records(lps, holds, fills, deadlines);
+      targets = '{base + 66, base + 67, base + 128};
+      walk_deadlines(fills, deadlines, targets);
+      pull_lps(lps);
+
+      // Records made while the timer is still about 1,000 ticks behind venue time, in the last
+      // tick of a coarse period
+      lps = '{56, 57, 58, 59, 60, 61, 62};
+      holds = '{0, 1, 5, 65, 128, 129, 199};
+      prepare_records(lps, holds);
+      base = (current_tick() / 64 + 2) * 64;
+      jump_venue(base);
+      set_venue_tick(base + 1023);
+      wait_cycles(24);
+      make_records(lps, holds, fills, deadlines);
+      targets = '{base + 1025, base + 1029, base + 1089, base + 1152, base + 1153, base + 1223, base + 1224};
+      walk_deadlines(fills, deadlines, targets);
+      pull_lps(lps);
+
+      // Venue time jumps 1500 ticks around the fill of a record with the longest hold. When the
+      // jump comes first, the deadline lies 5532 ticks past the tick that the timer has reached,
+      // more than a wheel turn. Offsets 0 and 1 put the new sample between the fill's grant and
+      // its take, and come last so that +jump_cases=N can leave them out while debugging.
+      apb_checked(1, 12'h100 + 4 * 44, MAX_HOLD);
+      void'($value$plusargs("jump_cases=%d", jump_cases));
+      foreach (offsets[k]) if (k < jump_cases) begin
+        int unsigned order_id = new_order_id();
+        fill_fields_t fill;
+        longint start;
+        longint early;
+        longint late;
+        jump_venue(current_tick() + 10 + 13 * k);
+        start = current_tick();
+        send_quote(QUOTE_OP_SET, SIDE_ASK, 44, 0, 1000, 1);
+        settle();
+        if (offsets[k] < 0) begin
+          set_venue_tick(start + 1500);
+          wait_cycles(-offsets[k]);
+          send_order(order_id, 0, 1000, 1);
+        end else begin
+          send_order(order_id, 0, 1000, 1);
+          wait_inputs_taken();
+          wait_cycles(offsets[k]);
+          set_venue_tick(start + 1500);
+        end
+        wait_order_fills(order_id, 1);
+        settle();
+        fill = fill_of(order_id, 0);
+        early = sb.model.records[fill.pending_id].deadline_lo;
+        late = sb.model.records[fill.pending_id].deadline_hi;
+        $display("jump of venue time at offset %0d: ticks %0d to %0d, order %0d, due at tick %0d to %0d", offsets[k],
+                 start, start + 1500, order_id, early, late);
+        jump_venue(early - 1);
+        settle(1);
+        check(record_open(fill), $sformatf("jump at offset %0d: the record timed out before tick %0d", offsets[k], early));
+        jump_venue(late);
+        if (record_open(fill)) jump_venue(late + 1);
+        settle(1);
+        check(!record_open(fill), $sformatf("jump at offset %0d: the record is open after tick %0d", offsets[k], late + 1));
+        send_quote(QUOTE_OP_PULL, SIDE_ASK, 44, 0, 0, 0);
+        settle();
+      end
+
+
+      check(sb.model.records.size() == 0, "records still open after the last deadline");
+      check_counters();
+      clear_side(SIDE_ASK);
+    endtask
+
     // Second review cases 2 to 6, and the excluded list
 
     task test_second_review();
@@ -1328,6 +1616,139 @@ package llme_bench_tests_pkg;
         check(fills_of(order_id) == count, "exclusions: the order was filled after its fourth exclusion");
         clear_side(SIDE_ASK);
       end
+    endtask
+
+    // Every window place
+
+    task accept_open_records();
+      int unsigned ids[$];
+      foreach (sb.model.records[pending_id]) ids.push_back(pending_id);
+      foreach (ids[i])
+        lpr_queue.push_back(make_response(1, ids[i], sb.model.records[ids[i]].generation, sb.model.records[ids[i]].lp));
+      settle();
+    endtask
+
+    // LP excluded sits at place, and the order's earlier fills from the LPs in front of it (or
+    // behind it, near the top) are rejected first, so that the LP takes exclusion slot. The
+    // places above are emptied by blocker orders whose records stay open. The return of the
+    // excluded LP must find its own entry at that place, and the rematch must pass it over.
+    task excluded_at_place(bit side, int place, int slot, int unsigned excluded);
+      int unsigned others[2] = '{60, 61};
+      int first_other = (place >= slot) ? place - slot : place + 1;
+      int blocked = (place >= slot) ? place - slot : place;
+      int sweep = (window_depth - blocked < 4) ? window_depth - blocked : 4;
+      int unsigned order_id;
+      fill_fields_t fills[$];
+
+      for (int i = 0; i < window_depth; i++) begin
+        int unsigned lp = 1 + i;
+        if (i == place) lp = excluded;
+        else if (i >= first_other && i < first_other + slot) lp = others[i - first_other];
+        send_quote(QUOTE_OP_SET, side, lp, 0, side ? 5000 + i : 5000 - i, (i < blocked) ? 1 : 10);
+      end
+      settle();
+
+      for (int taken = 0; taken < blocked; taken += 4) begin
+        int unsigned blocker = new_order_id();
+        send_order(blocker, !side, side ? 5000 + blocked - 1 : 5000 - blocked + 1, (blocked - taken < 4) ? blocked - taken : 4);
+        wait_order_fills(blocker, (blocked - taken < 4) ? blocked - taken : 4);
+      end
+      settle();
+
+      order_id = new_order_id();
+      send_order(order_id, !side, side ? 24'hffffff : 0, 40);
+      wait_order_fills(order_id, sweep);
+      settle();
+      for (int i = 0; i < sweep; i++) fills.push_back(fill_of(order_id, i));
+      foreach (fills[i])
+        if (fills[i].lp != excluded && (fills[i].lp == others[0] || fills[i].lp == others[1])) begin
+          send_response(0, fills[i]);
+          settle();
+        end
+      foreach (fills[i])
+        if (fills[i].lp == excluded) begin
+          send_response(0, fills[i]);
+          settle();
+        end
+      accept_open_records();
+      clear_side(side);
+    endtask
+
+    // One live entry holds so many records that its open count passes 8 or 16. The first
+    // record is rejected while the count is high and its lot taken again. After the later
+    // answers, the entry must still be the live one, so the LP's next set replaces it together
+    // with the lots that came back to it.
+    task open_count_case(bit side, int records);
+      int unsigned first = next_order_id + 1;
+      int unsigned again;
+      int unsigned probe;
+      send_quote(QUOTE_OP_SET, side, 50, 0, 6000, records);
+      settle();
+      for (int i = 0; i < records; i++) send_order(new_order_id(), !side, 6000, 1);
+      settle();
+      send_response(0, fill_of(first, 0));
+      settle();
+      again = new_order_id();
+      send_order(again, !side, 6000, 1);
+      wait_order_fills(again, 1);
+      settle();
+      for (int i = 1; i < records - 2; i++) send_response(1, fill_of(first + i, 0));
+      settle();
+      for (int i = records - 2; i < records; i++) send_response(0, fill_of(first + i, 0));
+      settle();
+      send_quote(QUOTE_OP_SET, side, 50, 0, side ? 6001 : 5999, 5);
+      settle();
+      probe = new_order_id();
+      send_order(probe, !side, side ? 7000 : 5000, 10);
+      wait_order_fills(probe, 1);
+      settle();
+      check(fill_of(probe, 0).qty == 5, "open count: lots returned to the replaced live entry are still in the window");
+      accept_open_records();
+      clear_side(side);
+    endtask
+
+    // Records of eight LPs time out in one tick while the other eight LPs' accepts arrive
+    task timeouts_among_responses(int delay);
+      int unsigned lps[$];
+      int unsigned holds[$];
+      fill_fields_t fills[$];
+      longint deadlines[$];
+      for (int i = 0; i < 16; i++) begin
+        lps.push_back(20 + i);
+        holds.push_back((i < 8) ? 2 : 60);
+      end
+      prepare_records(lps, holds);
+      jump_venue(current_tick() + 5);
+      make_records(lps, holds, fills, deadlines);
+      settle();
+      set_venue_tick(deadlines[0]);
+      wait_cycles(delay);
+      for (int i = 8; i < 16; i++) send_response(1, fills[i]);
+      wait_cycles(100);
+      set_venue_tick(deadlines[0] + 1);
+      wait_cycles(100);
+      settle(1);
+      for (int i = 0; i < 8; i++) check(!record_open(fills[i]), "a timeout was lost among responses for other records");
+      accept_open_records();
+      pull_lps(lps);
+      clear_side(SIDE_ASK);
+    endtask
+
+    task test_places();
+      watchdog_cycles = cycle + 400000;
+      for (int side = 0; side < 2; side++)
+        for (int place = 0; place < window_depth; place++)
+          for (int slot = 0; slot < EXCLUDE_SLOTS - 1; slot++) begin
+            excluded_at_place(side, place, slot, 63);
+            excluded_at_place(side, place, slot, 0);
+          end
+      for (int side = 0; side < 2; side++) begin
+        open_count_case(side, 9);
+        open_count_case(side, 12);
+        open_count_case(side, 20);
+      end
+      for (int delay = 0; delay < 24; delay += 4) timeouts_among_responses(delay);
+      check_counters();
     endtask
 
     // Window limits, on each side in turn
@@ -1956,9 +2377,15 @@ package llme_bench_tests_pkg;
         "workload": test_workload();
         "latency": test_latency();
         "review": test_review();
-        "timer": test_timer();
+        "timer": begin
+          test_timer();
+          test_catch_up();
+        end
         "second_review": test_second_review();
-        "window": test_window();
+        "window": begin
+          test_window();
+          test_places();
+        end
         "exhaust": test_exhaust();
         "reset_traffic": test_reset_traffic();
         "reset_apb": test_reset_apb();
