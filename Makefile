@@ -84,6 +84,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # flow/layout.mk reads BUILD_DIR, THREADS, SYNTH_NETLIST, SDC_FUNC, SDC_SHIFT and PNR, and writes each
 # stage to $(LAYOUT_DIR)/STAGE.odb, with a DEF and a Verilog netlist for the stages that others read.
 include flow/layout.mk
+include flow/eco.mk
 
 place: layout
 

@@ -1,5 +1,5 @@
 # Sign-off of llme_slice; the base variant is the installed kit, late the kit update taken by ECO
-include = ["signoff/llme_slice.limits.toml"]
+include = ["signoff/llme_slice.limits.toml", "signoff/$variant.toml"]
 name = "llme_slice-$variant"
 design = "design.json"
 patience = 3
@@ -8,7 +8,7 @@ patience = 3
 variant = "base"
 
 [files]
-synth = "build/$variant/synth/llme_slice.v"
+synth = "build/base/synth/llme_slice.v"
 def = "build/$variant/layout/final.def"
 gds = "build/$variant/layout/final.gds"
 
