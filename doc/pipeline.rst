@@ -124,9 +124,10 @@ pending             record memory, its held write and the registered record, liv
                     claimed mask, used mask, next free id (registered)
 context             context memory, its held write and the registered context, in-use mask,
                     next free context
-timer               venue time sample, target tick, next tick, insert queue (8 entries),
-                    deadline per id (12 bits), merge register, cascade word, occupancy flags
-                    of both wheels, due mask, timeout candidate
+timer               venue time sample, sampled tick, target tick, next tick, tick condition
+                    and its last two values, insert queue (8 entries), deadline per id
+                    (12 bits), merge register, cascade word, occupancy flags of both wheels,
+                    due mask, timeout candidate
 report              report buffer (2 entries), writer register, queue pointers and counts,
                     output stage (2 places, place 0 is the report port register)
 ==================  =======================================================================
@@ -203,10 +204,10 @@ recognised by its full excluded list.
 Timer
 -----
 
-The timer samples ``vt_time`` when ``vt_valid`` is high and keeps the target tick
-(``vt_time >> TICK_SHIFT``) and the next tick to process. A fill's deadline is computed from the
-target tick of its phase B cycle. Ticks are processed one at a time while the target is at or
-ahead of the next tick:
+The timer samples ``vt_time`` when ``vt_valid`` is high, shifts the sample into the sampled tick
+(``vt_time >> TICK_SHIFT``) and copies that into the target tick one cycle later. It also keeps
+the next tick to process. A fill's deadline is computed from the target tick of its phase B cycle.
+Ticks are processed one at a time while the target is at or ahead of the next tick:
 
 - Expiry of tick *t*: the merge register is loaded with fine slot *t* mod 64 (writing back the
   word it held). Live ids whose deadline equals *t* become due, and only live ids whose deadline
@@ -246,10 +247,23 @@ deadline tick, provided that the report buffer has room for two reports and a sw
 whenever a timeout is up for grant. For example, with 40 ids due in one tick the last of them is
 granted within 400 cycles of the expiry.
 
-Fills are granted only while the target tick is in the same coarse period as the next tick to
-process (or the timer is caught up). Without this rule a fill made while the timer lags could get
-a deadline 65 periods ahead, which would alias the coarse slot being cascaded and fire a whole
-wheel turn early. When venue time jumps by 4096 ticks or more, or goes back, the timer restarts
+Fills are granted only while the sampled tick is in the same coarse period as the next tick to
+process, or the timer is caught up (``fill_tick_ok``). Without this rule a fill made while the
+timer lags could get a deadline 64 periods or more ahead. Its 12-bit deadline would then alias a
+tick that the catch-up reaches first, and the record would time out a whole wheel turn early.
+
+The condition is checked at the grant, but the deadline is taken from the target three cycles
+later, in phase B, so the target must not leave the condition in between. A sampled tick that
+breaks the condition is therefore kept out of the target until the condition has been false for
+three cycles, by which time every fill granted under it has taken its deadline. A jump of venue
+time reaches the target at most three cycles late, and only when fills could be in flight. For
+example, at ``TICK_SHIFT`` 4 with the timer at tick 119,232, venue time jumps by 1,500 ticks in
+the cycle that an order with a hold of 4,031 is granted. The fill now takes tick 119,231 and is
+due at 123,263. Without the hold, the fill would take the new tick 120,731 in phase B, and its
+deadline 124,763 would lie 5,531 ticks ahead of the timer. Its 12-bit value matches tick 120,667,
+which the catch-up reaches first, so the record would time out 4,096 ticks early.
+
+When venue time jumps by 4096 ticks or more, or goes back, the timer restarts
 from the new target and makes every live id due, since every deadline has then passed in venue
 time. After reset the timer clears both wheels in 64 cycles before it raises ``core_ready``.
 

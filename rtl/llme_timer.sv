@@ -61,25 +61,26 @@ module llme_timer
 
   assign time_low = sample_time[RPT_TIME_W-1:0];
 
-  // Target tick
+  // Sampled tick
   // TICK_SHIFT is held to 4 or more by the register check, so the lowest four bits never count.
-  logic [TICK_FULL_W-1:0] tick_target;
+  logic [TICK_FULL_W-1:0] tick_sampled;
   logic [4:0] extra_shift;
 
   assign extra_shift = tick_shift - 5'd4;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tick_target <= '0;
+      tick_sampled <= '0;
     end else begin
-      tick_target <= sample_time[63:4] >> extra_shift;
+      tick_sampled <= sample_time[63:4] >> extra_shift;
     end
   end
 
   // Progress flags
   // An expiry may start in the cycle the target reaches its tick, because a fill that read the
-  // older target has put its deadline into the insert queue at that same edge. The resync and
-  // fill flags are registered and lag the tick counter by a cycle.
+  // older target has put its deadline into the insert queue at that same edge. The resync flag
+  // and the tick condition are registered and lag the tick counter by a cycle.
+  logic [TICK_FULL_W-1:0] tick_target;
   logic [TICK_FULL_W-1:0] tick_next;
   logic [TICK_FULL_W:0] tick_distance;
   logic distance_negative;
@@ -96,18 +97,42 @@ module llme_timer
   assign next_period = current_period + 1'b1;
 
   // A jump of a whole wheel turn or more, or venue time going back, restarts the tick count.
-  // A fill may only be made while the target is in the period being processed, so that no
-  // deadline lands 64 periods ahead, where it would alias the slot being cascaded.
   always_ff @(posedge clk) begin
     if (rst) begin
       resync_needed <= 1'b0;
-      fill_tick_ok <= 1'b0;
     end else begin
       resync_needed <= (~distance_negative & (tick_distance[TICK_FULL_W-1:0] >= 4095))
                      | (distance_negative & (tick_distance != '1));
-      fill_tick_ok <= (tick_distance == '1)
-                    | (~distance_negative & (tick_distance[TICK_FULL_W-1:0] < 64)
-                       & (tick_target[11:6] == current_period));
+    end
+  end
+
+  // Tick condition for fills
+  // A fill is granted only while the sampled tick lies in the period being processed, so that no
+  // deadline lands 64 periods ahead and aliases a slot. The fill takes its deadline from the
+  // target three cycles after the grant, so a sampled tick that breaks the condition is kept out
+  // of the target until the condition has been false for three cycles.
+  logic [TICK_FULL_W:0] sampled_distance;
+  logic sampled_fits;
+  logic [1:0] fill_ok_history;
+  logic target_hold;
+
+  assign sampled_distance = {1'b0, tick_sampled} - {1'b0, tick_next};
+  assign sampled_fits = (sampled_distance == '1)
+                      | (~sampled_distance[TICK_FULL_W] & (sampled_distance[TICK_FULL_W-1:0] < 64)
+                         & (tick_sampled[11:6] == current_period));
+  assign target_hold = ~sampled_fits & (fill_tick_ok | (|fill_ok_history));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_tick_ok <= 1'b0;
+      fill_ok_history <= '0;
+      tick_target <= '0;
+    end else begin
+      fill_tick_ok <= sampled_fits;
+      fill_ok_history <= {fill_ok_history[0], fill_tick_ok};
+      if (!target_hold) begin
+        tick_target <= tick_sampled;
+      end
     end
   end
 
