@@ -239,5 +239,9 @@ Tests that should cover these
 - A catch-up after venue time jumps by more than a coarse period, with a record whose deadline
   lies in the period after the jump's: the timeout comes at its tick.
 - Venue time jumps between a fill's grant and its phase B, with the longest hold (4031) and the
-  timer lagging: the timeout comes at its tick, never a wheel turn early or late.
+  timer lagging: the timeout comes at its tick, never a wheel turn early or late. The model could
+  not show this at its size, but the bench's timer run did: a 1,500-tick jump at ``TICK_SHIFT`` 4
+  made a record time out 4,096 ticks early. The timer now holds a target move that would break
+  the grant's tick condition for three cycles, until every fill granted under the old tick has
+  its deadline (the pipeline description, section Timer).
 - A late response whose LP differs from the record's, and one from before a reuse: both STALE.
