@@ -66,14 +66,14 @@ Bench runs are named as the testbench names them, and the models are the Murphi 
      - While a domain is in reset, and until its synchronizers settle, its toggle follows the
        other side's synchronized toggle. An access cut off by a reset ends with an error or is
        dropped.
-     - runs ``reset`` (each reset in each cycle of an APB write crossing) and ``apb``
+     - runs ``reset_apb`` (each reset in each cycle of an APB write crossing) and ``apb``
    * - R7
      - ``rst_n`` falls just after an edge. The ready and valid flops reset synchronously, so at
        the next edge ``taker_valid`` and ``taker_ready`` are both high and an order is taken
        while the logic behind the port is being cleared.
      - high
      - Every input ready and output valid is ANDed with the asynchronously asserted reset.
-     - run ``reset`` (``rst_n`` at several offsets in a cycle, in mid-traffic), port monitors
+     - run ``reset_traffic`` (``rst_n`` at several offsets in a cycle, in mid-traffic), port monitors
        in every run
    * - R8
      - A fourth reject into a full window both drops or evicts (one report) and cancels the
@@ -109,7 +109,7 @@ Bench runs are named as the testbench names them, and the models are the Murphi 
      - high
      - Each id keeps its full 12-bit deadline. A wheel bit counts only when its id is live and
        the deadline equals the tick being processed, and other bits are cleared.
-     - runs ``cases`` and ``timer``, pipeline model
+     - runs ``second_review`` and ``timer``, pipeline model
    * - R12
      - An LP pulls its quote while a fill on it is open, and the fill is rejected. The lots come
        back as a restored entry, the LP's next pull finds no live entry and does nothing, and
@@ -117,7 +117,7 @@ Bench runs are named as the testbench names them, and the models are the Murphi 
      - medium
      - A pull that finds no live entry deletes the best restored entry of that LP, side and
        tier.
-     - run ``cases``, message model
+     - run ``second_review``, message model
    * - R13
      - An order that no quote can fill has no open record and no running sweep, and nothing
        ever ends it. Its context is never freed, and 128 such orders hold ``taker_ready`` low
@@ -125,14 +125,14 @@ Bench runs are named as the testbench names them, and the models are the Murphi 
      - high
      - The order ends with ``ORDER_END`` and its context is freed when a sweep ends with no
        open record, or the last record is resolved with no sweep running.
-     - runs ``cases`` (129 such orders, all end) and ``exhaust``, message model
+     - runs ``second_review`` (129 such orders, all end) and ``exhaust``, message model
    * - R14
      - An order for 40 lots meets five asks of 10. After three fills the first LP rejects and
        its 10 lots join the sweep. The fourth fill ends the sweep with 10 lots left, while the
        fifth ask still meets the limit.
      - medium
      - A return that joins a running sweep restarts its count of four fills.
-     - run ``cases``
+     - run ``second_review``
    * - R15
      - An accept commits the last open record of a live entry that a fill had emptied. The
        entry stays at zero lots with nothing left to refill it, and a side full of such entries
@@ -140,7 +140,7 @@ Bench runs are named as the testbench names them, and the models are the Murphi 
      - medium
      - Each entry counts its open records. An accept that leaves a live entry with no open
        record and no lots deletes it in the same slot.
-     - runs ``cases`` (a new quote takes the freed place) and ``window``
+     - runs ``second_review`` (a new quote takes the freed place) and ``window``
    * - R16
      - The tag had an 8-bit generation and no LP check. At full rate an id can come round 256
        times in about 150 us, so a late response can match a later record, and any LP holding
@@ -148,5 +148,47 @@ Bench runs are named as the testbench names them, and the models are the Murphi 
      - high
      - A 16-bit generation, with the deadline moved out of the record to make room. A response
        must match the record's id, generation and LP, or it is stale.
-     - run ``cases`` (a wrong LP is stale). The 16-bit wrap is too long for a bench run and
+     - run ``second_review`` (a wrong LP is stale). The 16-bit wrap is too long for a bench run and
        rests on the field width.
+
+Later work found these, and they went through the same table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R17
+     - A fill is granted on the tick condition but takes its deadline three cycles later. At
+       ``TICK_SHIFT`` 4, venue time jumps 1,500 ticks in between, the deadline (hold 4031)
+       lands more than a wheel turn ahead of the lagging timer, and its 12-bit value matches a
+       tick 4,096 earlier, so the record times out long before its deadline.
+     - high
+     - Venue time samples pass a register where the condition is checked, and a target move
+       that would break it waits up to three cycles, until the fills granted under the old
+       tick have their deadlines.
+     - run ``timer`` (six jump cases at two offsets)
+   * - R18
+     - The APB handshake toggles have no reset and were cleared only through a condition that
+       compares them. In a four-state simulation of the netlist from all-X, the condition stays
+       unknown, the toggles never settle, and every control output is unknown 82 ns after
+       start, although RTL simulation passes.
+     - medium
+     - The request toggle is cleared once the park has been seen, the acknowledge follows the
+       synchronized request every cycle, and a park hold keeps the core parked until both read
+       0, so no condition compares unknowns.
+     - ``make reset-check`` on the RTL and the netlist, run ``reset_apb``
+   * - R19
+     - With the full deadline of each id compared at every expiry and cascade (R11), a wheel bit
+       only filters ids that the compare already selects. A wheel that kept stale bits, or one
+       read as all ones, gives the same timeouts, so faults in the wheels' data cannot be seen
+       at the ports.
+     - low
+     - None in the design: the requirements fix the two wheels and R11 needs the compare. The
+       wheels still decide which slots are read and written. The surviving mutants in the
+       wheel path are listed with the bench's mutant table.
+     - mutant check (survivors listed)
