@@ -186,6 +186,9 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 global_connect
 
 # Repair
+# Every port that switches gets a buffer of its own, which sign-off asks for. Ports held by case
+# analysis (test_mode) are left out.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -6,8 +6,22 @@ set layout_dir $::env(BUILD_DIR)/layout
 file mkdir $layout_dir/reports
 set_thread_count $::env(THREADS)
 
-foreach lib $slow_libs {
-  read_liberty $lib
+# One corner (SS unless the stage names FF), or both for the stages that repair hold
+if {![info exists stage_corners]} {
+  set stage_corners SS
+}
+set corner_libs [dict create SS $slow_libs FF $fast_libs]
+if {[llength $stage_corners] == 1} {
+  foreach lib [dict get $corner_libs $stage_corners] {
+    read_liberty $lib
+  }
+} else {
+  define_corners {*}$stage_corners
+  foreach corner $stage_corners {
+    foreach lib [dict get $corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
 }
 
 if {$stage_input eq ""} {

@@ -19,9 +19,20 @@ foreach vt {RVT LVT SLVT} {
     lappend slow_libs $kit_dir/lib/NLDM/asap7sc7p5t_[subst $group]
   }
 }
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_${vt}_FF_nldm_211120.lib.gz INVBUF_${vt}_FF_nldm_220122.lib.gz
+                 OA_${vt}_FF_nldm_211120.lib.gz SIMPLE_${vt}_FF_nldm_211120.lib.gz
+                 SEQ_${vt}_FF_nldm_220123.lib} {
+    lappend fast_libs $kit_dir/lib/NLDM/asap7sc7p5t_[subst $group]
+  }
+}
+# The macros have one typical view, read at both corners under the derate of the SDC
 foreach macro $macro_masters {
   lappend slow_libs $kit_dir/lib/NLDM/$macro.lib
+  lappend fast_libs $kit_dir/lib/NLDM/$macro.lib
 }
+set rc_rules $kit_dir/rcx_patterns.rules
 
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
@@ -135,3 +146,42 @@ set place_seed 1
 # Repair
 # Setup slack kept in hand at placement, in ps, for the tree and the late kit's wires
 set setup_margin 30
+
+# Clock tree
+# Clock nets are routed on M4 to M7 and estimated as M5 wire (19 mohm/um). The platform's default
+# clock wire of 51 mohm/um overstates the tree's delay.
+set clock_wire_layer M5
+set clock_routing_layers {M4 M7}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+# Each macro's clock buffer is fed one tree level above the flops' buffers, which clocks the
+# macros up to 40 ps early. Their inputs need 50 ps of hold and have over 100 ps of setup slack,
+# and the early clock spares about 670 hold buffers against clocking them with the flops.
+set macro_clock_advance 1
+# The fakeram inputs need 50 ps of hold at every corner, which the Liberty states. The margin
+# here is on top, for the routed wires.
+set hold_margin 10
+
+# Global routing
+# Capacity kept back per layer. M2 keeps the most, because the rails and the pin access of the
+# cells take much of it. With these the first routed run had no overflow and routed clean.
+set layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+# Setup may miss by this share of the period at global routing. Extraction after detailed
+# routing has given back 11 to 15 ps against the global-route estimate here.
+set route_setup_reach 0.03
+
+# Detailed routing
+set route_seed 1
+
+# Finish
+# Plain fill only, because decap cells placed after routing can break spacing to wires. Each
+# threshold voltage has its own filler, and a gap takes the one that matches its neighbours.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# Reports
+# Sign-off holds the registers on port paths to 30 ps of their clock's mean arrival
+set port_skew_bound 30
+set port_groups {taker_ quote_ lpr_ fill_ rpt_ vt_ apb_ scan_in scan_out}

@@ -319,17 +319,25 @@ foreach bterm [$block getBTerms] {
 }
 
 # Signal wires, if routed
+set decoder [odb::dbWireDecoder]
+set wire_opcodes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_POINT]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia]} {
-      set layer [[$shape getTechLayer] getName]
-      if {$layer ni $allowed_layers} {
-        fail "net [$net getName] is routed on $layer"
-        break
-      }
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[[$decoder getTechVia] getTopLayer] getName]
+    } elseif {$opcode in $wire_opcodes} {
+      set layer [[$decoder getLayer] getName]
+    } else {
+      continue
+    }
+    if {$layer ni $allowed_layers} {
+      fail "net [$net getName] is routed on $layer"
+      break
     }
   }
 }

@@ -1,0 +1,63 @@
+# Timing, clock and port-register reports of the routed design at one corner (REPORT_CORNER)
+
+set stage_input final
+set stage_corners $::env(REPORT_CORNER)
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] port_skew.tcl]
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $kit_dir/setRC.tcl
+extract_parasitics -ext_model_file $rc_rules
+write_spef $layout_dir/final_$stage_corners.spef
+read_spef $layout_dir/final_$stage_corners.spef
+
+set report $layout_dir/reports/12_reports_$stage_corners.rpt
+set channel [open $report w]
+puts $channel "Routed design at $stage_corners, parasitics extracted with the platform's rules"
+close $channel
+foreach command [list \
+  {report_worst_slack -max -digits 1} \
+  {report_tns -digits 1} \
+  {report_worst_slack -min -digits 1} \
+  {check_setup -verbose} \
+  {report_checks -path_delay max -group_path_count 10 -format end -digits 1} \
+  {report_checks -path_delay min -group_path_count 10 -format end -digits 1} \
+  {report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1} \
+  {report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1} \
+  {report_check_types -max_slew -max_capacitance -max_fanout -violators} \
+  {report_clock_skew -digits 1} \
+  [list report_port_skew $port_groups $port_skew_bound] \
+  {report_design_area} \
+] {
+  tee -append -file $report $command
+}
+
+# scan_en tree: buffers and inverters behind the port, their depth, and the largest fanout
+set block [ord::get_db_block]
+set front [list [[$block findBTerm $scan_enable_port] getNet]]
+set cells 0
+set levels 0
+set largest 0
+set scan_pins 0
+while {[llength $front] > 0} {
+  set next {}
+  foreach net $front {
+    set largest [expr {max($largest, [llength [$net getITerms]])}]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        incr cells
+        lappend next [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+        incr scan_pins
+      }
+    }
+  }
+  set front $next
+  incr levels
+}
+set channel [open $report a]
+puts $channel "scan_en: $cells buffers and inverters in [expr {$levels - 1}] levels to $scan_pins SE pins, largest fanout $largest"
+close $channel

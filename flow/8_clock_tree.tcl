@@ -1,0 +1,137 @@
+# Clock trees, then setup and hold repair at SS and FF against the built trees
+
+set stage_input 7_detail_place
+set stage_corners {SS FF}
+source [file join [file dirname [info script]] load.tcl]
+
+read_sdc $::env(SDC_FUNC)
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+estimate_parasitics -placement
+
+# SRAM clock pins off the tree
+# Left on the clock net, the macros join the flops as sinks of one tree, which came out 48 ps
+# longer and needed about 380 more hold buffers. Their clock pins are taken off here and hung on
+# the flop tree once it stands.
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {![get_property $pin is_clock]} continue
+    set iterm [$inst findITerm [get_name $pin]]
+    dict lappend macro_clocks $inst [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "clock tree: [dict size $macro_clocks] macros taken off their clock nets"
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+
+# Buffers of the tree under a net that drive flops directly. Clock gates are left out, because
+# the tree reaches them well ahead of the flops.
+proc flop_drivers {net_name} {
+  set drivers {}
+  set front [list [[ord::get_db_block] findNet $net_name]]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set out_net [[$inst findITerm Y] getNet]
+        if {$out_net eq "NULL"} continue
+        foreach load [$out_net getITerms] {
+          if {[regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
+            lappend drivers $inst
+            break
+          }
+        }
+        lappend next $out_net
+      }
+    }
+    set front $next
+  }
+  return $drivers
+}
+
+# SRAM clock pins onto the flop tree
+# Each macro gets a buffer of its own, a copy of the nearest buffer that drives flops, so that
+# its 25 fF pin loads no flop buffer. The copy is fed macro_clock_advance tree levels higher than
+# the buffer it copies, and clocks the macro that much early.
+set drivers {}
+dict for {inst pins} $macro_clocks {
+  set net_name [lindex $pins 0 1]
+  if {![dict exists $drivers $net_name]} {
+    dict set drivers $net_name [flop_drivers $net_name]
+  }
+}
+set index 0
+dict for {inst pins} $macro_clocks {
+  lassign [[lindex $pins 0 0] getAvgXY] placed x y
+  set nearest ""
+  set best -1
+  foreach leaf [dict get $drivers [lindex $pins 0 1]] {
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  if {$nearest eq ""} {
+    error "clock tree: no buffer drives flops under the clock net of [$inst getName]"
+  }
+  set feed [[$nearest findITerm A] getNet]
+  for {set level 0} {$level < $macro_clock_advance} {incr level} {
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set feed [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+  }
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "macro_clock_buffer_$index"]
+  set macro_net [odb::dbNet_create $block "macro_clock_$index"]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $macro_net
+  foreach entry $pins {
+    [lindex $entry 0] connect $macro_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s beside %s (%s), %.1f um away" [$inst getName] \
+    [$nearest getName] [[$nearest getMaster] getName] [expr {$best / double([$block getDefUnits])}]]
+  incr index
+}
+global_connect
+detailed_placement
+
+# Constraints against the built tree
+# The port delays refer to the mean arrival at the registers, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+report_clock_skew
+
+# Repair at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+foreach corner $stage_corners {
+  report_checks -path_delay min_max -scenes $corner -format end -digits 1
+}
+report_clock_skew
+report_design_area
+
+write_stage 8_clock_tree 1
