@@ -2,3 +2,7 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,
 synth-01,2026-12-22,7b42935,synthesis,-166,-100489,,,,17634,WINDOW_DEPTH 32; 102174 cells; estimate by fan-out wires before repair
 place-01,2026-12-22,96235b1,detailed placement,-108.2,-1947.1,-6.4,,,36786,WINDOW_DEPTH 32; ideal clocks; every failing path from the pending record read data
 place-02,2026-12-22,4e6ffe4,detailed placement,60.3,0.0,-6.4,,,18176,WINDOW_DEPTH 24; ideal clocks; record registered before phase A
+cts-01,2026-12-22,4e6ffe4,clock tree,65.4,0.0,10.0,,,18555,WINDOW_DEPTH 24; placement estimates; macros clocked four ways; every macro a tree level early kept (3212 hold buffers against 3979 with the default)
+route-01,2026-12-22,4e6ffe4,GDS,63.1,0.0,9.2,0,0,18743,first routed run; extracted; sign-off electrical fails port_buffers on 49 ports; slack placement routing pass
+route-02,2026-12-22,4e6ffe4,GDS,64.9,0.0,9.7,0,0,18738,buffer_ports after global placement; every macro clocked early; sign-off slack electrical clocks placement routing pass (setup +79.0 hold +9.0 port skew 15.2)
+route-03,2026-12-22,4e6ffe4,GDS,67.1,0.0,8.8,0,0,18711,flow as kept; sign-off placement electrical slack routing clocks grid macros drc lvs pass (setup +82.2 hold +8.8 port skew 15.2); power and ir not run
