@@ -1425,6 +1425,51 @@ package llme_bench_tests_pkg;
       clear_side(SIDE_ASK);
     endtask
 
+    // LP 5's emptied live entry sits at place, behind entries held empty by blocker orders.
+    // Accepts take its open count from records down to 7 and it must stay, so the reject after
+    // them returns its lot to it and the LP's next set replaces both. An entry deleted too early
+    // would come back as a restored entry, which the probe would fill from first.
+    task emptied_live_case(bit side, int place, int records);
+      int unsigned first;
+      int accepts = records - 7;
+      int unsigned probe;
+      int unsigned limit = 1000;
+
+      for (int i = 0; i < place; i++) send_quote(QUOTE_OP_SET, side, 20 + i, 1, side ? 900 + i : 1100 - i, 1);
+      send_quote(QUOTE_OP_SET, side, 5, 0, limit, records);
+      settle();
+      for (int taken = 0; taken < place; taken += 4) begin
+        int unsigned blocker = new_order_id();
+        int count = (place - taken < 4) ? place - taken : 4;
+        send_order(blocker, !side, side ? 900 + place - 1 : 1100 - place + 1, count);
+        wait_order_fills(blocker, count);
+      end
+      settle();
+
+      first = next_order_id + 1;
+      for (int i = 0; i < records; i++) send_order(new_order_id(), !side, limit, 1);
+      settle();
+      check(sb.model.window[side].size() == place + 1 && sb.model.window[side][place].lp == 5 &&
+            sb.model.window[side][place].open_count == records, "emptied entry: LP 5 is not at its place");
+
+      for (int i = 0; i < accepts; i++) send_response(1, fill_of(first + i, 0));
+      settle();
+      send_response(0, fill_of(first + accepts, 0));
+      settle();
+
+      send_quote(QUOTE_OP_SET, side, 5, 0, limit, 5);
+      settle();
+      probe = new_order_id();
+      send_order(probe, !side, limit, 6);
+      wait_order_fills(probe, 1);
+      settle();
+      check(fills_of(probe) == 1 && fill_of(probe, 0).qty == 5,
+            $sformatf("emptied entry at place %0d with %0d records: deleted before its open count reached 0",
+                      place, records));
+      accept_open_records();
+      clear_side(side);
+    endtask
+
     // Second review cases 2 to 6, and the excluded list
 
     task test_second_review();
@@ -1535,6 +1580,16 @@ package llme_bench_tests_pkg;
         close_order(order_id);
         clear_side(SIDE_ASK);
       end
+
+      // 5, with 8 to 15 records on an emptied live entry at each place. LP 5 gets the longest
+      // hold window, so that no record times out even if venue time moves.
+      apb_checked(1, 12'h100 + 4 * 5, MAX_HOLD);
+      for (int side = 1; side >= 0; side--)
+        for (int place = 0; place < window_depth; place++) begin
+          emptied_live_case(side, place, 8);
+          emptied_live_case(side, place, 9 + place % 6);
+          emptied_live_case(side, place, 15);
+        end
 
       // 6: a response must match pending id, generation and LP
       // The 16-bit generation wrap needs 65,536 reuses of one id, which no run here reaches.
