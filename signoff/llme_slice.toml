@@ -64,3 +64,70 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.444]
+
+# reserved fields that the interface ignores
+[[allow]]
+what = "unread_input"
+names = [
+  "lpr_data[31]", "lpr_data[32]", "lpr_data[33]", "lpr_data[34]", "lpr_data[35]", "lpr_data[36]",
+  "lpr_data[37]", "lpr_data[38]", "lpr_data[39]", "lpr_data[40]", "lpr_data[41]", "lpr_data[42]",
+  "lpr_data[43]", "lpr_data[44]", "lpr_data[45]", "lpr_data[46]", "lpr_data[47]", "lpr_data[48]",
+  "lpr_data[49]", "lpr_data[50]", "lpr_data[51]", "lpr_data[52]", "lpr_data[53]", "lpr_data[54]",
+  "lpr_data[55]", "lpr_data[56]", "lpr_data[57]", "lpr_data[58]", "lpr_data[59]", "lpr_data[60]",
+  "lpr_data[61]", "lpr_data[62]", "lpr_data[63]", "quote_data[59]", "quote_data[60]", "quote_data[61]",
+  "quote_data[62]", "quote_data[63]", "quote_data[64]", "quote_data[65]", "quote_data[66]", "quote_data[67]",
+  "quote_data[68]", "quote_data[69]", "quote_data[70]", "quote_data[71]", "quote_data[72]", "quote_data[73]",
+  "quote_data[74]", "quote_data[75]", "quote_data[76]", "quote_data[77]", "quote_data[78]", "quote_data[79]",
+  "quote_data[80]", "quote_data[81]", "quote_data[82]", "quote_data[83]", "quote_data[84]", "quote_data[85]",
+  "quote_data[86]", "quote_data[87]", "quote_data[88]", "quote_data[89]", "quote_data[90]", "quote_data[91]",
+  "quote_data[92]", "quote_data[93]", "quote_data[94]", "quote_data[95]", "quote_data[96]", "quote_data[97]",
+  "quote_data[98]", "quote_data[99]", "quote_data[100]", "quote_data[101]", "quote_data[102]", "quote_data[103]",
+  "quote_data[104]", "quote_data[105]", "quote_data[106]", "quote_data[107]", "quote_data[108]", "quote_data[109]",
+  "quote_data[110]", "quote_data[111]", "quote_data[112]", "quote_data[113]", "quote_data[114]", "quote_data[115]",
+  "quote_data[116]", "quote_data[117]", "quote_data[118]", "quote_data[119]", "quote_data[120]", "quote_data[121]",
+  "quote_data[122]", "quote_data[123]", "quote_data[124]", "quote_data[125]", "quote_data[126]", "quote_data[127]",
+]
+reason = "reserved bits of the LP response (63:31) and the quote update (127:59), which the interface specification says are ignored"
+
+# clock and reset crossings
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage", "u_port_reset_sync.first_stage", "u_port_reset_sync.second_stage"]
+reason = "the core reset pin, released through the two reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb_reset.first_stage", "u_apb_reset.second_stage"]
+reason = "the APB reset pin, released through its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["presetn"]
+reason = "the pclk flops reset synchronously from the APB reset synchronizer, whose output falls asynchronously with presetn and rises on a pclk edge; a flop that samples the falling edge late is cleared on the next edge, which the minimum reset length of 4 pclk cycles covers"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_quote_ingress.port_ready", "u_response_ingress.port_ready", "u_taker_ingress.port_ready"]
+reason = "port_ready records the ready that the port showed, and the ready falls asynchronously with rst_n through the port gate; the record is used only with the core reset, which is asserted at the same moment, so a late sample takes no transfer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request_toggle", "u_apb_regs.apb_settling", "u_apb_regs.acknowledge_toggle", "u_apb_regs.park_hold"]
+reason = "the APB handshake toggles and the park flags, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_addr", "u_apb_regs.request_data", "u_apb_regs.request_data_high", "u_apb_regs.request_write"]
+reason = "the access is held stable in pclk flops while the request toggle crosses, and the core uses it only after the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.response_data", "u_apb_regs.response_error"]
+reason = "the response is held stable in clk flops while the acknowledge toggle crosses back, and the APB side takes it only after the synchronized toggle changes"
