@@ -720,7 +720,7 @@ set again from the first synthesis at the chosen ``WINDOW_DEPTH`` and frozen at 
 
 The first synthesis at depth 24 gave about 88,000 cells and 16,000 flops, close to twice the
 estimate, so the floorplan stage sizes the core from the netlist itself. At RTL freeze (commit
-c6a16d6) that gives 13,600 um^2 of cells counted at their scan areas plus 5,473 um^2 of macros,
+c6a16d6) that gives 11,940 um^2 of cells counted at their scan areas plus 5,473 um^2 of macros,
 at 51.9%, in a core of 224.37 by 149.58 um (33,561 um^2) and a die of 228.69 by 153.90 um
 (35,195 um^2). That outline is held from then on (run route-04).
 
