@@ -10,6 +10,17 @@ module llme_tb;
   real period_ns = 1.111;
   logic [15:0] scan_out;
 
+  // The design reads what apply() drives from plain variables, not from the interface. A netlist
+  // has paths from rst_n and presetn to outputs through the port gates, and the simulator then
+  // wakes the interface's processes again on every pass and never settles.
+  logic rst_n_pin;
+  logic presetn_pin;
+  logic apb_psel_pin;
+  logic apb_penable_pin;
+  logic apb_pwrite_pin;
+  logic [11:0] apb_paddr_pin;
+  logic [31:0] apb_pwdata_pin;
+
   // Clocks
 
   initial begin
@@ -28,9 +39,9 @@ module llme_tb;
 
   llme_slice dut (
     .clk(ports.clk),
-    .rst_n(ports.rst_n),
+    .rst_n(rst_n_pin),
     .pclk(ports.pclk),
-    .presetn(ports.presetn),
+    .presetn(presetn_pin),
     .taker_valid(ports.taker_valid),
     .taker_data(ports.taker_data),
     .taker_ready(ports.taker_ready),
@@ -48,11 +59,11 @@ module llme_tb;
     .rpt_ready(ports.rpt_ready),
     .vt_valid(ports.vt_valid),
     .vt_time(ports.vt_time),
-    .apb_psel(ports.apb_psel),
-    .apb_penable(ports.apb_penable),
-    .apb_pwrite(ports.apb_pwrite),
-    .apb_paddr(ports.apb_paddr),
-    .apb_pwdata(ports.apb_pwdata),
+    .apb_psel(apb_psel_pin),
+    .apb_penable(apb_penable_pin),
+    .apb_pwrite(apb_pwrite_pin),
+    .apb_paddr(apb_paddr_pin),
+    .apb_pwdata(apb_pwdata_pin),
     .apb_prdata(ports.apb_prdata),
     .apb_pready(ports.apb_pready),
     .apb_pslverr(ports.apb_pslverr),
@@ -83,12 +94,19 @@ module llme_tb;
   // Resets and APB, whenever the bench changes them
   always @(ports.drive) begin
     ports.rst_n = bench.rst_n_value;
+    rst_n_pin = bench.rst_n_value;
     ports.presetn = bench.presetn_value;
+    presetn_pin = bench.presetn_value;
     ports.apb_psel = bench.apb_psel_value;
+    apb_psel_pin = bench.apb_psel_value;
     ports.apb_penable = bench.apb_penable_value;
+    apb_penable_pin = bench.apb_penable_value;
     ports.apb_pwrite = bench.apb_pwrite_value;
+    apb_pwrite_pin = bench.apb_pwrite_value;
     ports.apb_paddr = bench.apb_paddr_value;
+    apb_paddr_pin = bench.apb_paddr_value;
     ports.apb_pwdata = bench.apb_pwdata_value;
+    apb_pwdata_pin = bench.apb_pwdata_value;
   end
 
   // A reset pulse between two edges still counts
