@@ -105,7 +105,7 @@ set strap_m6 {0.288 0.096 5.4 0.513}
 set strap_m7 {0.544 0.352 10.8 2.0}
 set strap_m8 {1.6 1.0 21.6 4.0}
 set strap_m9 {1.6 1.0 21.6 4.0}
-set macro_strap_m5 {0.12 0.072 2.7 1.0}
+set macro_strap_m5 {0.12 0.072 1.08 0.5}
 set macro_grid_halo 0.54
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
