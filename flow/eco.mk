@@ -41,9 +41,10 @@ $(ECO_FINAL) &: flow/eco.tcl flow/settings.tcl $(LATE_KIT) $(BASE_LAYOUT_DIR)/fi
 	@grep -A3 '^After the ECO' $(ECO_LAYOUT_DIR)/reports/eco.rpt
 
 # GDS, by the layout's own rule in the late variant. -o keeps that call from remaking the DEF
-# through the late variant's stages, which do not exist.
+# through the late variant's stages, which do not exist, and -B remakes the GDS even though -o
+# makes the DEF look old.
 $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def flow/layout.mk
-	$(MAKE) VARIANT=late -o $(ECO_LAYOUT_DIR)/final.def $@
+	$(MAKE) VARIANT=late -o $(ECO_LAYOUT_DIR)/final.def -B $@
 
 # Changes against the base layout
 ECO_CHANGES = python3 scripts/eco_changes.py --lef $(GDS_LEFS) --banned $(ECO_BANNED_ARGS)
