@@ -9,3 +9,4 @@ route-03,2026-12-22,4e6ffe4,GDS,67.1,0.0,8.8,0,0,18711,flow as kept; sign-off pl
 route-04,2026-12-23,c6a16d6,GDS and whole sign-off,58.9,0.0,8.3,0,0,13069,frozen RTL; sign-off 23 passed; gatesim power ir fail on a simulator oscillation; structure crossings fixed after; sign-off setup +71.8 hold +8.2
 eco-trial-01,2026-12-22,4e6ffe4,ECO trial,66.9,0.0,9.3,0,0,,late kit on the route-01 database; 17 cells changed (0.02%); sign-off placement frozen slack routing pass
 route-05,2026-12-23,c6a16d6,GDS and sign-off subset,68.8,0.0,9.5,0,0,,macro M5 straps at 1.08 um; gatesim and power pass (54.0 mW); IR 2.11% VDD 2.30% VSS at the report queue macro
+eco-01,2026-12-23,c6a16d6,ECO and late sign-off subset,55.9,0.0,9.7,0,0,,16 hold buffers (0.02%); 0 banned; sign-off placement frozen equiv electrical slack routing pass
