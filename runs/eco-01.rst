@@ -32,6 +32,11 @@ On eco-01 the late variant's sign-off ran with ``--only``: placement, frozen (lo
 pin order and outline against the base), equivalence, electrical, slack and routing passed. Its
 LVS failed because the late GDS was still the one from the route-04 ECO: with ``-o`` on the DEF,
 the inner make took the DEF for old and kept the earlier GDS. The rule now remakes the GDS after
-every ECO (``flow/eco.mk``), and LVS and DRC were run again on the new GDS (below). Not run on
+every ECO (``flow/eco.mk``), and LVS and DRC run again on the new GDS passed::
+
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+
+Not run on
 the late variant: the function checks, clocks, power and IR drop, so the late variant is not
 signed off either.
