@@ -17,15 +17,15 @@ flow on the unchanged RTL still missed by 33 ps (TNS -90 ps, 4 endpoints), all f
 - the port gates get their own reset synchronizer, ``u_port_reset_sync``, which drives only the
   five gates and can be placed near them, instead of the net that also resets every flop.
 
-===========================  ================  ================
+===========================  =================  ================
 figure (SS, ideal clocks)    before (depth 24)  place-02
-===========================  ================  ================
+===========================  =================  ================
 worst setup slack (ps)       -33.0              +60.3
 total negative slack (ps)    -90.2              0
 worst hold slack (ps)        -6.4               -6.4
 cells after placement        102,102            101,486
 cell area (um2)              18,353             18,176
-===========================  ================  ================
+===========================  =================  ================
 
 The worst paths are now the window lookup into ``r_more`` and the squash flag (+60.3 ps, a
 structural path through a shared price multiplexer), the timer's due pick (+62.3 ps), the
