@@ -18,7 +18,7 @@ stage only repaired hold at the margins that the router reads::
 figure                          base, route-05  late, eco-01
 ==============================  ==============  ==============
 setup slack at SS (ours, ps)    +68.8           +55.9
-hold slack at FF (ours, ps)    +9.5            +9.7
+hold slack at FF (ours, ps)     +9.5            +9.7
 banned instances                0               0
 standard cells changed          (none)          16 (0.02%)
 ==============================  ==============  ==============
