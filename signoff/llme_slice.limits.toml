@@ -104,3 +104,9 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_events_per_kcycle"
 min = 500
+
+# outline frozen at RTL freeze: a 3:2 die of 228.69 by 153.90 um at 52% starting utilization;
+# an outline derived again from a synthesis of the same RTL may only be smaller
+[[goal]]
+figure = "die_area_um2"
+max = 35196
