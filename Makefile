@@ -52,13 +52,19 @@ $(KIT_DIR)/%.lib: $(KIT_SOURCE)/%.lib
 	cp $< $@
 
 # Cells
-# The late kit update bans these, so no stage uses them from the start.
+# The late kit update bans these. The base is built on the installed kit as it ships and may use
+# them, and the ECO of flow/eco.mk replaces every instance of them.
 LATE_BANNED_CELLS := FAx1_* HAxp5_* MAJx2_* MAJx3_* MAJIxp5_* AOI333xp33_* OAI333xp33_* AO333x*_* OA333x*_* \
 	INVxp33_* INVxp67_* HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_* CKINVDCx5p33_* CKINVDCx6p67_* CKINVDCx9p33_*
 
-# Synthesis maps to LVT and SLVT flops that have a scan twin (SDFHx1 to x3), and leaves the scan
-# flops themselves to the layout's swap. RVT stays readable for the port drivers of the SDC.
-SYNTH_DONT_USE := *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF* $(LATE_BANNED_CELLS)
+# Cells that synthesis may not use, each for a reason of its own:
+# - RVT (*_ASAP7_75t_R): too slow for 900 MHz at SS; the RVT Liberty stays read for the SDC's
+#   port drivers
+# - DFFHQx4, DFFLQx4: flops with no scan twin that keeps their pins (the layout swaps each flop
+#   for its SDFH twin after the floorplan, and SDFH has only QN)
+# - DHLx, DLLx: latches, which the design has none of and scan could not chain
+# - SDF*: the scan flops themselves, which only the layout's swap places
+SYNTH_DONT_USE := *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF*
 
 # Synthesis
 SYNTH_DIR := $(BUILD_DIR)/synth

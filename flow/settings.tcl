@@ -36,10 +36,13 @@ set rc_rules $kit_dir/rcx_patterns.rules
 
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
-# As in synthesis: no RVT logic, no flop without a scan twin, and none of the cells that the
-# late kit update bans
-set dont_use_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx*
-  FAx1_* MAJx2_* MAJx3_* AO333x*_* OA333x*_* CKINVDCx5p33_* CKINVDCx6p67_* CKINVDCx9p33_*}
+# Cells that repair, the tree and the ECO may not add, each for a reason of its own:
+# - *_ASAP7_75t_R: RVT, too slow for 900 MHz at SS (the scan twins of RVT flops are never made,
+#   since synthesis maps none)
+# - DFFHQx4, DFFLQx4: no scan twin with the same pins
+# - DHLx, DLLx: latches, which the design has none of
+# The installed kit's other cells, the fractional drives among them, are all allowed.
+set dont_use_cells {*_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DHLx* DLLx*}
 
 # Floorplan
 # The core is counted as standard-cell plus macro area over core area, with every flop at
