@@ -46,6 +46,10 @@ set target_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set sites_per_row_step [expr {$core_aspect * $row_height / $site_width}]
 set row_count [expr {2 * round(sqrt($target_area / ($core_aspect * $row_height * $row_height)) / 2)}]
 set site_count [expr {round($row_count * $sites_per_row_step)}]
+puts [format "floorplan: the rule gives %d rows of %d sites" $row_count $site_count]
+if {[info exists core_rows_sites]} {
+  lassign $core_rows_sites row_count site_count
+}
 set core_width [expr {$site_count * $site_width}]
 set core_height [expr {$row_count * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]

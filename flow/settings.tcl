@@ -49,6 +49,9 @@ set dont_use_cells {*_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DHLx* DLLx*}
 # its scan twin's area, because the swap comes after the floorplan (review finding R9).
 set core_utilization 0.52
 set core_aspect 1.5
+# The rule gave 552 rows of 4140 sites on the synthesis of commit 03a2d53 (52.1%), and the
+# outline is held there from then on: a core of 223.56 by 149.04 um.
+set core_rows_sites {552 4140}
 set core_margin 2.16
 
 # Signals on M1 to M7 (cell pins on M1), M8 and M9 for power
@@ -105,9 +108,9 @@ set rail_width 0.018
 # Straps: width, spacing, pitch and offset in um
 set strap_m5 {0.12 0.072 5.4 0.300}
 set strap_m6 {0.288 0.096 5.4 0.513}
-set strap_m7 {0.544 0.352 10.8 2.0}
-set strap_m8 {1.6 1.0 21.6 4.0}
-set strap_m9 {1.6 1.0 21.6 4.0}
+set strap_m7 {0.544 0.352 5.4 2.0}
+set strap_m8 {1.6 1.0 10.8 4.0}
+set strap_m9 {1.6 1.0 10.8 4.0}
 set macro_strap_m5 {0.12 0.072 1.08 0.5}
 set macro_grid_halo 0.54
 set cut_pitch_m6_m7 0.078
