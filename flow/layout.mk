@@ -33,7 +33,8 @@ $(addprefix layout-,$(LAYOUT_STAGES)): layout-%: $(LAYOUT_DIR)/%.odb
 # Fill and the final database, DEF and netlist
 LAYOUT_FINAL := $(addprefix $(LAYOUT_DIR)/final.,odb def v)
 
-layout-final: $(LAYOUT_DIR)/final.gds layout-reports $(LAYOUT_DIR)/final.png $(LAYOUT_DIR)/congestion.png
+layout-final: $(LAYOUT_DIR)/final.gds layout-reports $(LAYOUT_DIR)/final.png $(LAYOUT_DIR)/congestion.png \
+	$(LAYOUT_DIR)/overview.png
 
 $(LAYOUT_FINAL) &: flow/11_finish.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/10_detail_route.odb
 	$(LAYOUT_ENV) $(PNR) -exit flow/11_finish.tcl > $(LAYOUT_DIR)/logs/11_finish.log 2>&1 \
@@ -72,13 +73,13 @@ $(LAYOUT_DIR)/reports/12_reports_%.rpt: flow/12_reports.tcl flow/port_skew.tcl $
 		|| { tail -30 $(LAYOUT_DIR)/logs/12_reports_$*.log; exit 1; }
 
 # Pictures, drawn by OpenROAD and cut to an 8-bit palette to stay small
-# Usage in a recipe: $(call layout_picture,DEF,VIEW)
+# Usage in a recipe: $(call layout_picture,DEF,VIEW[,PALETTE_OPTIONS])
 define layout_picture
 QT_QPA_PLATFORM=offscreen LAYOUT_SETTINGS=flow/settings.tcl LAYOUT_DEF=$(1) LAYOUT_VIEW=$(2) \
 	LAYOUT_PICTURE=$@.full.png openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
 	> $(LAYOUT_DIR)/logs/$(basename $(@F))_picture.log 2>&1 \
 	|| { tail -20 $(LAYOUT_DIR)/logs/$(basename $(@F))_picture.log; exit 1; }
-klayout -zz -rd src=$@.full.png -rd dst=$@ -r flow/png_palette.py
+klayout -zz -rd src=$@.full.png -rd dst=$@ $(3) -r flow/png_palette.py
 endef
 
 layout-picture: $(LAYOUT_DIR)/7_detail_place.png
@@ -92,6 +93,11 @@ $(LAYOUT_DIR)/final.png: scripts/layout_picture.tcl flow/png_palette.py $(LAYOUT
 $(LAYOUT_DIR)/congestion.png: scripts/layout_picture.tcl flow/png_palette.py flow/settings.tcl \
 		$(LAYOUT_DIR)/9_global_route.odb
 	$(call layout_picture,$(LAYOUT_DIR)/9_global_route.def,congestion)
+
+# The README's picture: macros, rows, channels and pin groups of the final layout
+$(LAYOUT_DIR)/overview.png: scripts/layout_picture.tcl flow/png_palette.py flow/settings.tcl \
+		$(LAYOUT_DIR)/final.def
+	$(call layout_picture,$(LAYOUT_DIR)/final.def,overview,-rd palette=frequent)
 
 # Floorplan and scan targets, on the scan netlist at the floorplan and on the last stage run
 LAYOUT_LAST ?= 7_detail_place
