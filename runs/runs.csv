@@ -1,12 +1,13 @@
-run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,note
-synth-01,2026-12-22,7b42935,synthesis,-166,-100489,,,,17634,WINDOW_DEPTH 32; 102174 cells; estimate by fan-out wires before repair
-place-01,2026-12-22,96235b1,detailed placement,-108.2,-1947.1,-6.4,,,36786,WINDOW_DEPTH 32; ideal clocks; every failing path from the pending record read data
+run,date,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,design area um2,note
+synth-01,2026-12-22,7b42935,synthesis,-166,-100489,,,,,"WINDOW_DEPTH 32; 102174 cells; estimate by fan-out wires before repair; synthesis area not comparable, design area not recorded"
+place-01,2026-12-22,96235b1,detailed placement,-108.2,-1947.1,-6.4,,,,WINDOW_DEPTH 32; ideal clocks; every failing path from the pending record read data; design area not recorded
 place-02,2026-12-22,4e6ffe4,detailed placement,60.3,0.0,-6.4,,,18176,WINDOW_DEPTH 24; ideal clocks; record registered before phase A
 cts-01,2026-12-22,4e6ffe4,clock tree,65.4,0.0,10.0,,,18555,WINDOW_DEPTH 24; placement estimates; macros clocked four ways; every macro a tree level early kept (3212 hold buffers against 3979 with the default)
 route-01,2026-12-22,4e6ffe4,GDS,63.1,0.0,9.2,0,0,18743,first routed run; extracted; sign-off electrical fails port_buffers on 49 ports; slack placement routing lvs drc pass
 route-02,2026-12-22,4e6ffe4,GDS,64.9,0.0,9.7,0,0,18738,buffer_ports after global placement; every macro clocked early; sign-off slack electrical clocks placement routing pass (setup +79.0 hold +9.0 port skew 15.2)
 route-03,2026-12-22,4e6ffe4,GDS,67.1,0.0,8.8,0,0,18711,flow as kept; sign-off placement electrical slack routing clocks grid macros drc lvs pass (setup +82.2 hold +8.8 port skew 15.2); power and ir not run
-route-04,2026-12-23,c6a16d6,GDS and whole sign-off,58.9,0.0,8.3,0,0,13069,frozen RTL; sign-off 23 passed; gatesim power ir fail on a simulator oscillation; structure crossings fixed after; sign-off setup +71.8 hold +8.2
-eco-trial-01,2026-12-22,4e6ffe4,ECO trial,66.9,0.0,9.3,0,0,,late kit on the route-01 database; 17 cells changed (0.02%); sign-off placement frozen slack routing lvs drc pass
-route-05,2026-12-23,c6a16d6,GDS and sign-off subset,68.8,0.0,9.5,0,0,,macro M5 straps at 1.08 um; gatesim and power pass (54.0 mW); IR 2.11% VDD 2.30% VSS at the report queue macro
-eco-01,2026-12-23,c6a16d6,ECO and late sign-off subset,55.9,0.0,9.7,0,0,,16 hold buffers (0.02%); 0 banned; sign-off placement frozen equiv electrical slack routing lvs drc pass
+route-04,2026-12-23,c6a16d6,GDS and whole sign-off,58.9,0.0,8.3,0,0,18653,frozen RTL; sign-off 23 passed; gatesim power ir fail on a simulator oscillation; structure crossings fixed after; sign-off setup +71.8 hold +8.2
+eco-trial-01,2026-12-22,4e6ffe4,ECO trial,66.9,0.0,9.3,0,0,,late kit on the route-01 database; 17 cells changed (0.02%); sign-off placement frozen slack routing lvs drc pass; design area not recorded
+route-05,2026-12-23,c6a16d6,GDS and sign-off subset,68.8,0.0,9.5,0,0,18701,macro M5 straps at 1.08 um; gatesim and power pass (54.0 mW); IR 2.11% VDD 2.30% VSS at the report queue macro
+eco-01,2026-12-23,c6a16d6,ECO and late sign-off subset,55.9,0.0,9.7,0,0,,16 hold buffers (0.02%); 0 banned; sign-off placement frozen equiv electrical slack routing lvs drc pass; design area not recorded
+synth-02,2026-12-23,47f8fbb,synthesis,-330,-721721,,,,,installed kit as it ships; 88363 cells; 10019 banned cells of the update; estimate by fan-out wires before repair; synthesis area not comparable
