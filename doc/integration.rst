@@ -161,31 +161,135 @@ their drop on top, so the chip must share its budget between the two levels.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout, once from the installed kit (base) and
-once from the late kit update (late).
+``make handoff`` builds the views of both kits from the final databases, the installed kit's
+(base) from ``build/base/layout/final.*`` and the late kit update's (late) from
+``build/late/layout/final.*``, and then checks them. ``make handoff VARIANT=base`` or
+``VARIANT=late`` builds one kit alone. Each kit's views land in ``build/base/handoff/`` or
+``build/late/handoff/``, and none of them is committed. The final databases of both kits
+(``final.odb`` and ``final.def``) and the ECO script (``flow/eco.tcl``) go to the chip with them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 14 30 14 16 26
 
    * - view
-     - contents
+     - file
+     - kit
+     - corner
+     - mode
    * - GDS
-     - the routed block with its standard cells merged. The kit has no layout for its fakeram
-       and fakeregfile macros, so the GDS refers to them by name only.
-   * - LEF
-     - outline, pins and obstructions, for placement at chip level
+     - ``llme_slice.gds``
+     - base, late
+     - any
+     - any
+   * - LEF abstract
+     - ``llme_slice.lef``
+     - base, late
+     - any
+     - any
    * - Liberty
-     - one timing view per corner (SS, TT, FF) in functional mode, written one corner per session
-       and from constraints without a driving cell, so that the chip's own drivers count once
+     - ``llme_slice_SS.lib``, ``llme_slice_TT.lib``, ``llme_slice_FF.lib``
+     - base, late
+     - SS, TT, FF
+     - ``func``
    * - netlist
-     - the final Verilog netlist with scan stitched and the macros as instances
+     - ``llme_slice.v``
+     - base, late
+     - any
+     - any
    * - SPEF
-     - the block's extracted parasitics
+     - ``llme_slice_SS.spef``, ``llme_slice_TT.spef``, ``llme_slice_FF.spef``
+     - base, late
+     - SS, TT, FF
+     - any
    * - SDC
-     - the block's constraints for ``func`` and ``shift``
+     - ``llme_slice.func.sdc``, ``llme_slice.shift.sdc``
+     - base, late
+     - SS, TT, FF
+     - ``func``, ``shift``
+   * - ECO patch
+     - ``llme_slice.eco.patch``
+     - late
+     - any
+     - any
 
-The signed-off databases of both variants, the ECO script and its patch come with the views.
+The GDS and the netlist are the layout's own final files. The kit has no layout for its fakeram
+and fakeregfile macros, so the GDS refers to them by name only. The netlist has scan stitched
+and the macros as instances. The LEF is the router's abstract of the routed block, with the
+supply pins ``VDD`` and ``VSS`` on M9. The two kits' abstracts have the same pins and size, and
+differ only in a few obstruction shapes on the implant layers where the ECO resized cells.
+
+Each Liberty view is written in a session of its own, with only its corner's cells loaded and
+its corner's parasitics read, from the functional constraints without their
+``set_driving_cell`` lines. The chip's own driver of each input then counts once. Read the views
+with the 5% cell derate that the block was closed with. Their clock-to-output arcs hold the
+block's delays without it, and come out 5% short when read without it (seen on route-05 at SS),
+while their setup and hold arcs already contain it.
+
+The SPEF of each corner is extracted with the kit's RC rules (the late kit's raise wire
+capacitance). ASAP7 has one set of rules, so the three files hold the same parasitics, apart from
+the rounding of a few coupling capacitances. The SDC of each mode is the committed file as read
+on the routed block with all three corners loaded, written out by the router. It needs no other
+file, and its port budgets refer to the register inside the block whose clock arrival lies
+nearest the mean at every corner. The reasons for its exceptions are in ``constraints/``.
+
+The ECO patch is the ECO's change of the netlist against the base netlist, which the ECO's own
+rule writes to ``build/late/eco/llme_slice.eco.patch``. The hand-off copies it and never makes
+one. While it is missing, ``make handoff`` for the late kit stops with a message that says so.
+
+What was checked
+~~~~~~~~~~~~~~~~
+
+Every check is a make rule that fails on a bad result, and ``make handoff-check-test`` shows each
+of them failing on the broken copies in ``tests/cases/handoff/``.
+
+- Files. Each view is present, not empty, and opens with the header of its format (the GDSII
+  header record, LEF ``VERSION`` and ``MACRO llme_slice``, a Liberty library with the cell
+  ``llme_slice``, ``module llme_slice``, a SPEF header for ``llme_slice``, an SDC with
+  ``current_design llme_slice`` and a clock, a unified diff).
+- LEF. The router reads the abstract back. Its signal pins must equal the netlist's ports in name
+  and direction, its size must equal the die of the final DEF, and ``VDD`` and ``VSS`` must be
+  there as power and ground with shapes on M9.
+- Liberty against flat timing. The final netlist with the corner's SPEF, and a wrapper that holds
+  the corner's Liberty view as its only cell, are timed with the same constraints. These are the
+  view's constraints with every port delay at 0 against the port's clock at the pin and no clock
+  uncertainty. The resets, whose max delay ignores clock latency, get a zero input delay on the
+  clock they reset instead. At each port the setup and hold figure of an input, and the late and
+  early clock-to-output of an output, must agree within 2 ps. That is a quarter of the 8 ps hold
+  uncertainty, which a view must not use up at the chip, and several times what interpolation in
+  the view's tables gives.
+
+The checked databases are those of run route-05 (base) and run eco-01 (late). The figures below
+will be renewed on the release run.
+
+========  ======  ============================  ==================  ===============================
+kit       corner  port figures within 2 ps      largest difference  at
+========  ======  ============================  ==================  ===============================
+base      SS      1,326 of 1,326                0.53 ps             ``fill_data[42]``, late output
+base      TT      1,326 of 1,326                0.38 ps             ``scan_out[0]``, late output
+base      FF      1,326 of 1,326                0.39 ps             ``fill_data[29]``, late output
+late      SS      1,326 of 1,326                0.55 ps             ``scan_out[6]``, late output
+late      TT      1,326 of 1,326                0.40 ps             ``fill_data[15]``, late output
+late      FF      1,326 of 1,326                0.39 ps             ``fill_data[29]``, late output
+========  ======  ============================  ==================  ===============================
+
+On both kits the LEF showed 770 signal pins equal to the netlist's 770 ports, a size of 228.69 by
+153.90 um equal to the die, and 11 shapes each of ``VDD`` and ``VSS`` on M9. Every file had its
+header, except that the ECO patch did not yet exist, so the late kit's hand-off stopped there.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- No DRC, LVS or antenna check was run on the abstract. The GDS and the netlist are the layout's
+  files, whose DRC, LVS and equivalence belong to sign-off and were not run again here.
+- The Liberty views were compared at one point of their tables, with no input slew and a 2 fF
+  load on each output. Other slews and loads, the clock pins' insertion delay and pulse-width
+  arcs, and the clock-domain exceptions inside the block, which the view leaves out, were not
+  compared. There is no view of ``shift`` mode.
+- Hold from ``rst_n`` and ``presetn`` is a false path in the block's constraints, so the views
+  have no hold arc from them and the comparison has no figure there.
+- The SDC, SPEF and netlist files were checked only for their headers, and the ECO patch, which
+  did not exist yet, not at all.
 
 Late kit update
 ---------------
