@@ -32,8 +32,11 @@ $(CELL_MODELS): $(KIT_MODELS) tests/checks.mk
 
 MACRO_MODELS := $(wildcard sim/*.sv)
 
+# Netlist of the last layout stage run, which the checks on gates read
+LAYOUT_NETLIST := $(LAYOUT_DIR)/$(LAYOUT_LAST).v
+
 # Scan flush on the stitched netlist of the last layout stage
-SCAN_NETLIST := $(LAYOUT_DIR)/$(LAYOUT_LAST).v
+SCAN_NETLIST := $(LAYOUT_NETLIST)
 STITCH_LOG := $(LAYOUT_DIR)/logs/6_global_place.log
 
 # Usage: $(call scan_flush,NETLIST,STITCH_LOG,WORK,TIMEOUT)
@@ -46,7 +49,7 @@ scan_flush = $(CHECK_ENV) python3 scripts/scan_flush.py --netlist $(1) --stitch-
 scan-flush: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
 	$(call scan_flush,$(SCAN_NETLIST),$(STITCH_LOG),$(CHECKS_DIR)/scan_flush,$(CHECK_TIMEOUT))
 
-# Four-state reset check on the RTL and the synthesized netlist
+# Four-state reset check on the RTL and the netlist of the last layout stage
 # Usage: $(call reset_check,DESIGN FILES,WORK,EXTRA OPTIONS)
 reset_check = $(CHECK_ENV) python3 scripts/reset_check.py --design $(1) --models $(MACRO_MODELS) \
 	--model-list $(CELL_MODELS) --bench tests/reset/llme_reset_check_tb.sv --work $(2) \
@@ -58,8 +61,8 @@ reset-check-rtl: $(CELL_MODELS)
 	$(call reset_check,$(RTL_FILES),$(CHECKS_DIR)/reset_rtl,--define LLME_WINDOW_DEPTH=$(WINDOW_DEPTH))
 
 # The bench takes field positions from the package, which the netlist does not carry.
-reset-check-netlist: $(SYNTH_NETLIST) $(CELL_MODELS)
-	$(call reset_check,rtl/llme_pkg.sv $(SYNTH_NETLIST),$(CHECKS_DIR)/reset_netlist)
+reset-check-netlist: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
+	$(call reset_check,rtl/llme_pkg.sv $(LAYOUT_NETLIST),$(CHECKS_DIR)/reset_netlist)
 
 # Each case in tests/cases/checks breaks a copy of the inputs, and names the check that must
 # fail and a line that its failure must print. A case may also shorten the time-out.
