@@ -1,4 +1,4 @@
-# Scan flush and four-state reset checks, and the broken inputs that each must fail on
+# Scan flush, four-state reset and latency checks, and the broken inputs that each must fail on
 
 CHECKS_DIR := $(BUILD_DIR)/checks
 CHECK_TIMEOUT ?= 900
@@ -44,7 +44,8 @@ scan_flush = $(CHECK_ENV) python3 scripts/scan_flush.py --netlist $(1) --stitch-
 	--models $(MACRO_MODELS) --model-list $(CELL_MODELS) --bench tests/scan/llme_scan_flush_tb.sv \
 	--work $(3) --simulator tools/scan_flush.sh --timeout $(4)
 
-.PHONY: scan-flush reset-check reset-check-rtl reset-check-netlist checks-test
+.PHONY: scan-flush reset-check reset-check-rtl reset-check-netlist latency-check latency-check-rtl \
+	latency-check-netlist checks-test
 
 scan-flush: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
 	$(call scan_flush,$(SCAN_NETLIST),$(STITCH_LOG),$(CHECKS_DIR)/scan_flush,$(CHECK_TIMEOUT))
@@ -64,8 +65,26 @@ reset-check-rtl: $(CELL_MODELS)
 reset-check-netlist: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
 	$(call reset_check,rtl/llme_pkg.sv $(LAYOUT_NETLIST),$(CHECKS_DIR)/reset_netlist)
 
+# Taker order to first fill on the RTL and the netlist of the last layout stage, with scan_en and
+# test_mode held low. The bench runs on the reset check's simulator command.
+LATENCY_BOUND := 7
+
+# Usage: $(call latency_check,DESIGN FILES,WORK,BOUND,EXTRA OPTIONS)
+latency_check = $(CHECK_ENV) python3 scripts/latency_check.py --design $(1) --models $(MACRO_MODELS) \
+	--model-list $(CELL_MODELS) --bench tests/latency/llme_latency_tb.sv --bound $(3) --work $(2) \
+	--simulator tools/reset_check.sh --timeout $(CHECK_TIMEOUT) $(4)
+
+latency-check: latency-check-rtl latency-check-netlist
+
+latency-check-rtl: $(CELL_MODELS)
+	$(call latency_check,$(RTL_FILES),$(CHECKS_DIR)/latency_rtl,$(LATENCY_BOUND),--define LLME_WINDOW_DEPTH=$(WINDOW_DEPTH))
+
+latency-check-netlist: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
+	$(call latency_check,rtl/llme_pkg.sv $(LAYOUT_NETLIST),$(CHECKS_DIR)/latency_netlist,$(LATENCY_BOUND))
+
 # Each case in tests/cases/checks breaks a copy of the inputs, and names the check that must
-# fail and a line that its failure must print. A case may also shorten the time-out.
+# fail and a line that its failure must print. A case may also shorten the time-out or set the
+# latency bound.
 CHECK_CASES := $(wildcard tests/cases/checks/*.sh)
 
 checks-test: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
@@ -78,7 +97,7 @@ checks-test: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
 		cp $(SCAN_NETLIST) $$scratch/stitched.v; \
 		cp $(STITCH_LOG) $$scratch/stitch.log; \
 		sh $$case $$scratch || exit 1; \
-		check=; message=; timeout=$(CHECK_TIMEOUT); \
+		check=; message=; timeout=$(CHECK_TIMEOUT); bound=$(LATENCY_BOUND); \
 		. $$scratch/expect; \
 		case $$check in \
 		scan-flush) \
@@ -86,6 +105,12 @@ checks-test: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
 				> $$scratch/check.log 2>&1;; \
 		reset-check-rtl) \
 			$(call reset_check,$(addprefix $$scratch/,$(RTL_FILES)),$$scratch/run,--define LLME_WINDOW_DEPTH=$(WINDOW_DEPTH)) \
+				> $$scratch/check.log 2>&1;; \
+		latency-check-rtl) \
+			$(call latency_check,$(addprefix $$scratch/,$(RTL_FILES)),$$scratch/run,$$bound,--define LLME_WINDOW_DEPTH=$(WINDOW_DEPTH)) \
+				> $$scratch/check.log 2>&1;; \
+		latency-check-netlist) \
+			$(call latency_check,rtl/llme_pkg.sv $$scratch/stitched.v,$$scratch/run,$$bound) \
 				> $$scratch/check.log 2>&1;; \
 		*) echo "$$case: no check named '$$check'"; exit 1;; \
 		esac; \
