@@ -1,4 +1,5 @@
-# Scan flush, four-state reset and latency checks, and the broken inputs that each must fail on
+# Scan flush, four-state reset, latency and port-register skew checks, and the broken inputs that
+# each must fail on
 
 CHECKS_DIR := $(BUILD_DIR)/checks
 CHECK_TIMEOUT ?= 900
@@ -45,7 +46,7 @@ scan_flush = $(CHECK_ENV) python3 scripts/scan_flush.py --netlist $(1) --stitch-
 	--work $(3) --simulator tools/scan_flush.sh --timeout $(4)
 
 .PHONY: scan-flush reset-check reset-check-rtl reset-check-netlist latency-check latency-check-rtl \
-	latency-check-netlist checks-test
+	latency-check-netlist port-skew-check checks-test
 
 scan-flush: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
 	$(call scan_flush,$(SCAN_NETLIST),$(STITCH_LOG),$(CHECKS_DIR)/scan_flush,$(CHECK_TIMEOUT))
@@ -82,9 +83,19 @@ latency-check-rtl: $(CELL_MODELS)
 latency-check-netlist: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
 	$(call latency_check,rtl/llme_pkg.sv $(LAYOUT_NETLIST),$(CHECKS_DIR)/latency_netlist,$(LATENCY_BOUND))
 
+# Port registers' clock arrival in the routed reports at both corners
+SKEW_REPORTS := $(LAYOUT_DIR)/reports/12_reports_SS.rpt $(LAYOUT_DIR)/reports/12_reports_FF.rpt
+
+# Usage: $(call port_skew_check,SETTINGS,REPORTS)
+port_skew_check = python3 scripts/port_skew_check.py --settings $(1) $(2)
+
+port-skew-check: $(SKEW_REPORTS)
+	$(call port_skew_check,flow/settings.tcl,$(SKEW_REPORTS))
+
 # Each case in tests/cases/checks breaks a copy of the inputs, and names the check that must
 # fail and a line that its failure must print. A case may also shorten the time-out or set the
-# latency bound.
+# latency bound. The port-register cases break a copy of the table in port_skew_SS.rpt, because
+# CI has no routed reports.
 CHECK_CASES := $(wildcard tests/cases/checks/*.sh)
 
 checks-test: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
@@ -96,6 +107,7 @@ checks-test: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
 		cp $(RTL_FILES) $$scratch/rtl/; \
 		cp $(SCAN_NETLIST) $$scratch/stitched.v; \
 		cp $(STITCH_LOG) $$scratch/stitch.log; \
+		cp tests/cases/checks/port_skew_SS.rpt $$scratch/12_reports_SS.rpt; \
 		sh $$case $$scratch || exit 1; \
 		check=; message=; timeout=$(CHECK_TIMEOUT); bound=$(LATENCY_BOUND); \
 		. $$scratch/expect; \
@@ -112,6 +124,8 @@ checks-test: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
 		latency-check-netlist) \
 			$(call latency_check,rtl/llme_pkg.sv $$scratch/stitched.v,$$scratch/run,$$bound) \
 				> $$scratch/check.log 2>&1;; \
+		port-skew-check) \
+			$(call port_skew_check,flow/settings.tcl,$$scratch/12_reports_SS.rpt) > $$scratch/check.log 2>&1;; \
 		*) echo "$$case: no check named '$$check'"; exit 1;; \
 		esac; \
 		status=$$?; \
