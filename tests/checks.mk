@@ -1,4 +1,5 @@
-# Scan flush and four-state reset checks, and the broken inputs that each must fail on
+# Scan flush, four-state reset, latency and port-register skew checks, and the broken inputs that
+# each must fail on
 
 CHECKS_DIR := $(BUILD_DIR)/checks
 CHECK_TIMEOUT ?= 900
@@ -32,8 +33,11 @@ $(CELL_MODELS): $(KIT_MODELS) tests/checks.mk
 
 MACRO_MODELS := $(wildcard sim/*.sv)
 
+# Netlist of the last layout stage run, which the checks on gates read
+LAYOUT_NETLIST := $(LAYOUT_DIR)/$(LAYOUT_LAST).v
+
 # Scan flush on the stitched netlist of the last layout stage
-SCAN_NETLIST := $(LAYOUT_DIR)/$(LAYOUT_LAST).v
+SCAN_NETLIST := $(LAYOUT_NETLIST)
 STITCH_LOG := $(LAYOUT_DIR)/logs/6_global_place.log
 
 # Usage: $(call scan_flush,NETLIST,STITCH_LOG,WORK,TIMEOUT)
@@ -41,12 +45,13 @@ scan_flush = $(CHECK_ENV) python3 scripts/scan_flush.py --netlist $(1) --stitch-
 	--models $(MACRO_MODELS) --model-list $(CELL_MODELS) --bench tests/scan/llme_scan_flush_tb.sv \
 	--work $(3) --simulator tools/scan_flush.sh --timeout $(4)
 
-.PHONY: scan-flush reset-check reset-check-rtl reset-check-netlist checks-test
+.PHONY: scan-flush reset-check reset-check-rtl reset-check-netlist latency-check latency-check-rtl \
+	latency-check-netlist port-skew-check checks-test
 
 scan-flush: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
 	$(call scan_flush,$(SCAN_NETLIST),$(STITCH_LOG),$(CHECKS_DIR)/scan_flush,$(CHECK_TIMEOUT))
 
-# Four-state reset check on the RTL and the synthesized netlist
+# Four-state reset check on the RTL and the netlist of the last layout stage
 # Usage: $(call reset_check,DESIGN FILES,WORK,EXTRA OPTIONS)
 reset_check = $(CHECK_ENV) python3 scripts/reset_check.py --design $(1) --models $(MACRO_MODELS) \
 	--model-list $(CELL_MODELS) --bench tests/reset/llme_reset_check_tb.sv --work $(2) \
@@ -58,11 +63,39 @@ reset-check-rtl: $(CELL_MODELS)
 	$(call reset_check,$(RTL_FILES),$(CHECKS_DIR)/reset_rtl,--define LLME_WINDOW_DEPTH=$(WINDOW_DEPTH))
 
 # The bench takes field positions from the package, which the netlist does not carry.
-reset-check-netlist: $(SYNTH_NETLIST) $(CELL_MODELS)
-	$(call reset_check,rtl/llme_pkg.sv $(SYNTH_NETLIST),$(CHECKS_DIR)/reset_netlist)
+reset-check-netlist: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
+	$(call reset_check,rtl/llme_pkg.sv $(LAYOUT_NETLIST),$(CHECKS_DIR)/reset_netlist)
+
+# Taker order to first fill on the RTL and the netlist of the last layout stage, with scan_en and
+# test_mode held low. The bench runs on the reset check's simulator command.
+LATENCY_BOUND := 7
+
+# Usage: $(call latency_check,DESIGN FILES,WORK,BOUND,EXTRA OPTIONS)
+latency_check = $(CHECK_ENV) python3 scripts/latency_check.py --design $(1) --models $(MACRO_MODELS) \
+	--model-list $(CELL_MODELS) --bench tests/latency/llme_latency_tb.sv --bound $(3) --work $(2) \
+	--simulator tools/reset_check.sh --timeout $(CHECK_TIMEOUT) $(4)
+
+latency-check: latency-check-rtl latency-check-netlist
+
+latency-check-rtl: $(CELL_MODELS)
+	$(call latency_check,$(RTL_FILES),$(CHECKS_DIR)/latency_rtl,$(LATENCY_BOUND),--define LLME_WINDOW_DEPTH=$(WINDOW_DEPTH))
+
+latency-check-netlist: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
+	$(call latency_check,rtl/llme_pkg.sv $(LAYOUT_NETLIST),$(CHECKS_DIR)/latency_netlist,$(LATENCY_BOUND))
+
+# Port registers' clock arrival in the routed reports at both corners
+SKEW_REPORTS := $(LAYOUT_DIR)/reports/12_reports_SS.rpt $(LAYOUT_DIR)/reports/12_reports_FF.rpt
+
+# Usage: $(call port_skew_check,SETTINGS,REPORTS)
+port_skew_check = python3 scripts/port_skew_check.py --settings $(1) $(2)
+
+port-skew-check: $(SKEW_REPORTS)
+	$(call port_skew_check,flow/settings.tcl,$(SKEW_REPORTS))
 
 # Each case in tests/cases/checks breaks a copy of the inputs, and names the check that must
-# fail and a line that its failure must print. A case may also shorten the time-out.
+# fail and a line that its failure must print. A case may also shorten the time-out or set the
+# latency bound. The port-register cases break a copy of the table in port_skew_SS.rpt, because
+# CI has no routed reports.
 CHECK_CASES := $(wildcard tests/cases/checks/*.sh)
 
 checks-test: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
@@ -74,8 +107,9 @@ checks-test: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
 		cp $(RTL_FILES) $$scratch/rtl/; \
 		cp $(SCAN_NETLIST) $$scratch/stitched.v; \
 		cp $(STITCH_LOG) $$scratch/stitch.log; \
+		cp tests/cases/checks/port_skew_SS.rpt $$scratch/12_reports_SS.rpt; \
 		sh $$case $$scratch || exit 1; \
-		check=; message=; timeout=$(CHECK_TIMEOUT); \
+		check=; message=; timeout=$(CHECK_TIMEOUT); bound=$(LATENCY_BOUND); \
 		. $$scratch/expect; \
 		case $$check in \
 		scan-flush) \
@@ -84,6 +118,14 @@ checks-test: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
 		reset-check-rtl) \
 			$(call reset_check,$(addprefix $$scratch/,$(RTL_FILES)),$$scratch/run,--define LLME_WINDOW_DEPTH=$(WINDOW_DEPTH)) \
 				> $$scratch/check.log 2>&1;; \
+		latency-check-rtl) \
+			$(call latency_check,$(addprefix $$scratch/,$(RTL_FILES)),$$scratch/run,$$bound,--define LLME_WINDOW_DEPTH=$(WINDOW_DEPTH)) \
+				> $$scratch/check.log 2>&1;; \
+		latency-check-netlist) \
+			$(call latency_check,rtl/llme_pkg.sv $$scratch/stitched.v,$$scratch/run,$$bound) \
+				> $$scratch/check.log 2>&1;; \
+		port-skew-check) \
+			$(call port_skew_check,flow/settings.tcl,$$scratch/12_reports_SS.rpt) > $$scratch/check.log 2>&1;; \
 		*) echo "$$case: no check named '$$check'"; exit 1;; \
 		esac; \
 		status=$$?; \
