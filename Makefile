@@ -155,14 +155,14 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4
 	$(MAKE) synth
 	$(MAKE) layout-6_global_place
-	$(MAKE) equiv early check scan-flush reset-check checks-test LAYOUT_LAST=6_global_place
+	$(MAKE) equiv early check scan-flush reset-check latency-check checks-test LAYOUT_LAST=6_global_place
 
 # Sign-off from a clean checkout: every level to GDS, the late kit by ECO, then the checks
 signoff:
 	$(MAKE) synth layout-final
-	$(MAKE) equiv check scan-flush reset-check LAYOUT_LAST=final
+	$(MAKE) equiv check scan-flush reset-check latency-check port-skew-check LAYOUT_LAST=final
 	tclsh scripts/slvt_share.tcl $(LAYOUT_DIR)/final.v
-	signoff run $(SIGNOFF_CONFIG) -j 4
+	signoff run $(SIGNOFF_CONFIG) -j 4 --record
 	$(MAKE) eco eco-check VARIANT=late
 	signoff run $(SIGNOFF_CONFIG) -D variant=late -j 4
 	tclsh scripts/slvt_share.tcl build/late/layout/final.v
