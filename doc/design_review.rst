@@ -181,7 +181,7 @@ Later work found these, and they went through the same table.
      - The request toggle is cleared once the park has been seen, the acknowledge follows the
        synchronized request every cycle, and a park hold keeps the core parked until both read
        0, so no condition compares unknowns.
-     - ``make reset-check`` on the RTL and the netlist, run ``reset_apb``
+     - ``make reset-check`` on the RTL and the netlist of the last layout stage, run ``reset_apb``
    * - R19
      - With the full deadline of each id compared at every expiry and cascade (R11), a wheel bit
        only filters ids that the compare already selects. A wheel that kept stale bits, or one

@@ -720,9 +720,15 @@ set again from the first synthesis at the chosen ``WINDOW_DEPTH`` and frozen at 
 
 The first synthesis at depth 24 gave about 88,000 cells and 16,000 flops, close to twice the
 estimate, so the floorplan stage sizes the core from the netlist itself. At RTL freeze (commit
-c6a16d6) that gives 11,940 um^2 of cells counted at their scan areas plus 5,473 um^2 of macros,
-at 51.9%, in a core of 224.37 by 149.58 um (33,561 um^2) and a die of 228.69 by 153.90 um
-(35,195 um^2). That outline is held from then on (run route-04).
+c6a16d6) that gave a die of 228.69 by 153.90 um (35,195 um^2), which the limits now cap.
+
+The base is built on the installed kit as it ships, so synthesis may use every cell of the kit
+but RVT logic, flops without a scan twin and latches (run synth-02). On that netlist the rule
+gives 11,898 um^2 of cells counted at their scan areas plus 5,473 um^2 of macros, 552 rows of
+4,140 sites at 52.1%: a core of 223.56 by 149.04 um (33,319 um^2) and a die of 227.88 by 153.36 um
+(34,948 um^2). The floorplan stage holds that outline from then on (``core_rows_sites`` in
+``flow/settings.tcl``). After placement, the tree and repair the design area is 18,591 um^2, 56%
+of the core (run route-06).
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -885,49 +891,76 @@ Power grid
    * - M5
      - vertical
      - straps 0.12 um wide, a VDD and VSS pair every 5.4 um. Over each SRAM the pair comes every
-       2.7 um and meets the macro's M4 supply bars.
+       1.08 um and meets the macro's M4 supply bars.
    * - M6
      - horizontal
      - straps 0.288 um wide, a pair every 5.4 um
    * - M7
      - vertical
-     - straps 0.544 um wide, a pair every 10.8 um, which carry the via stacks from M6 to M8
+     - straps 0.544 um wide, a pair every 5.4 um, which carry the via stacks from M6 to M8
    * - M8
      - horizontal
-     - power only, straps 1.6 um wide, a pair every 21.6 um
+     - power only, straps 1.6 um wide, a pair every 10.8 um
    * - M9
      - vertical
-     - power only, straps 1.6 um wide, a pair every 21.6 um, which are the block's supply pins
+     - power only, straps 1.6 um wide, a pair every 10.8 um, which are the block's supply pins
 
-M7 also carries signals, and its straps take about a tenth of its tracks. The via arrays from
+M7 also carries signals, and its straps take about a quarter of its tracks. The via arrays from
 M6 to M7 and from M8 to M9 use a wider cut pitch than the stock arrays, which break the cut
 spacing rules.
 
-Static IR drop is judged at SS with 2 mW in each of the seven SRAMs, and must stay within 2% of
-0.63 V, which is 12.6 mV on each rail. The supplies enter over the M9 pins along their whole
-length, so most of the path is vertical. Our estimate, with the platform's layer and via
-resistances and 30 mW assumed for the standard cells until the workload run gives the figure:
+Static IR drop is judged at SS on the workload's power, with 2 mW added to each of the seven
+SRAMs, and must stay within 2% of 0.63 V, which is 12.6 mV on each rail. The supplies enter over
+the M9 pins along their whole length. The SRAMs set the grid, because each one draws its current
+through a small patch of it. The report queue is the worst case. It is the smallest macro
+(8.36 by 28 um) and the busiest, and on the workload it draws 7.0 mW (its own 5.0 mW plus the
+2 mW), which is 11.1 mA on each rail (run route-05). The other six draw about 4.6 mW over 700 to
+1,560 um^2, a third of its density or less.
+
+We size the grid from that current. The resistances are the kit's: 0.487 ohm a square on M4,
+0.463 on M5, 0.38 on M6 and 0.401 on M7 to M9, and 11.8 ohm a cut for V4 and V5, 8.2 for V6 and
+V7 and 6.3 for V8. The macro's supply pins are 18 M4 bars per rail, 0.096 um wide (5.1 ohm/um),
+and the analysis takes the macro's current at the middle of each bar, 0.62 mA a bar. Each level
+is lumped as parallel paths of average length:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 28 20
 
-   * - part of the path
-     - drop per rail (estimate)
-   * - M1 and M2 rails between M5 straps (28 ohm/um, 1.2 uA/um, 5.4 um)
-     - 0.13 mV
-   * - one via stack from M2 to M5 (46 ohm, 7 uA)
-     - 0.3 mV
-   * - M5 to the M9 pins, through via arrays
-     - under 1 mV
-   * - SRAM M4 supply bars to the M5 straps (3.2 mA each)
-     - under 0.5 mV
+   * - level of the path
+     - paths and current
+     - drop per rail
+   * - M4 bar to the nearest M5 straps, 0.3 um of bar and two V4 cuts
+     - 36, 0.31 mA each
+     - 2.3 mV
+   * - M5 straps (3.9 ohm/um) up to the M6 straps, 1.35 um and two V5 cuts
+     - 40, 0.28 mA
+     - 2.4 mV
+   * - M6 straps (1.3 ohm/um) to the M7 straps, and a V6 array of 18 cuts
+     - 10, 1.1 mA
+     - 1.5 mV
+   * - M7 straps (0.74 ohm/um) to the M8 straps, and a V7 array
+     - 6, 1.8 mA
+     - 1.9 mV
+   * - M8 straps (0.25 ohm/um) to the nearest M9 pin
+     - 3, 3.7 mA
+     - 1.3 mV
    * - total
-     - under 2 mV
+     -
+     - 9.4 mV, 1.5%
 
-The drop grows in proportion to the standard-cell power, so even three times the assumed power
-stays well inside 12.6 mV. The grid is sized for routing and for the via rules, not for drop.
-This is the block's own share. At chip level the top grid's drop adds to it.
+The first two rows are the macro's own pins and the macro strap pitch that reaches them, about
+4.7 mV. The upper grid takes the rest. The first grid had one M7 strap and one M8 strap per rail
+over the report queue, which put the whole 11 mA through one V6 array and one M7 strap, and the
+sign-off read 13.3 and 14.5 mV there (run route-05). With the M7 pitch halved and the M8 and M9
+pitch halved, the lumped estimate is 9.4 mV. An analysis of the grid stage with the seven macros
+alone gave 7.2 mV on VDD and 6.5 mV on VSS, the lumping being on the safe side, and the
+standard cells add under 0.5 mV (their rails run to an M5 strap at most 2.7 um away).
+
+We share the 12.6 mV as follows: up to 5 mV for the macro's own pins and the M5 macro straps,
+up to 5 mV for M6 to M9, and the rest, about 2.6 mV, as margin for the standard cells and the
+difference between the lumped figures and the sign-off's solution. The sign-off figure is in
+run route-06. This is the block's own share. At chip level the top grid's drop adds to it.
 
 Late kit update
 ---------------
