@@ -157,12 +157,18 @@ ci:
 	$(MAKE) layout-6_global_place
 	$(MAKE) equiv early check scan-flush reset-check latency-check checks-test LAYOUT_LAST=6_global_place
 
-# Sign-off from a clean checkout: every level to GDS, the late kit by ECO, then the checks
-signoff:
+# Sign-off from a clean checkout: every level to GDS, the late kit by ECO, then the hand-off views
+.PHONY: signoff-base signoff-late
+signoff: signoff-base signoff-late
+
+signoff-base:
 	$(MAKE) synth layout-final
 	$(MAKE) equiv check scan-flush reset-check latency-check port-skew-check LAYOUT_LAST=final
 	tclsh scripts/slvt_share.tcl $(LAYOUT_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j 4 --record
+
+signoff-late: signoff-base
 	$(MAKE) eco eco-check VARIANT=late
-	signoff run $(SIGNOFF_CONFIG) -D variant=late -j 4
+	signoff run $(SIGNOFF_CONFIG) -D variant=late -j 4 --record
 	tclsh scripts/slvt_share.tcl build/late/layout/final.v
+	$(MAKE) handoff
