@@ -994,21 +994,25 @@ limits:
 
 A banned instance may be replaced by one or more allowed cells in its place, and that does not
 count against the 8%. Every other instance added, removed, resized or moved does. Fill cells are
-taken out and put back in every round and are not counted. With about 48,000 cells the 8% is
-about 3,800 instances.
+taken out and put back in every round and are not counted. With about 104,000 standard cells in
+the routed base the 8% is about 8,300 instances.
 
-We expect the banned cells to come mostly from three places. The adders and counters map to
-``FAx1``, ``HAxp5`` and ``MAJ*``, which become gates. The hold buffers in front of the macros
-become ``BUFx2`` chains of at least the same delay at FF. Any fractional-drive clock inverters
-in the tree become the next whole drive. The insert path is expected to lose 20 to 25 ps to the
-higher wire capacitance, which the 30 ps base margin is meant to absorb by resizing. The late
-signoff variant uses the same limits with the late kit's Liberty and extraction at every corner,
-plus a frozen table that holds macros, pins and outline.
+The base is built on the installed kit as it ships, so it holds the banned cells that synthesis
+and repair chose: 18,854 in the routed base of run route-06. Most are fractional inverters
+(``INVxp33`` 10,597 and ``INVxp67`` 2,276) and the ``HB`` delay cells that hold repair puts in
+front of the macros and port registers (5,848). Each of these has an allowed cell of the same
+function and pins. The 111 ``FAx1``, 18 ``MAJIxp5`` and 4 ``MAJx2`` have none, and are rebuilt
+from allowed gates of the same logic. No banned cell lies in the clock tree, which is built from
+``BUFx4`` to ``BUFx24``. The insert path is expected to lose 20 to 25 ps to the higher wire
+capacitance, which the 30 ps base margin is meant to absorb by resizing. The late sign-off
+variant uses the same limits with the late kit's Liberty and extraction at every corner, plus a
+frozen table that holds macros, pins and outline.
 
 What these figures rest on
 --------------------------
 
-Nothing in this document has been measured on a layout yet. The outline, channel widths and
-IR-drop figures are estimates from the plan's cell count, the record formats and the LEF sizes.
-The SRAM timing rests on typical-only abstract views and is an estimate. Each is replaced by the
-run that measures it and recorded with that run.
+The outline, the utilization and the IR drop are measured on the routed base (run route-06), as
+are the timing figures in the README. The channel widths and the hold-buffer count are the
+plan's estimates, from the LEF sizes and the pin counts, and the layout check holds the channels
+to them. The SRAM timing and power rest on the kit's typical-only abstract views, under the
+derate of the constraints, so every figure on a path into or out of a macro is an estimate.
