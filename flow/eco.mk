@@ -59,7 +59,8 @@ $(ECO_LAYOUT_DIR)/reports/eco_changes.txt: scripts/eco_changes.py $(BASE_LAYOUT_
 	@mv $@.tmp $@
 	@cat $@
 
-# The check must fail on each broken copy in tests/cases/eco
+# The check must fail on each broken copy in tests/cases/eco. A case gets its scratch folder, with a
+# copy of the ECO's DEF, and the base DEF to read.
 ECO_CASES := $(wildcard tests/cases/eco/*.sh)
 
 eco-check-test: scripts/eco_changes.py $(BASE_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.def
@@ -68,7 +69,7 @@ eco-check-test: scripts/eco_changes.py $(BASE_LAYOUT_DIR)/final.def $(ECO_LAYOUT
 		scratch=$(ECO_LAYOUT_DIR)/check_cases/$$(basename $$case .sh); \
 		rm -rf $$scratch; mkdir -p $$scratch; \
 		cp $(ECO_LAYOUT_DIR)/final.def $$scratch/late.def; \
-		sh $$case $$scratch || exit 1; \
+		sh $$case $$scratch $(BASE_LAYOUT_DIR)/final.def || exit 1; \
 		message=; \
 		. $$scratch/expect; \
 		$(ECO_CHANGES) --base $(BASE_LAYOUT_DIR)/final.def --late $$scratch/late.def > $$scratch/check.log 2>&1; \

@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 CHANGED_SHARE_LIMIT = 0.08
+REBUILT_NAME = re.compile(r"^(.+)_eco[0-9]+$")
 STATEMENT_SECTIONS = ("COMPONENTS", "PINS")
 
 
@@ -138,8 +139,16 @@ def compare(base, late, classes, patterns, listing=None):
 
     before, after = cells(base), cells(late)
     replaced = {name for name, (master, _) in before.items() if is_banned(master, patterns)}
+    swapped = sorted(name for name in replaced if name in after)
+    rebuilt = {name: [] for name in replaced if name not in after}
+    # A rebuilt cell's gates carry its name and a number (FA_12 gives FA_12_eco0, FA_12_eco1)
+    for name in after.keys() - before.keys():
+        match = REBUILT_NAME.match(name)
+        if match and match.group(1) in rebuilt:
+            rebuilt[match.group(1)].append(name)
+    replacing = {name for names in rebuilt.values() for name in names}
     counted = before.keys() - replaced
-    added = sorted(after.keys() - before.keys())
+    added = sorted(after.keys() - before.keys() - replacing)
     removed = sorted(counted - after.keys())
     resized = sorted(name for name in counted & after.keys() if before[name][0] != after[name][0])
     moved = sorted(name for name in counted & after.keys()
@@ -150,6 +159,10 @@ def compare(base, late, classes, patterns, listing=None):
     rows = [
         ("standard cells at the start", len(before)),
         ("banned at the start, replaced", len(replaced)),
+        ("  swapped in place", len(swapped)),
+        ("  rebuilt", len(rebuilt)),
+        ("  cells added for the rebuilt", len(replacing)),
+        ("not banned at the start", len(counted)),
         ("added", len(added)),
         ("removed", len(removed)),
         ("resized", len(resized)),
@@ -171,8 +184,11 @@ def compare(base, late, classes, patterns, listing=None):
 
     if listing:
         with open(listing, "w") as stream:
-            for name in sorted(replaced):
-                stream.write(f"replaced {name} {before[name][0]} {after.get(name, ('gone',))[0]}\n")
+            for name in swapped:
+                stream.write(f"swapped {name} {before[name][0]} {after[name][0]}\n")
+            for name in sorted(rebuilt):
+                gates = " ".join(f"{gate} {after[gate][0]}" for gate in sorted(rebuilt[name]))
+                stream.write(f"rebuilt {name} {before[name][0]} {gates or '(no gate)'}\n")
             for name in added:
                 stream.write(f"added {name} {after[name][0]} {position(after[name][1], late.units)}\n")
             for name in removed:
