@@ -9,7 +9,7 @@ ECO_BANNED := $(LATE_BANNED_CELLS)
 # Quoted, so that the shell expands no pattern
 ECO_BANNED_ARGS := $(foreach pattern,$(ECO_BANNED),'$(pattern)')
 
-.PHONY: late-kit eco eco-check eco-check-test
+.PHONY: late-kit eco eco-check eco-check-test eco-equiv eco-patch
 
 # Late kit
 late-kit: $(LATE_KIT)
@@ -24,11 +24,11 @@ $(LATE_KIT): $(LATE_KIT_DIR)/inputs.sha256
 # Its rules therefore run in the base variant, which owns the start layout, and a call for the
 # late variant is passed on to it.
 ifeq ($(VARIANT),late)
-eco eco-check eco-check-test:
+eco eco-check eco-check-test eco-equiv eco-patch:
 	$(MAKE) $@ VARIANT=base
 else
 
-eco: $(ECO_LAYOUT_DIR)/final.gds eco-check
+eco: $(ECO_LAYOUT_DIR)/final.gds eco-patch eco-check eco-equiv
 
 # ECO
 ECO_ENV := BASE_LAYOUT_DIR=$(BASE_LAYOUT_DIR) ECO_LAYOUT_DIR=$(ECO_LAYOUT_DIR) LATE_KIT_DIR=$(LATE_KIT_DIR) \
@@ -45,6 +45,21 @@ $(ECO_FINAL) &: flow/eco.tcl flow/settings.tcl $(LATE_KIT) $(BASE_LAYOUT_DIR)/fi
 # makes the DEF look old.
 $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def flow/layout.mk
 	$(MAKE) VARIANT=late -o $(ECO_LAYOUT_DIR)/final.def -B $@
+
+# Netlist change against the base, as a unified diff, for the hand-off
+ECO_PATCH := build/late/$(DESIGN).eco.patch
+
+eco-patch: $(ECO_PATCH)
+
+$(ECO_PATCH): $(BASE_LAYOUT_DIR)/final.v $(ECO_LAYOUT_DIR)/final.v
+	diff -u --label base/final.v --label late/final.v $^ > $@.tmp; test $$? -le 1
+	@mv -f $@.tmp $@
+	@echo "$@: $$(grep -c '^-[^-]' $@) lines out, $$(grep -c '^+[^+]' $@) lines in"
+
+# Equivalence of the ECO's netlist with the RTL, by the equiv rule of the Makefile on the base
+# variant, which owns the synthesis that the proof takes its hints from
+eco-equiv: $(ECO_LAYOUT_DIR)/final.v
+	$(MAKE) equiv LAYOUT_LAST=final EQUIV_NETLIST=$(ECO_LAYOUT_DIR)/final.v EQUIV_DIR=build/late/equiv
 
 # Changes against the base layout
 ECO_CHANGES = python3 scripts/eco_changes.py --lef $(GDS_LEFS) --banned $(ECO_BANNED_ARGS)

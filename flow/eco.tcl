@@ -7,6 +7,7 @@ set layout_dir $::env(ECO_LAYOUT_DIR)
 set late_kit $::env(LATE_KIT_DIR)
 set banned_cells $::env(LATE_BANNED_CELLS)
 file mkdir $layout_dir/reports $layout_dir/banned_lib
+file delete {*}[glob -nocomplain $layout_dir/eco_*.spef $layout_dir/banned_lib/*.lib]
 set_thread_count $::env(THREADS)
 
 proc banned {master_name} {
