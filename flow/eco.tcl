@@ -6,8 +6,9 @@ set base_dir $::env(BASE_LAYOUT_DIR)
 set layout_dir $::env(ECO_LAYOUT_DIR)
 set late_kit $::env(LATE_KIT_DIR)
 set banned_cells $::env(LATE_BANNED_CELLS)
-file mkdir $layout_dir/reports $layout_dir/banned_lib
-file delete {*}[glob -nocomplain $layout_dir/eco_*.spef $layout_dir/banned_lib/*.lib]
+set banned_lib_dir $::env(BANNED_LIB_DIR)
+file mkdir $layout_dir/reports $banned_lib_dir
+file delete {*}[glob -nocomplain $layout_dir/eco_*.spef $banned_lib_dir/*.lib]
 set_thread_count $::env(THREADS)
 
 proc banned {master_name} {
@@ -22,7 +23,8 @@ proc banned {master_name} {
 # Banned cells as the installed kit models them
 # The late Liberty has none of them, so the base layout could not be timed as it stands. Their cell
 # groups are copied from the installed kit's file of the same name into a run-time library of
-# their own, which times the base layout and gives each banned cell's pins and functions.
+# their own, at every corner of the late kit. These time the base layout here and give each banned
+# cell's pins and functions, and sign-off reads them to take in the base netlist it compares with.
 proc banned_liberty {source target} {
   set channel [open $source rb]
   set text [read $channel]
@@ -60,6 +62,18 @@ proc banned_liberty {source target} {
   return 1
 }
 
+set banned_libs [dict create]
+foreach lib [glob -nocomplain $late_kit/lib/asap7sc7p5t_*_nldm_*.lib] {
+  set source $kit_dir/lib/NLDM/[file tail $lib]
+  if {![file exists $source]} {
+    set source $source.gz
+  }
+  set copy $banned_lib_dir/[file tail $lib]
+  if {[banned_liberty $source $copy]} {
+    dict lappend banned_libs [lindex [split [file tail $lib] _] 3] $copy
+  }
+}
+
 # Late kit at both corners, banned cells beside it, macros as in the installed kit
 set stage_corners {SS FF}
 define_corners {*}$stage_corners
@@ -68,16 +82,11 @@ foreach corner $stage_corners {
   if {[llength $libs] != 15} {
     error "eco: [llength $libs] late Liberty files for $corner in $late_kit/lib, 15 expected"
   }
+  if {[dict exists $banned_libs $corner]} {
+    lappend libs {*}[dict get $banned_libs $corner]
+  }
   foreach lib $libs {
     read_liberty -corner $corner $lib
-    set source $kit_dir/lib/NLDM/[file tail $lib]
-    if {![file exists $source]} {
-      set source $source.gz
-    }
-    set copy $layout_dir/banned_lib/[file tail $lib]
-    if {[banned_liberty $source $copy]} {
-      read_liberty -corner $corner $copy
-    }
   }
   foreach macro $macro_masters {
     read_liberty -corner $corner $kit_dir/lib/NLDM/$macro.lib

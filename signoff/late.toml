@@ -1,32 +1,42 @@
 # Late kit update, taken by ECO on the signed-off base layout
 
 # corners: the update's Liberty, without the banned cells, and its extraction rules
+# The banned cells' own groups, which flow/eco.tcl copies from the installed kit, come in as extra
+# Liberty, because equiv compares with the base synthesized netlist, which holds them. The ECO's
+# netlist holds none (scripts/eco_changes.py).
 [[corner]]
 name = "SS"
 lib = ["build/kit-late/lib/asap7sc7p5t_*_SS_nldm_*.lib"]
+extra_lib = ["build/late/banned_lib/asap7sc7p5t_*_SS_nldm_*.lib"]
 rcx = "build/kit-late/rcx_patterns.rules"
 
 [[corner]]
 name = "TT"
 lib = ["build/kit-late/lib/asap7sc7p5t_*_TT_nldm_*.lib"]
+extra_lib = ["build/late/banned_lib/asap7sc7p5t_*_TT_nldm_*.lib"]
 rcx = "build/kit-late/rcx_patterns.rules"
 
 [[corner]]
 name = "FF"
 lib = ["build/kit-late/lib/asap7sc7p5t_*_FF_nldm_*.lib"]
+extra_lib = ["build/late/banned_lib/asap7sc7p5t_*_FF_nldm_*.lib"]
 rcx = "build/kit-late/rcx_patterns.rules"
 
-# The ECO only sizes and buffers, so the logic stays as it was, and the pins and outline must
-# not move. Macro places are held by scripts/eco_changes.py, because the placement item would
-# also fail on every resized cell that the legalizer moved.
+# Logic is not kept here. On eco-02 the command's logic item gave 35,884 changes for the ECO's
+# 19,490 banned instances, and listed inverters swapped in place, same name and place, as removed:
+# the late Liberty has no banned cell to match them against. The equiv and rtl checks and the
+# project's own equivalence run prove the netlist instead. Placement is not kept either, because
+# rebuilt cells are removed and wider swaps move; scripts/eco_changes.py holds the macros.
 [frozen]
 start = "build/base/layout/final.def"
-keep = ["logic", "ports", "pins", "pin_order", "outline"]
+keep = ["clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "the late kit update is taken by ECO on the signed-off base layout"
 
-# At most 8% of the standard cells changed. A resized cell that also moved counts twice here,
-# so this share can only lie above the exact one of scripts/eco_changes.py.
+# Every cell that the ECO changed, over the cells of the start. The command's figures cannot tell
+# the banned cells and those that replaced them from the rest, so this share counts them too (a
+# swap as a resize, a rebuilt cell as one removed and its gates as added, a resized cell that
+# moved twice) and lies above the specification's share, which leaves them out. It is recorded
+# without a bound, and scripts/eco_changes.py (make eco-check) holds the exact share to 8%.
 [[goal]]
 figure = "eco_changed_cells_pct"
 value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
-max = 8
