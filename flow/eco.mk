@@ -9,7 +9,7 @@ ECO_BANNED := $(LATE_BANNED_CELLS)
 # Quoted, so that the shell expands no pattern
 ECO_BANNED_ARGS := $(foreach pattern,$(ECO_BANNED),'$(pattern)')
 
-.PHONY: late-kit eco eco-check eco-check-test eco-equiv eco-patch
+.PHONY: late-kit eco eco-check eco-check-test eco-equiv eco-patch eco-picture
 
 # Late kit
 late-kit: $(LATE_KIT)
@@ -24,11 +24,11 @@ $(LATE_KIT): $(LATE_KIT_DIR)/inputs.sha256
 # Its rules therefore run in the base variant, which owns the start layout, and a call for the
 # late variant is passed on to it.
 ifeq ($(VARIANT),late)
-eco eco-check eco-check-test eco-equiv eco-patch:
+eco eco-check eco-check-test eco-equiv eco-patch eco-picture:
 	$(MAKE) $@ VARIANT=base
 else
 
-eco: $(ECO_LAYOUT_DIR)/final.gds eco-patch eco-check eco-equiv
+eco: $(ECO_LAYOUT_DIR)/final.gds eco-patch eco-check eco-equiv eco-picture
 
 # ECO
 ECO_ENV := BASE_LAYOUT_DIR=$(BASE_LAYOUT_DIR) ECO_LAYOUT_DIR=$(ECO_LAYOUT_DIR) LATE_KIT_DIR=$(LATE_KIT_DIR) \
@@ -74,6 +74,13 @@ $(ECO_LAYOUT_DIR)/reports/eco_changes.txt: scripts/eco_changes.py $(BASE_LAYOUT_
 		|| { cat $@.tmp; exit 1; }
 	@mv $@.tmp $@
 	@cat $@
+
+# Where the ECO changed cells: swaps, rebuilt cells and repair
+eco-picture: $(ECO_LAYOUT_DIR)/changes.png
+
+$(ECO_LAYOUT_DIR)/changes.png: eco/changes_picture.py $(ECO_LAYOUT_DIR)/reports/eco_changes.txt
+	klayout -zz -rd layout=$(ECO_LAYOUT_DIR)/final.def -rd cells=$(ECO_LAYOUT_DIR)/reports/eco_cells.txt \
+		-rd lefs="$(GDS_LEFS)" -rd out=$@ -r eco/changes_picture.py
 
 # The check must fail on each broken copy in tests/cases/eco. A case gets its scratch folder, with a
 # copy of the ECO's DEF, and the base DEF to read.
