@@ -22,11 +22,11 @@ lib = ["build/kit-late/lib/asap7sc7p5t_*_FF_nldm_*.lib"]
 extra_lib = ["build/late/banned_lib/asap7sc7p5t_*_FF_nldm_*.lib"]
 rcx = "build/kit-late/rcx_patterns.rules"
 
-# Logic is not kept here. On eco-02 the command's logic item gave 35,884 changes for the ECO's
-# 19,490 banned instances, and listed inverters swapped in place, same name and place, as removed:
-# the late Liberty has no banned cell to match them against. The equiv and rtl checks and the
-# project's own equivalence run prove the netlist instead. Placement is not kept either, because
-# rebuilt cells are removed and wider swaps move; scripts/eco_changes.py holds the macros.
+# Logic is not kept here. The command's logic item allows sizes, buffers and like-pin swaps, but a
+# cell rebuilt from other gates is new logic to it: on eco-02 it gave 4,215 changes, led by
+# registers whose logic runs through the gates of rebuilt adders, while equiv proved every register
+# equal to the base netlist. Placement is not kept either, because rebuilt cells are removed and wider swaps
+# move; scripts/eco_changes.py holds the macros to their places.
 [frozen]
 start = "build/base/layout/final.def"
 keep = ["clock_tree", "ports", "pins", "pin_order", "outline"]
