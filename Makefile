@@ -169,6 +169,6 @@ signoff-base:
 
 signoff-late: signoff-base
 	$(MAKE) eco eco-check VARIANT=late
+	$(MAKE) late-checks
 	signoff run $(SIGNOFF_CONFIG) -D variant=late -j 4 --record
-	tclsh scripts/slvt_share.tcl build/late/layout/final.v
 	$(MAKE) handoff

@@ -1,20 +1,47 @@
 # Timing, clock and port-register reports of the routed design at one corner (REPORT_CORNER)
 
+# With REPORT_LATE_KIT set, the late variant's layout is read with the late kit's Liberty and
+# extraction rules in place of the installed kit's, and the report says so.
+
 set stage_input final
 set stage_corners $::env(REPORT_CORNER)
-source [file join [file dirname [info script]] load.tcl]
+if {[info exists ::env(REPORT_LATE_KIT)]} {
+  source [file join [file dirname [info script]] settings.tcl]
+  set late_kit $::env(REPORT_LATE_KIT)
+  set layout_dir $::env(BUILD_DIR)/layout
+  file mkdir $layout_dir/reports
+  set_thread_count $::env(THREADS)
+  set libs [glob -nocomplain $late_kit/lib/asap7sc7p5t_*_${stage_corners}_nldm_*.lib]
+  if {[llength $libs] != 15} {
+    error "12_reports: [llength $libs] late Liberty files for $stage_corners in $late_kit/lib, 15 expected"
+  }
+  foreach lib $libs {
+    read_liberty $lib
+  }
+  foreach macro $macro_masters {
+    read_liberty $kit_dir/lib/NLDM/$macro.lib
+  }
+  read_db $layout_dir/final.odb
+  set rc_setting $late_kit/setRC.tcl
+  set rc_rules $late_kit/rcx_patterns.rules
+  set kit_words "the late kit's Liberty and extraction rules"
+} else {
+  source [file join [file dirname [info script]] load.tcl]
+  set rc_setting $kit_dir/setRC.tcl
+  set kit_words "the platform's rules"
+}
 source [file join [file dirname [info script]] port_skew.tcl]
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-source $kit_dir/setRC.tcl
+source $rc_setting
 extract_parasitics -ext_model_file $rc_rules
 write_spef $layout_dir/final_$stage_corners.spef
 read_spef $layout_dir/final_$stage_corners.spef
 
 set report $layout_dir/reports/12_reports_$stage_corners.rpt
 set channel [open $report w]
-puts $channel "Routed design at $stage_corners, parasitics extracted with the platform's rules"
+puts $channel "Routed design at $stage_corners, parasitics extracted with $kit_words"
 close $channel
 foreach command [list \
   {report_worst_slack -max -digits 1} \

@@ -134,3 +134,35 @@ checks-test: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
 		fi; \
 		echo "$$case: $$check fails as it should ($$message)"; \
 	done
+
+# The own checks on the late variant's layout, which the ECO of flow/eco.mk makes from the base:
+# layout check, scan flush through the base's chains, four-state reset and latency checks on its
+# netlist, port-register skew in its reports under the late kit, and its SLVT share. Equivalence
+# and the change count run in 'make eco'. Like the ECO's rules, these run in the base variant.
+LATE_CHECKS_DIR := build/late/checks
+LATE_REPORTS := $(ECO_LAYOUT_DIR)/reports/12_reports_SS.rpt $(ECO_LAYOUT_DIR)/reports/12_reports_FF.rpt
+LATE_NETLIST := $(ECO_LAYOUT_DIR)/final.v
+
+.PHONY: late-checks
+
+ifeq ($(VARIANT),late)
+late-checks:
+	$(MAKE) $@ VARIANT=base
+else
+late-checks: $(LATE_REPORTS) $(ECO_LAYOUT_DIR)/final.def $(LAYOUT_DIR)/5_scan_swap.odb $(CELL_MODELS)
+	LAYOUT_SETTINGS=flow/settings.tcl LAYOUT_DEF=$(LAYOUT_DIR)/5_scan_swap.def CHECK_STAGE=floorplan $(CHECK_LAYOUT)
+	LAYOUT_SETTINGS=flow/settings.tcl LAYOUT_DEF=$(ECO_LAYOUT_DIR)/final.def CHECK_STAGE=placed $(CHECK_LAYOUT)
+	$(call scan_flush,$(LATE_NETLIST),$(STITCH_LOG),$(LATE_CHECKS_DIR)/scan_flush,$(CHECK_TIMEOUT))
+	$(call reset_check,rtl/llme_pkg.sv $(LATE_NETLIST),$(LATE_CHECKS_DIR)/reset_netlist)
+	$(call latency_check,rtl/llme_pkg.sv $(LATE_NETLIST),$(LATE_CHECKS_DIR)/latency_netlist,$(LATENCY_BOUND))
+	$(call port_skew_check,flow/settings.tcl,$(LATE_REPORTS))
+	tclsh scripts/slvt_share.tcl $(LATE_NETLIST)
+
+# Reports of the late layout, one corner a session, with the late kit's Liberty and extraction rules
+$(ECO_LAYOUT_DIR)/reports/12_reports_%.rpt: flow/12_reports.tcl flow/port_skew.tcl $(LAYOUT_COMMON) \
+		$(ECO_LAYOUT_DIR)/final.odb $(SDC_FUNC) $(LATE_KIT)
+	@mkdir -p $(@D) $(ECO_LAYOUT_DIR)/logs
+	BUILD_DIR=build/late THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) REPORT_LATE_KIT=$(LATE_KIT_DIR) REPORT_CORNER=$* \
+		$(PNR) -exit flow/12_reports.tcl > $(ECO_LAYOUT_DIR)/logs/12_reports_$*.log 2>&1 \
+		|| { tail -30 $(ECO_LAYOUT_DIR)/logs/12_reports_$*.log; exit 1; }
+endif
