@@ -233,9 +233,10 @@ on the routed block with all three corners loaded, written out by the router. It
 file, and its port budgets refer to the register inside the block whose clock arrival lies
 nearest the mean at every corner. The reasons for its exceptions are in ``constraints/``.
 
-The ECO patch is the ECO's change of the netlist against the base netlist, which the ECO's own
-rule writes to ``build/late/eco/llme_slice.eco.patch``. The hand-off copies it and never makes
-one. While it is missing, ``make handoff`` for the late kit stops with a message that says so.
+The ECO patch is the ECO's change of the netlist against the base netlist, a unified diff of the
+two final netlists that the ECO's own rule (``make eco-patch``) writes to
+``build/late/llme_slice.eco.patch``. The hand-off copies it, and ``make handoff`` for the late
+kit runs that rule first.
 
 What was checked
 ~~~~~~~~~~~~~~~~

@@ -151,14 +151,8 @@ $(call handoff_dir,$(1))/$(DESIGN).$(2).sdc: flow/handoff_sdc.tcl flow/settings.
 	mv -f $$@.tmp $$@
 endef
 
-# The late kit's ECO patch, made by the ECO's own rule. Where none is defined, this rule only
-# says so, because a hand-off patch must be the one the ECO applied.
-build/late/eco/%.eco.patch:
-	@echo "$@ is missing and no rule makes it. It is the ECO's netlist change against the base" >&2
-	@echo "netlist, which the ECO writes; the hand-off takes it from there and never makes one." >&2
-	@exit 1
-
-$(call handoff_dir,late)/$(DESIGN).eco.patch: build/late/eco/$(DESIGN).eco.patch
+# The late kit's ECO patch, as the ECO's own rule in flow/eco.mk writes it against the base netlist
+$(call handoff_dir,late)/$(DESIGN).eco.patch: $(ECO_PATCH)
 	@mkdir -p $(@D)
 	cp $< $@.tmp && mv -f $@.tmp $@
 
