@@ -41,7 +41,7 @@ handoff_check_liberty = HANDOFF_TIMING_MODEL=$(strip $(1)) HANDOFF_NETLIST=$(str
 HANDOFF_CHECK_SCRIPTS := flow/handoff_ports.tcl flow/settings.tcl
 
 # Views of one variant
-handoff_views = $(addprefix $(call handoff_dir,$(1))/$(DESIGN),.gds .lef .v \
+handoff_views = $(addprefix $(call handoff_dir,$(1))/$(DESIGN),.gds .def .odb .lef .v \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc) \
 	$(if $(filter late,$(1)),.eco.patch))
 
@@ -52,6 +52,15 @@ $(call handoff_dir,$(1))/$(DESIGN).gds: $(call handoff_layout,$(1))/final.gds
 	cp $$< $$@.tmp && mv -f $$@.tmp $$@
 
 $(call handoff_dir,$(1))/$(DESIGN).v: $(call handoff_layout,$(1))/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@.tmp && mv -f $$@.tmp $$@
+
+# The signed-off database, as DEF and as the router's own database
+$(call handoff_dir,$(1))/$(DESIGN).def: $(call handoff_layout,$(1))/final.def
+	@mkdir -p $$(@D)
+	cp $$< $$@.tmp && mv -f $$@.tmp $$@
+
+$(call handoff_dir,$(1))/$(DESIGN).odb: $(call handoff_layout,$(1))/final.odb
 	@mkdir -p $$(@D)
 	cp $$< $$@.tmp && mv -f $$@.tmp $$@
 
@@ -175,7 +184,7 @@ handoff: $(foreach variant,$(HANDOFF_VARIANTS),$(call handoff_views,$(variant)) 
 # so a case replaces a file and never writes into one.
 HANDOFF_CASES := $(wildcard tests/cases/handoff/*.sh)
 HANDOFF_CASE_COPIES := $(addprefix $(DESIGN),.lef .v _SS.lib .func.sdc .shift.sdc _TT.lib _FF.lib)
-HANDOFF_CASE_LINKS := $(addprefix $(DESIGN),.gds _SS.spef _TT.spef _FF.spef)
+HANDOFF_CASE_LINKS := $(addprefix $(DESIGN),.gds .def .odb _SS.spef _TT.spef _FF.spef)
 
 handoff-check-test: $(call handoff_views,base) $(call handoff_dir,base)/checks/flat_SS.txt
 	@test -n "$(HANDOFF_CASES)" || { echo "no cases in tests/cases/handoff" >&2; exit 1; }

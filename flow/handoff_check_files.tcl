@@ -1,6 +1,6 @@
 # Hand-off files present, not empty, and each with the header of its format
 # Usage: tclsh flow/handoff_check_files.tcl DESIGN KIND FILE [KIND FILE ...], the kind being the
-# file's suffix (gds, lef, lib, v, spef, sdc or patch)
+# file's suffix (gds, def, odb, lef, lib, v, spef, sdc or patch)
 
 set design [lindex $argv 0]
 set failures 0
@@ -49,6 +49,20 @@ foreach {kind path} [lrange $argv 1 end] {
       close $channel
       if {$record ne "\x00\x06\x00\x02"} {
         fail "$path does not open with a GDSII HEADER record"
+      }
+    }
+    def {
+      if {[lsearch -regexp $lines {^VERSION\s}] < 0 || [lsearch -exact $lines "DESIGN $design ;"] < 0} {
+        fail "$path has no VERSION and DESIGN $design in its header"
+      }
+    }
+    odb {
+      # The router's database opens with its own eight-byte tag.
+      set channel [open $path rb]
+      set tag [read $channel 8]
+      close $channel
+      if {$tag ne "EHTABDAN"} {
+        fail "$path does not open with the router database's tag"
       }
     }
     lef {

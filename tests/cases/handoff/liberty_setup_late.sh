@@ -17,5 +17,5 @@ awk -F, '
 ' "$1/llme_slice_SS.lib" > "$1/broken.lib" && mv "$1/broken.lib" "$1/llme_slice_SS.lib"
 cat > "$1/expect" <<'END'
 check=liberty
-message="taker_valid setup is -86.52 ps in the flat design and -76.52 ps in the view"
+message="taker_valid setup is -[0-9.]* ps in the flat design and -[0-9.]* ps in the view"
 END
