@@ -171,4 +171,4 @@ signoff-late: signoff-base
 	$(MAKE) eco eco-check VARIANT=late
 	$(MAKE) late-checks
 	signoff run $(SIGNOFF_CONFIG) -D variant=late -j 4 --record
-	$(MAKE) handoff
+	$(MAKE) handoff handoff-check-test eco-check-test

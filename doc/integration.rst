@@ -165,8 +165,8 @@ Hand-off views
 (base) from ``build/base/layout/final.*`` and the late kit update's (late) from
 ``build/late/layout/final.*``, and then checks them. ``make handoff VARIANT=base`` or
 ``VARIANT=late`` builds one kit alone. Each kit's views land in ``build/base/handoff/`` or
-``build/late/handoff/``, and none of them is committed. The final databases of both kits
-(``final.odb`` and ``final.def``) and the ECO script (``flow/eco.tcl``) go to the chip with them.
+``build/late/handoff/``, and none of them is committed. The ECO script (``flow/eco.tcl``) goes
+to the chip with them.
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +179,11 @@ Hand-off views
      - mode
    * - GDS
      - ``llme_slice.gds``
+     - base, late
+     - any
+     - any
+   * - database
+     - ``llme_slice.def``, ``llme_slice.odb``
      - base, late
      - any
      - any
@@ -213,7 +218,9 @@ Hand-off views
      - any
      - any
 
-The GDS and the netlist are the layout's own final files. The kit has no layout for its fakeram
+The GDS, the databases and the netlist are the layout's own final files. The DEF reads in any
+tool that reads DEF. The ``.odb`` file is the router's own database and reads only in the router
+that wrote it. The kit has no layout for its fakeram
 and fakeregfile macros, so the GDS refers to them by name only. The netlist has scan stitched
 and the macros as instances. The LEF is the router's abstract of the routed block, with the
 supply pins ``VDD`` and ``VSS`` on M9. The two kits' abstracts have the same pins and size, and
