@@ -13,4 +13,4 @@ eco-01,2026-12-23,c6a16d6,ECO and late sign-off subset,55.9,0.0,9.7,0,0,,16 hold
 synth-02,2026-12-23,47f8fbb,synthesis,-330,-721721,,,,,installed kit as it ships; 88363 cells; 10019 banned cells of the update; estimate by fan-out wires before repair; synthesis area not comparable
 route-06,2026-12-23,787625a,GDS and whole sign-off,76.2,0.0,9.1,4,0,18591,"installed kit as it ships; grid M7 5.4 um M8 M9 10.8 um; 18854 banned cells; sign-off 27 passed, ir and record failed only on stale pending rows; setup +88.4 hold +8.9; IR 1.04% 0.98%"
 signoff-01,2026-12-23,a872ab4,whole sign-off from a clean checkout,76.2,0.0,9.1,4,0,18591,"make signoff-base on a clean clone; layout repeats route-06 exactly; SIGNOFF PASS llme_slice-base, 27 passed; lock N/A (clone outside the project folder); setup +88.4 hold +8.9; IR 1.04%"
-eco-02,2026-12-23,f502cec,ECO and late sign-off subset,46.3,0.0,3.5,3,0,,"late kit on the signoff-01 database; 18854 banned replaced (18721 swapped, 133 rebuilt from 482 gates); 209 other cells changed (0.25%); sign-off timing and logic pass, setup +61.3 hold +3.2; design area not recorded"
+eco-02,2026-12-23,f502cec,ECO and late sign-off subset,46.3,0.0,3.5,3,0,18708,"late kit on the signoff-01 database; 18854 banned replaced (18721 swapped, 133 rebuilt from 482 gates); 209 other cells changed (0.25%); sign-off timing and logic pass, setup +61.3 hold +3.2"
