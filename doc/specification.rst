@@ -1001,12 +1001,27 @@ The base is built on the installed kit as it ships, so it holds the banned cells
 and repair chose: 18,854 in the routed base of run route-06. Most are fractional inverters
 (``INVxp33`` 10,597 and ``INVxp67`` 2,276) and the ``HB`` delay cells that hold repair puts in
 front of the macros and port registers (5,848). Each of these has an allowed cell of the same
-function and pins. The 111 ``FAx1``, 18 ``MAJIxp5`` and 4 ``MAJx2`` have none, and are rebuilt
-from allowed gates of the same logic. No banned cell lies in the clock tree, which is built from
-``BUFx4`` to ``BUFx24``. The insert path is expected to lose 20 to 25 ps to the higher wire
-capacitance, which the 30 ps base margin is meant to absorb by resizing. The late sign-off
-variant uses the same limits with the late kit's Liberty and extraction at every corner, plus a
-frozen table that holds macros, pins and outline.
+function and pins, found by its Liberty function and nearest in input capacitance: ``INVx1`` for
+the inverters, ``BUFx2`` for ``HB1xp67`` and ``HB2xp67``, ``BUFx5`` for ``HB3xp67`` and
+``BUFx3`` for ``HB4xp67``. The 111 ``FAx1``, 18 ``MAJIxp5`` and 4 ``MAJx2`` have none. The ECO
+rebuilds each at its own site from allowed gates: an adder's sum from ``XOR2xp5`` and
+``XNOR2xp5``, and every carry or majority from an ``OR2x2`` of two inputs followed by an
+``AOI22xp33`` (inverted outputs) or ``AO22x1``. The third input, the carry of a ripple chain,
+enters only the last gate, so the chain passes one gate a bit. No
+banned cell lies in the clock tree, which is built from ``BUFx4`` to ``BUFx24``, so the tree and
+its skew are left as they are.
+
+On run eco-02 the late kit's wires took 12.5 ps from the worst setup path in our report, and the
+swaps and rebuilt gates another 14 ps, from +76.2 to +46.3 ps. The 30 ps margin that the base was
+closed with therefore covered the update without any setup repair, and one round of hold repair
+added 208 buffers. Apart from the banned cells and their replacements, 209 standard cells changed
+(0.25%).
+
+The late sign-off variant uses the same limits with the late kit's Liberty and extraction at
+every corner. Its frozen table holds the clock tree, ports, pins, pin order and outline against
+the base database. Macros are held to their places by the ECO's own change check, which also
+measures the 8% share exactly. The sign-off command's change figures cannot leave the banned
+cells out, so the late variant records their total share as a goal without a bound.
 
 What these figures rest on
 --------------------------
