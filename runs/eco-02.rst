@@ -71,3 +71,15 @@ passed on the late database: equivalence with the RTL, the change check, the lay
 scan flush of all 16 chains (3,329 shift cycles), the four-state reset check, the seven-cycle
 check (5 and 6 cycles), the port-register skew check (13.3 ps at SS, 8.4 ps at FF against 30 ps)
 and the SLVT share (9.16%). The whole late sign-off was left to the release run.
+
+The late configuration does not keep ``logic`` in its frozen table. A probe with a copy of the
+configuration that kept it (``--only frozen``) failed with 4,381 changes, every one a register
+whose logic runs through the gates of a rebuilt adder::
+
+   FAIL  frozen       5 of 6 items passed, 210 s
+         fail logic: 4381 changes: u_arbiter.grant_generation[0] (its logic differs from
+         _096454__eco0.Y, _107187__eco0.Y on), ... and 4376 more
+
+The command's logic item allows sizes, buffers and swaps of like pins, and takes a cell rebuilt
+from other gates as new logic. The equiv check and our own equivalence run prove every one of
+those registers equal, so the item stays out and equivalence stands for it.

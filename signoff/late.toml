@@ -23,7 +23,7 @@ extra_lib = ["build/late/banned_lib/asap7sc7p5t_*_FF_nldm_*.lib"]
 rcx = "build/kit-late/rcx_patterns.rules"
 
 # Logic is not kept here. The command's logic item allows sizes, buffers and like-pin swaps, but a
-# cell rebuilt from other gates is new logic to it: on eco-02 it gave 4,215 changes, led by
+# cell rebuilt from other gates is new logic to it: on eco-02 it gave 4,381 changes, led by
 # registers whose logic runs through the gates of rebuilt adders, while equiv proved every register
 # equal to the base netlist. Placement is not kept either, because rebuilt cells are removed and wider swaps
 # move; scripts/eco_changes.py holds the macros to their places.
