@@ -81,5 +81,6 @@ whose logic runs through the gates of a rebuilt adder::
          _096454__eco0.Y, _107187__eco0.Y on), ... and 4376 more
 
 The command's logic item allows sizes, buffers and swaps of like pins, and takes a cell rebuilt
-from other gates as new logic. The equiv check and our own equivalence run prove every one of
-those registers equal, so the item stays out and equivalence stands for it.
+from other gates as new logic. The sign-off equiv check, which compares the next state of every
+register, passed on the same database, and our own equivalence run proved the netlist equal to
+the RTL, so the item stays out and equivalence stands for it.
