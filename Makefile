@@ -155,7 +155,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4
 	$(MAKE) synth
 	$(MAKE) layout-6_global_place
-	$(MAKE) equiv early check scan-flush reset-check latency-check checks-test LAYOUT_LAST=6_global_place
+	$(MAKE) equiv early check scan-flush reset-check latency-check checks-test layout-check-test LAYOUT_LAST=6_global_place
 
 # Sign-off from a clean checkout: every level to GDS, the late kit by ECO, then the hand-off views
 .PHONY: signoff-base signoff-late
@@ -163,7 +163,7 @@ signoff: signoff-base signoff-late
 
 signoff-base:
 	$(MAKE) synth layout-final
-	$(MAKE) equiv check scan-flush reset-check latency-check port-skew-check LAYOUT_LAST=final
+	$(MAKE) equiv check scan-flush reset-check latency-check port-skew-check layout-check-test LAYOUT_LAST=final
 	tclsh scripts/slvt_share.tcl $(LAYOUT_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j 4 --record
 

@@ -110,13 +110,13 @@ layout-check: $(LAYOUT_DIR)/5_scan_swap.odb $(LAYOUT_DIR)/$(LAYOUT_LAST).odb
 # The check must fail on each broken copy in tests/cases/layout
 LAYOUT_CASES := $(wildcard tests/cases/layout/*.sh)
 
-layout-check-test: $(LAYOUT_DIR)/5_scan_swap.odb $(LAYOUT_DIR)/7_detail_place.odb
+layout-check-test: $(LAYOUT_DIR)/5_scan_swap.odb $(LAYOUT_DIR)/$(LAYOUT_LAST).odb
 	@for case in $(LAYOUT_CASES); do \
 		scratch=$(LAYOUT_DIR)/check_cases/$$(basename $$case .sh); \
 		rm -rf $$scratch; mkdir -p $$scratch; \
 		cp flow/settings.tcl $$scratch/settings.tcl; \
 		cp $(LAYOUT_DIR)/5_scan_swap.def $$scratch/floorplan.def; \
-		cp $(LAYOUT_DIR)/7_detail_place.def $$scratch/placed.def; \
+		cp $(LAYOUT_DIR)/$(LAYOUT_LAST).def $$scratch/placed.def; \
 		sh $$case $$scratch || exit 1; \
 		. $$scratch/expect; \
 		LAYOUT_SETTINGS=$$scratch/settings.tcl LAYOUT_DEF=$$scratch/$$stage.def CHECK_STAGE=$$stage \

@@ -2,7 +2,10 @@
 include = ["signoff/llme_slice.limits.toml", "signoff/$variant.toml"]
 name = "llme_slice-$variant"
 design = "design.json"
-patience = 3
+# The proof that sets a mutant aside as unobservable took 15 s on one run and ran past the time-out
+# of patience 3 on the next (mutant 3, the reset value of u_timer.timeout_id), which made the
+# verdict depend on the run. Patience 6 gives such proofs time to finish.
+patience = 6
 
 [vars]
 variant = "base"
