@@ -267,23 +267,23 @@ of them failing on the broken copies in ``tests/cases/handoff/``.
   uncertainty, which a view must not use up at the chip, and several times what interpolation in
   the view's tables gives.
 
-The checked databases are those of run route-05 (base) and run eco-01 (late). The figures below
-will be renewed on the release run.
+The checked databases are those of run release-1.0, on which ``make signoff`` built and checked
+the views of both kits.
 
 ========  ======  ============================  ==================  ===============================
 kit       corner  port figures within 2 ps      largest difference  at
 ========  ======  ============================  ==================  ===============================
-base      SS      1,326 of 1,326                0.53 ps             ``fill_data[42]``, late output
-base      TT      1,326 of 1,326                0.38 ps             ``scan_out[0]``, late output
-base      FF      1,326 of 1,326                0.39 ps             ``fill_data[29]``, late output
-late      SS      1,326 of 1,326                0.55 ps             ``scan_out[6]``, late output
-late      TT      1,326 of 1,326                0.40 ps             ``fill_data[15]``, late output
-late      FF      1,326 of 1,326                0.39 ps             ``fill_data[29]``, late output
+base      SS      1,326 of 1,326                0.59 ps             ``fill_data[15]``, late output
+base      TT      1,326 of 1,326                0.50 ps             ``quote_ready``, late output
+base      FF      1,326 of 1,326                0.34 ps             ``apb_pready``, late output
+late      SS      1,326 of 1,326                0.58 ps             ``fill_data[47]``, late output
+late      TT      1,326 of 1,326                0.38 ps             ``fill_data[104]``, late output
+late      FF      1,326 of 1,326                0.40 ps             ``fill_data[23]``, late output
 ========  ======  ============================  ==================  ===============================
 
-On both kits the LEF showed 770 signal pins equal to the netlist's 770 ports, a size of 228.69 by
-153.90 um equal to the die, and 11 shapes each of ``VDD`` and ``VSS`` on M9. Every file had its
-header, except that the ECO patch did not yet exist, so the late kit's hand-off stopped there.
+On both kits the LEF showed 770 signal pins equal to the netlist's 770 ports, a size of 227.88 by
+153.36 um equal to the die, and 21 shapes each of ``VDD`` and ``VSS`` on M9. Every file had its
+header: 13 on the base kit and 14 on the late kit, with the ECO patch.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
@@ -296,8 +296,8 @@ What was not checked
   compared. There is no view of ``shift`` mode.
 - Hold from ``rst_n`` and ``presetn`` is a false path in the block's constraints, so the views
   have no hold arc from them and the comparison has no figure there.
-- The SDC, SPEF and netlist files were checked only for their headers, and the ECO patch, which
-  did not exist yet, not at all.
+- The SDC, SPEF, netlist, DEF and database files and the ECO patch were checked only for their
+  headers.
 
 Late kit update
 ---------------

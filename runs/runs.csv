@@ -14,3 +14,5 @@ synth-02,2026-12-23,47f8fbb,synthesis,-330,-721721,,,,,installed kit as it ships
 route-06,2026-12-23,787625a,GDS and whole sign-off,76.2,0.0,9.1,4,0,18591,"installed kit as it ships; grid M7 5.4 um M8 M9 10.8 um; 18854 banned cells; sign-off 27 passed, ir and record failed only on stale pending rows; setup +88.4 hold +8.9; IR 1.04% 0.98%"
 signoff-01,2026-12-23,a872ab4,whole sign-off from a clean checkout,76.2,0.0,9.1,4,0,18591,"make signoff-base on a clean clone; layout repeats route-06 exactly; SIGNOFF PASS llme_slice-base, 27 passed; lock N/A (clone outside the project folder); setup +88.4 hold +8.9; IR 1.04%"
 eco-02,2026-12-23,f502cec,ECO and late sign-off subset,46.3,0.0,3.5,3,0,18708,"late kit on the signoff-01 database; 18854 banned replaced (18721 swapped, 133 rebuilt from 482 gates); 209 other cells changed (0.25%); sign-off timing and logic pass, setup +61.3 hold +3.2"
+release-1.0-first,2026-12-23,348e3a9,whole sign-off of the base from a clean checkout,76.2,0.0,9.1,4,0,18591,"make signoff; SIGNOFF FAIL llme_slice-base on mutants only (25 of 30): the proof that sets mutant 3 aside ran past its time-out; fixed by patience 6; late not reached"
+release-1.0,2026-12-23,00c1d5e,both kits from a clean checkout,76.2,0.0,9.1,4,0,18591,"make signoff; SIGNOFF PASS llme_slice-base (setup +88.4 hold +8.9) and llme_slice-late (setup +61.3 hold +3.2; ours +46.3 +3.5; design area 18708); IR 1.04% both; 0 banned; 0.25% other cells changed; hand-off views of both kits"

@@ -14,3 +14,19 @@ llme_slice-base,setup_slack_ns,0.088388
 llme_slice-base,synth_cells,88356
 llme_slice-base,timed_endpoints,66705
 llme_slice-base,wire_length_um,754942
+llme_slice-late,bench_events_per_kcycle,500
+llme_slice-late,bench_taker_to_fill_cycles,6
+llme_slice-late,cell_area_um2,13124.7
+llme_slice-late,core_area_um2,33319.4
+llme_slice-late,die_area_um2,34947.7
+llme_slice-late,eco_changed_cells_pct,20.9947
+llme_slice-late,excepted_endpoints,11308
+llme_slice-late,exceptions,20
+llme_slice-late,hold_slack_ns,0.003153
+llme_slice-late,max_delays_ns,11.111
+llme_slice-late,period_ns,1.111
+llme_slice-late,power_mw,54.2753
+llme_slice-late,setup_slack_ns,0.061349
+llme_slice-late,synth_cells,88356
+llme_slice-late,timed_endpoints,66705
+llme_slice-late,wire_length_um,756923
