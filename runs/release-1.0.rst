@@ -10,8 +10,9 @@ synthesized the frozen RTL, laid the base out to GDS on the installed kit, ran o
 the final database and the whole sign-off of ``llme_slice-base``, then built the late kit, ran
 the ECO with its change check and equivalence, our own checks on the late database, the whole
 sign-off of ``llme_slice-late``, and the hand-off views of both kits with their checks. The run
-took 1 hour 43 minutes at 8 threads for the layout and -j 4 for each sign-off. The base layout repeats run route-06 and the ECO repeats run eco-02 exactly, so
-the layout picture above is the release's overview picture::
+took 1 hour 43 minutes, at 8 threads for the layout and -j 4 for each sign-off. The base layout
+repeats run route-06 and the ECO repeats run eco-02 exactly, so the picture above is the
+release's overview picture::
 
    SIGNOFF PASS llme_slice-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
    faults, record
@@ -40,10 +41,10 @@ the layout check, the scan flush of all 16 chains (3,329 shift cycles), the four
 check, the seven-cycle check (5 to 6 cycles), the port-register skew check (base 13.0 ps at SS
 and 8.6 ps at FF, late 13.3 and 8.4 ps, against 30 ps) and the SLVT share. On the late database
 the ECO's change check read 0 banned instances, 7 macros and 772 pins unmoved, and 209 other cells
-changed (0.25% against 8%). Every check of ours failed as it should on its broken inputs (``make
-layout-check-test``, ``handoff-check-test`` and ``eco-check-test`` at the end of the run, and
-``checks-test`` in CI). The hand-off views of both kits were built and passed their checks:
-::
+changed (0.25% against 8%). The layout check failed as it should on each of its broken cases
+with the base's own checks, and the hand-off and ECO checks on theirs at the end of the run. The
+broken cases of the other own checks run in CI. The hand-off views of both kits were built and
+passed their checks::
 
    base LEF: PASS: 770 signal pins equal the 770 netlist ports, size 227.88 by 153.36 um equals
    the die, supply pins on M9 (VDD 21 shapes, VSS 21 shapes)
