@@ -1026,8 +1026,9 @@ cells out, so the late variant records their total share as a goal without a bou
 What these figures rest on
 --------------------------
 
-The outline, the utilization and the IR drop are measured on the routed base (run route-06), as
-are the timing figures in the README. The channel widths and the hold-buffer count are the
+The outline, the utilization and the IR drop are measured on the routed base (run route-06, which
+the release run release-1.0 repeats exactly). The README's figures for both kits are those of
+release-1.0. The channel widths and the hold-buffer count are the
 plan's estimates, from the LEF sizes and the pin counts, and the layout check holds the channels
 to them. The SRAM timing and power rest on the kit's typical-only abstract views, under the
 derate of the constraints, so every figure on a path into or out of a macro is an estimate.
