@@ -1,5 +1,11 @@
 # Late kit update, taken by ECO on the signed-off base layout
 
+# The released RTL and bench; equivalence with the base synthesized netlist, which the ECO started from
+design = "design.json"
+
+[files]
+synth = "build/base/synth/llme_slice.v"
+
 # corners: the update's Liberty, without the banned cells, and its extraction rules
 # The banned cells' own groups, which flow/eco.tcl copies from the installed kit, come in as extra
 # Liberty, because equiv compares with the base synthesized netlist, which holds them. The ECO's

@@ -1,7 +1,8 @@
-# Sign-off of llme_slice; the base variant is the installed kit, late the kit update taken by ECO
+# Sign-off of llme_slice; the base variant is the installed kit, late the kit update taken by ECO,
+# eco1 the release 1.1 change taken by functional ECO on the late layout. Each variant's file
+# names its design description and the synthesized netlist that equivalence compares with.
 include = ["signoff/llme_slice.limits.toml", "signoff/$variant.toml"]
 name = "llme_slice-$variant"
-design = "design.json"
 # The proof that sets a mutant aside as unobservable took 15 s on one run and ran past the time-out
 # of patience 3 on the next (mutant 3, the reset value of u_timer.timeout_id), which made the
 # verdict depend on the run. Patience 6 gives such proofs time to finish.
@@ -11,7 +12,6 @@ patience = 6
 variant = "base"
 
 [files]
-synth = "build/base/synth/llme_slice.v"
 def = "build/$variant/layout/final.def"
 gds = "build/$variant/layout/final.gds"
 
