@@ -158,9 +158,10 @@ ci:
 	$(MAKE) layout-6_global_place
 	$(MAKE) equiv early check scan-flush reset-check latency-check checks-test layout-check-test LAYOUT_LAST=6_global_place
 
-# Sign-off from a clean checkout: every level to GDS, the late kit by ECO, then the hand-off views
-.PHONY: signoff-base signoff-late
-signoff: signoff-base signoff-late
+# Sign-off from a clean checkout: every level to GDS, the late kit by ECO, release 1.1 by ECO on
+# the late layout, then the hand-off views of each
+.PHONY: signoff-base signoff-late signoff-eco1
+signoff: signoff-base signoff-late signoff-eco1
 
 signoff-base:
 	$(MAKE) synth layout-final
@@ -172,4 +173,9 @@ signoff-late: signoff-base
 	$(MAKE) eco eco-check VARIANT=late
 	$(MAKE) late-checks
 	signoff run $(SIGNOFF_CONFIG) -D variant=late -j 4 --record
-	$(MAKE) handoff handoff-check-test eco-check-test
+	$(MAKE) handoff handoff-check-test eco-check-test HANDOFF_VARIANTS="base late"
+
+signoff-eco1: signoff-late
+	$(MAKE) eco1-src eco1 eco1-checks eco1-check-test
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco1 -j 4 --record
+	$(MAKE) handoff HANDOFF_VARIANTS=eco1

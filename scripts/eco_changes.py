@@ -108,7 +108,7 @@ def describe(instance, units):
     return "absent" if instance is None else f"{instance[0]} at {position(instance[1], units)}"
 
 
-def compare(base, late, classes, patterns, listing=None):
+def compare(base, late, classes, patterns, listing=None, limit=CHANGED_SHARE_LIMIT):
     failures = []
 
     # Banned instances
@@ -174,7 +174,7 @@ def compare(base, late, classes, patterns, listing=None):
     ]
     for label, count in rows:
         print(f"{label:32s} {count:8d}")
-    print(f"{'changed share':32s} {100 * share:7.2f}%  (limit {100 * CHANGED_SHARE_LIMIT:.0f}%)")
+    print(f"{'changed share':32s} {100 * share:7.3f}%  (limit {100 * limit:g}%, {changed} of {len(counted)})")
     for label, names in (("added", added), ("removed", removed), ("moved", moved)):
         if names:
             print(f"  {label}, first of {len(names)}: {', '.join(names[:5])}")
@@ -199,9 +199,9 @@ def compare(base, late, classes, patterns, listing=None):
                 stream.write(f"moved {name} {before[name][0]} from {position(before[name][1], base.units)} "
                              f"to {position(after[name][1], late.units)}\n")
 
-    if share > CHANGED_SHARE_LIMIT:
-        failures.append(f"{changed} of {len(counted)} standard cells changed ({100 * share:.2f}%), "
-                        f"over {100 * CHANGED_SHARE_LIMIT:.0f}%")
+    if share > limit:
+        failures.append(f"{changed} of {len(counted)} standard cells changed ({100 * share:.3f}%), "
+                        f"over {100 * limit:g}%")
     if not macros:
         failures.append("the start layout has no macro to compare")
     if not base.pins:
@@ -216,12 +216,14 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--banned", nargs="+", required=True, help="banned cell name patterns, such as FAx1_*")
     parser.add_argument("--list", help="file that gets every changed cell, one a line")
+    parser.add_argument("--limit", type=float, default=100 * CHANGED_SHARE_LIMIT,
+                        help="most changed share allowed, in percent (default 8)")
     arguments = parser.parse_args()
     try:
         classes = master_classes(arguments.lef)
         base = Layout(arguments.base)
         late = Layout(arguments.late)
-        failures = compare(base, late, classes, arguments.banned, arguments.list)
+        failures = compare(base, late, classes, arguments.banned, arguments.list, arguments.limit / 100)
     except (DefError, OSError, ValueError, IndexError) as error:
         failures = [str(error)]
     for failure in failures:

@@ -166,3 +166,36 @@ $(ECO_LAYOUT_DIR)/reports/12_reports_%.rpt: flow/12_reports.tcl flow/port_skew.t
 		$(PNR) -exit flow/12_reports.tcl > $(ECO_LAYOUT_DIR)/logs/12_reports_$*.log 2>&1 \
 		|| { tail -30 $(ECO_LAYOUT_DIR)/logs/12_reports_$*.log; exit 1; }
 endif
+
+# The own checks on release 1.1's layout, which flow/eco1.mk makes from the late layout: the same
+# set as the late variant's, with the reset and latency checks also on the patched RTL. The scan
+# chains are the base's, since the change adds no flip-flop.
+ECO1_CHECKS_DIR := build/eco1/checks
+ECO1_REPORTS := $(ECO1_LAYOUT_DIR)/reports/12_reports_SS.rpt $(ECO1_LAYOUT_DIR)/reports/12_reports_FF.rpt
+ECO1_NETLIST := $(ECO1_LAYOUT_DIR)/final.v
+
+.PHONY: eco1-checks
+
+ifeq ($(VARIANT),eco1)
+eco1-checks:
+	$(MAKE) $@ VARIANT=base
+else
+eco1-checks: $(ECO1_REPORTS) $(ECO1_LAYOUT_DIR)/final.def $(ECO1_RTL_STAMP) $(LAYOUT_DIR)/5_scan_swap.odb $(CELL_MODELS)
+	LAYOUT_SETTINGS=flow/settings.tcl LAYOUT_DEF=$(LAYOUT_DIR)/5_scan_swap.def CHECK_STAGE=floorplan $(CHECK_LAYOUT)
+	LAYOUT_SETTINGS=flow/settings.tcl LAYOUT_DEF=$(ECO1_LAYOUT_DIR)/final.def CHECK_STAGE=placed $(CHECK_LAYOUT)
+	$(call scan_flush,$(ECO1_NETLIST),$(STITCH_LOG),$(ECO1_CHECKS_DIR)/scan_flush,$(CHECK_TIMEOUT))
+	$(call reset_check,$(ECO1_RTL_FILES),$(ECO1_CHECKS_DIR)/reset_rtl,--define LLME_WINDOW_DEPTH=$(WINDOW_DEPTH))
+	$(call reset_check,$(ECO1_SRC)/rtl/llme_pkg.sv $(ECO1_NETLIST),$(ECO1_CHECKS_DIR)/reset_netlist)
+	$(call latency_check,$(ECO1_RTL_FILES),$(ECO1_CHECKS_DIR)/latency_rtl,$(LATENCY_BOUND),--define LLME_WINDOW_DEPTH=$(WINDOW_DEPTH))
+	$(call latency_check,$(ECO1_SRC)/rtl/llme_pkg.sv $(ECO1_NETLIST),$(ECO1_CHECKS_DIR)/latency_netlist,$(LATENCY_BOUND))
+	$(call port_skew_check,flow/settings.tcl,$(ECO1_REPORTS))
+	tclsh scripts/slvt_share.tcl $(ECO1_NETLIST)
+
+# Reports of the eco1 layout, one corner a session, under the late kit
+$(ECO1_LAYOUT_DIR)/reports/12_reports_%.rpt: flow/12_reports.tcl flow/port_skew.tcl $(LAYOUT_COMMON) \
+		$(ECO1_LAYOUT_DIR)/final.odb $(SDC_FUNC) $(LATE_KIT)
+	@mkdir -p $(@D) $(ECO1_LAYOUT_DIR)/logs
+	BUILD_DIR=build/eco1 THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) REPORT_LATE_KIT=$(LATE_KIT_DIR) REPORT_CORNER=$* \
+		$(PNR) -exit flow/12_reports.tcl > $(ECO1_LAYOUT_DIR)/logs/12_reports_$*.log 2>&1 \
+		|| { tail -30 $(ECO1_LAYOUT_DIR)/logs/12_reports_$*.log; exit 1; }
+endif
