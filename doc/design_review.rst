@@ -192,3 +192,41 @@ Later work found these, and they went through the same table.
        wheels still decide which slots are read and written. The surviving mutants in the
        wheel path are listed with the bench's mutant table.
      - mutant check (survivors listed)
+
+Release 1.1
+-----------
+
+R20 comes from the plan's review of the price guard. R21 was found while the ECO script was
+written, and is kept here because it changed how the release is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R20
+     - Release 1.1 judged only against the late database. Had the late ECO used 7.7% and eco1
+       0.4%, the late-kit database that is handed over would differ from the signed-off base by
+       8.1%, over the 8% rule, while eco1 passed. A zero detect taken from a synthesis on the
+       installed kit could also bring in ``INVxp67`` or ``INVxp33``, which eco1 alone would not
+       count.
+     - medium
+     - eco1 keeps the late variant's limits as well as its own 0.5%: no banned instance, and at
+       most 8% of the other standard cells changed against the base. The new gates and the
+       equivalence netlist come from the late kit's Liberty only.
+     - ``make eco1-check`` (both shares and the banned count), its broken cases
+       ``tests/cases/eco1``, sign-off of ``llme_slice-eco1``
+   * - R21
+     - The error terms are nets that synthesis named (``_047633_`` and ``_038497_`` in the late
+       netlist). An ECO that rewires them by name attaches the new gates to whatever net
+       carries that name after any change upstream, and still routes clean.
+     - medium
+     - ``flow/eco1.tcl`` finds each term by its logic, as the one net in front of the error
+       register whose cone starts exactly at the port register bits of the released check,
+       reads its polarity by evaluating it, and stops if it finds none or several.
+     - equivalence of the eco1 netlist with the patched RTL (ours and sign-off); the same
+       netlist against the released RTL is not equivalent (run eco1-01)

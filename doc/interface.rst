@@ -69,7 +69,8 @@ bits     field      meaning
 =======  =========  ==========================================================
 
 An order with quantity 0 or a reserved bit set is not matched. It ends at once with an
-``ORDER_ERROR`` report. An accepted order takes one of 128 taker contexts until it ends, and one
+``ORDER_ERROR`` report. From release 1.1 an order with limit 0, buying or selling, is treated
+the same way (see Release 1.1 below). An accepted order takes one of 128 taker contexts until it ends, and one
 of four sweep places while it sweeps. The taker port holds up to two orders that wait for a free
 context or sweep place, and ``taker_ready`` is low while both are held.
 
@@ -88,7 +89,8 @@ bits     field     meaning
 127:59   reserved  ignored
 =======  ========  ===================================================
 
-An invalid op, or a set with quantity 0, is dropped with a ``QUOTE_ERROR`` report.
+An invalid op, or a set with quantity 0, is dropped with a ``QUOTE_ERROR`` report. From
+release 1.1 a set with price 0 is dropped the same way, and a pull is still not checked.
 
 LP response
 ~~~~~~~~~~~
@@ -358,3 +360,28 @@ a response that reuses the tag of a freed and    stale, unless the generation an
 reissued pending id                              the new record
 an APB access and either reset                   see Resets
 ===============================================  ============================================
+
+Release 1.1
+-----------
+
+Release 1.1 adds one rule, the price guard. An unpriced quote or order is a keying error, and a
+sell with limit 0 would otherwise take any bid, so both are now refused at the port:
+
+=====================================  ===================================================
+input                                  outcome from release 1.1
+=====================================  ===================================================
+quote set (op 0) with price 0          dropped with ``QUOTE_ERROR`` (fields as received),
+                                       the window is unchanged
+quote pull (op 1) with price 0         unchanged: the pull takes effect
+taker order with limit 0, either side  not matched: no taker context, no sweep place, and
+                                       an ``ORDER_ERROR`` report with ``last`` set at once
+=====================================  ===================================================
+
+A refused order is taken at the port like any other, so ``taker_ready`` behaves as it does for
+an order with quantity 0. Nothing else changes. Ports, field layouts, registers, latency,
+throughput and reset behaviour are as above, and a price or limit of 1 or more is handled as in
+release 1.0.
+
+Release 1.0 is built from ``rtl/`` as it stands. Release 1.1 is that RTL with the patch
+``eco/price_guard_rtl.patch``, which make applies to a copy under ``build/eco1``, and its
+layout is an ECO on the late kit's database (see the integration notes).
