@@ -151,9 +151,11 @@ model:
 	@echo "model/model.mk is missing" >&2; exit 1
 endif
 
-# What CI runs on every landing
+# What CI runs on every landing, with the release 1.1 bench on the patched RTL
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4
+	$(MAKE) eco1-src
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco1 --only design,bench -j 4 --out build/signoff/ci-eco1
 	$(MAKE) synth
 	$(MAKE) layout-6_global_place
 	$(MAKE) equiv early check scan-flush reset-check latency-check checks-test layout-check-test LAYOUT_LAST=6_global_place
