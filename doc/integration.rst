@@ -161,12 +161,13 @@ their drop on top, so the chip must share its budget between the two levels.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both kits from the final databases, the installed kit's
-(base) from ``build/base/layout/final.*`` and the late kit update's (late) from
-``build/late/layout/final.*``, and then checks them. ``make handoff VARIANT=base`` or
-``VARIANT=late`` builds one kit alone. Each kit's views land in ``build/base/handoff/`` or
-``build/late/handoff/``, and none of them is committed. The ECO script (``flow/eco.tcl``) goes
-to the chip with them.
+``make handoff`` builds the views of every variant from its final database, the installed kit's
+(base) from ``build/base/layout/final.*``, the late kit update's (late) from
+``build/late/layout/final.*`` and release 1.1's (eco1) from ``build/eco1/layout/final.*``, and
+then checks them. ``make handoff VARIANT=base``, ``VARIANT=late`` or ``VARIANT=eco1`` builds one
+alone. The views land in ``build/VARIANT/handoff/``, and none of them is committed. The ECO
+scripts (``flow/eco.tcl`` and ``flow/eco1.tcl``) go to the chip with them. From release 1.1 on,
+the eco1 views are the late-kit views that the chip takes.
 
 .. list-table::
    :header-rows: 1
@@ -179,42 +180,48 @@ to the chip with them.
      - mode
    * - GDS
      - ``llme_slice.gds``
-     - base, late
+     - base, late, eco1
      - any
      - any
    * - database
      - ``llme_slice.def``, ``llme_slice.odb``
-     - base, late
+     - base, late, eco1
      - any
      - any
    * - LEF abstract
      - ``llme_slice.lef``
-     - base, late
+     - base, late, eco1
      - any
      - any
    * - Liberty
      - ``llme_slice_SS.lib``, ``llme_slice_TT.lib``, ``llme_slice_FF.lib``
-     - base, late
+     - base, late, eco1
      - SS, TT, FF
      - ``func``
    * - netlist
      - ``llme_slice.v``
-     - base, late
+     - base, late, eco1
      - any
      - any
    * - SPEF
      - ``llme_slice_SS.spef``, ``llme_slice_TT.spef``, ``llme_slice_FF.spef``
-     - base, late
+     - base, late, eco1
      - SS, TT, FF
      - any
    * - SDC
      - ``llme_slice.func.sdc``, ``llme_slice.shift.sdc``
-     - base, late
+     - base, late, eco1
      - SS, TT, FF
      - ``func``, ``shift``
    * - ECO patch
      - ``llme_slice.eco.patch``
      - late
+     - any
+     - any
+   * - release 1.1 patches
+     - ``llme_slice.rtl.patch`` (the RTL change), ``llme_slice.eco1.patch`` (the netlist change),
+       ``llme_slice.before.v`` (the late netlist it applies to)
+     - eco1
      - any
      - any
 
@@ -239,6 +246,11 @@ the rounding of a few coupling capacitances. The SDC of each mode is the committ
 on the routed block with all three corners loaded, written out by the router. It needs no other
 file, and its port budgets refer to the register inside the block whose clock arrival lies
 nearest the mean at every corner. The reasons for its exceptions are in ``constraints/``.
+
+Release 1.1 adds its RTL change as ``eco/price_guard_rtl.patch`` is committed, and the change of
+the netlist as a unified diff of the late and eco1 final netlists (``make eco1-patch``, 6 lines
+out and 116 in), with the late netlist beside it, so that the chip can see both sides of the
+ECO.
 
 The ECO patch is the ECO's change of the netlist against the base netlist, a unified diff of the
 two final netlists that the ECO's own rule (``make eco-patch``) writes to

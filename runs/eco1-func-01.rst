@@ -4,7 +4,8 @@ eco1-func-01: the release 1.1 bench, coverage and mutants on the patched copy
 The patched copy of the RTL and bench (``make eco1-src``, bench patch of commit 006cc0a) was run
 through the sign-off command's function checks with ``--only lock,design,bench,coverage,mutants``
 on the eco1 variant, twice, and once more with ``--only mutants`` at patience 12 (commit
-fa188f5 with the patience raised by hand, not committed). The released bench on the released RTL
+4ff6058 with the same bench patch copied in and the patience raised by hand, neither committed
+there). The released bench on the released RTL
 was run beside them on the base variant.
 
 ==============================  ===================  ===================  ==============
