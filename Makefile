@@ -151,10 +151,11 @@ model:
 	@echo "model/model.mk is missing" >&2; exit 1
 endif
 
-# What CI runs on every landing, with the release 1.1 bench on the patched RTL
+# What CI runs on every landing, with the release 1.1 bench on the patched RTL (its corners
+# name the late kit's Liberty, which must exist for the design check)
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4
-	$(MAKE) eco1-src
+	$(MAKE) eco1-src late-kit
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco1 --only design,bench -j 4 --out build/signoff/ci-eco1
 	$(MAKE) synth
 	$(MAKE) layout-6_global_place
