@@ -279,8 +279,9 @@ of them failing on the broken copies in ``tests/cases/handoff/``.
   uncertainty, which a view must not use up at the chip, and several times what interpolation in
   the view's tables gives.
 
-The checked databases are those of run release-1.0, on which ``make signoff`` built and checked
-the views of both kits.
+The base and late rows come from run release-1.0, on which ``make signoff`` built and checked
+the views of both kits, and the eco1 rows from ``make handoff VARIANT=eco1`` on the database of
+run eco1-01. The 20 new gates lie off every port path, so eco1's figures equal late's.
 
 ========  ======  ============================  ==================  ===============================
 kit       corner  port figures within 2 ps      largest difference  at
@@ -291,11 +292,16 @@ base      FF      1,326 of 1,326                0.34 ps             ``apb_pready
 late      SS      1,326 of 1,326                0.58 ps             ``fill_data[47]``, late output
 late      TT      1,326 of 1,326                0.38 ps             ``fill_data[104]``, late output
 late      FF      1,326 of 1,326                0.40 ps             ``fill_data[23]``, late output
+eco1      SS      1,326 of 1,326                0.58 ps             ``fill_data[47]``, late output
+eco1      TT      1,326 of 1,326                0.38 ps             ``fill_data[104]``, late output
+eco1      FF      1,326 of 1,326                0.40 ps             ``fill_data[23]``, late output
 ========  ======  ============================  ==================  ===============================
 
 On both kits the LEF showed 770 signal pins equal to the netlist's 770 ports, a size of 227.88 by
 153.36 um equal to the die, and 21 shapes each of ``VDD`` and ``VSS`` on M9. Every file had its
-header: 13 on the base kit and 14 on the late kit, with the ECO patch.
+header: 13 on the base kit and 14 on the late kit, with the ECO patch. On eco1 the LEF check
+gave the same figures, and all 16 files had their headers, the two release 1.1 patches and the
+late netlist among them.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
@@ -308,7 +314,7 @@ What was not checked
   compared. There is no view of ``shift`` mode.
 - Hold from ``rst_n`` and ``presetn`` is a false path in the block's constraints, so the views
   have no hold arc from them and the comparison has no figure there.
-- The SDC, SPEF, netlist, DEF and database files and the ECO patch were checked only for their
+- The SDC, SPEF, netlist, DEF and database files and the ECO patches were checked only for their
   headers.
 
 Late kit update
