@@ -70,3 +70,8 @@ SLVT share of cells                     9.16%               9.16%
 The worst paths of the block are elsewhere (the pending memory's address at SS, an APB data
 register's hold at FF), so the block's figures did not move. The paths through the new gates
 have over 100 ps of setup slack.
+
+``make handoff VARIANT=eco1`` on this database built the 16 hand-off views, the RTL patch, the
+netlist patch (6 lines out, 116 in) and the late netlist among them, and passed its checks: the
+LEF's 770 pins and size, and the Liberty views within 2 ps of flat timing at SS, TT and FF
+(largest difference 0.58 ps at ``fill_data[47]``).
