@@ -38,8 +38,8 @@ The change check (``make eco1-check``)::
    banned instances left                   0
    changed share                      0.269%  (limit 8%, 229 of 85072)
 
-Equivalence of the eco1 netlist with the patched RTL passed (``make eco1-equiv``, eqcheck
-exit 0). As a probe, the same netlist against the released RTL gave NOT-EQUIVALENT, with the
+Equivalence of the eco1 netlist with the patched RTL passed (``make eco1-equiv``, the equivalence
+checker's exit code 0). As a probe, the same netlist against the released RTL gave NOT-EQUIVALENT, with the
 first difference on a pending memory's enable, so the proof does see the change. Its reference,
 the patched RTL synthesized on the late kit, has 89,116 cells. The own checks of ``make
 eco1-checks`` passed: layout check, scan flush of all 16 chains (3,329 shift cycles), four-state

@@ -30,7 +30,7 @@ repeated in this release. Its database and checks equal those of release-1.0, wh
 
 Release 1.1 rebuilt the same eco1 database as run eco1-01 (same DEF hash). The change check read
 20 of 104,483 cells changed against late (0.019%) and 229 of 85,072 against the base (0.269%),
-no banned cell, and equivalence with the patched RTL passed (eqcheck exit 0). Every own check
+no banned cell, and equivalence with the patched RTL passed (the checker exited 0). Every own check
 passed on the eco1 database: layout check, scan flush of 16 chains, four-state reset check on the
 patched RTL and the eco1 netlist, latency 5 to 6 cycles on both, port-register skew 13.3 ps at
 SS and 8.5 ps at FF, SLVT share 9.16%, and the change check's broken cases. The whole sign-off
