@@ -157,9 +157,10 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4
 	$(MAKE) eco1-src late-kit
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco1 --only design,bench -j 4 --out build/signoff/ci-eco1
+	$(MAKE) eco1-mutant-trace
 	$(MAKE) synth
 	$(MAKE) layout-6_global_place
-	$(MAKE) equiv early check scan-flush reset-check latency-check checks-test layout-check-test LAYOUT_LAST=6_global_place
+	$(MAKE) equiv early check scan-flush reset-check latency-check checks-test layout-check-test mutant-trace mutant-trace-test LAYOUT_LAST=6_global_place
 
 # Sign-off from a clean checkout: every level to GDS, the late kit by ECO, release 1.1 by ECO on
 # the late layout, then the hand-off views of each
@@ -168,7 +169,7 @@ signoff: signoff-base signoff-late signoff-eco1
 
 signoff-base:
 	$(MAKE) synth layout-final
-	$(MAKE) equiv check scan-flush reset-check latency-check port-skew-check layout-check-test LAYOUT_LAST=final
+	$(MAKE) equiv check scan-flush reset-check latency-check port-skew-check layout-check-test mutant-trace mutant-trace-test LAYOUT_LAST=final
 	tclsh scripts/slvt_share.tcl $(LAYOUT_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j 4 --record
 
@@ -179,6 +180,6 @@ signoff-late: signoff-base
 	$(MAKE) handoff handoff-check-test eco-check-test HANDOFF_VARIANTS="base late"
 
 signoff-eco1: signoff-late
-	$(MAKE) eco1-src eco1 eco1-checks eco1-check-test
+	$(MAKE) eco1-src eco1 eco1-checks eco1-check-test eco1-mutant-trace
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco1 -j 4 --record
 	$(MAKE) handoff HANDOFF_VARIANTS=eco1

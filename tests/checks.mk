@@ -83,6 +83,35 @@ latency-check-rtl: $(CELL_MODELS)
 latency-check-netlist: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
 	$(call latency_check,rtl/llme_pkg.sv $(LAYOUT_NETLIST),$(CHECKS_DIR)/latency_netlist,$(LATENCY_BOUND))
 
+# Port traces, cycle by cycle, of the released RTL against the mutants that the sign-off draw
+# leaves with no port effect (tb/mutants.rst). Mutant runs start every register and memory at all
+# ones. A dead fine wheel that starts at zero must differ.
+MUTANT_TRACE_CASES := mutant3:tests/mutants/mutant_3.patch:1:same:all \
+	mutant18:tests/mutants/mutant_18.patch:1:same:all \
+	mutant92:tests/mutants/mutant_92.patch:1:same:all \
+	mutant18-zero:tests/mutants/mutant_18.patch:0:differs:timer
+
+# Usage: $(call mutant_trace,DESIGN,WORK,CASES)
+mutant_trace = $(CHECK_ENV) python3 scripts/mutant_trace.py --design $(1) --models $(MACRO_MODELS) \
+	--model-list $(CELL_MODELS) --trace tests/mutants/llme_port_trace.sv --simulator tools/mutant_trace.sh \
+	--timeout $(CHECK_TIMEOUT) --jobs 4 --work $(2) $(foreach case,$(3),--case $(case))
+
+.PHONY: mutant-trace mutant-trace-test
+
+mutant-trace: $(CELL_MODELS)
+	$(call mutant_trace,design.json,$(CHECKS_DIR)/mutant_trace,$(MUTANT_TRACE_CASES))
+
+# The check must fail when a mutant's trace differs from what is expected, and on a patch that
+# does not apply
+mutant-trace-test: $(CELL_MODELS)
+	@if $(call mutant_trace,design.json,$(CHECKS_DIR)/mutant_trace_test,mutant18-zero:tests/mutants/mutant_18.patch:0:same:timer) \
+		> $(CHECKS_DIR)/mutant_trace_test.log 2>&1; then echo "mutant trace passed a differing mutant" >&2; exit 1; fi
+	@grep -q "mutant18-zero: expected same, got differs" $(CHECKS_DIR)/mutant_trace_test.log
+	@if $(call mutant_trace,design.json,$(CHECKS_DIR)/mutant_trace_test,stale:tests/cases/mutants/stale_context.patch:1:same:timer) \
+		> $(CHECKS_DIR)/mutant_trace_test.log 2>&1; then echo "mutant trace passed a patch that does not apply" >&2; exit 1; fi
+	@grep -q "does not apply" $(CHECKS_DIR)/mutant_trace_test.log
+	@echo "mutant trace: both broken cases fail as they must"
+
 # Port registers' clock arrival in the routed reports at both corners
 SKEW_REPORTS := $(LAYOUT_DIR)/reports/12_reports_SS.rpt $(LAYOUT_DIR)/reports/12_reports_FF.rpt
 
@@ -190,6 +219,12 @@ eco1-checks: $(ECO1_REPORTS) $(ECO1_LAYOUT_DIR)/final.def $(ECO1_RTL_STAMP) $(LA
 	$(call latency_check,$(ECO1_SRC)/rtl/llme_pkg.sv $(ECO1_NETLIST),$(ECO1_CHECKS_DIR)/latency_netlist,$(LATENCY_BOUND))
 	$(call port_skew_check,flow/settings.tcl,$(ECO1_REPORTS))
 	tclsh scripts/slvt_share.tcl $(ECO1_NETLIST)
+
+# Port traces of the draw's mutants without port effect on the patched RTL and bench
+.PHONY: eco1-mutant-trace
+
+eco1-mutant-trace: $(ECO1_DESIGN) $(CELL_MODELS)
+	$(call mutant_trace,$(ECO1_DESIGN),$(ECO1_CHECKS_DIR)/mutant_trace,$(MUTANT_TRACE_CASES))
 
 # Reports of the eco1 layout, one corner a session, under the late kit
 $(ECO1_LAYOUT_DIR)/reports/12_reports_%.rpt: flow/12_reports.tcl flow/port_skew.tcl $(LAYOUT_COMMON) \
