@@ -230,3 +230,32 @@ written, and is kept here because it changed how the release is built.
        reads its polarity by evaluating it, and stops if it finds none or several.
      - equivalence of the eco1 netlist with the patched RTL (ours and sign-off); the same
        netlist against the released RTL is not equivalent (run eco1-01)
+
+Release 1.2
+-----------
+
+R22 was found while the survivors of the sign-off mutant draw were diagnosed (run
+mutants-wheel-01). It is the case of R19 seen from the memories' side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R22
+     - A wheel memory that no port depends on. With the fine wheel's clock stopped (mutant 18)
+       its read port keeps its start value, and from all ones every timeout still comes out at
+       its tick, because the deadline match masks the word. A coarse slot that is not cleared
+       at the start of its cascade (mutant 92) is masked the same way. Neither can be caught by
+       a test written from the specification. Mutant 18 takes one of the four survivors that
+       the all-modules draw allows, and 92 one of the control draw's six.
+     - low
+     - None in the RTL, which release 1.2 leaves as released, and the requirements fix both
+       wheels. A wheel that loses its bits is still caught: from a zero start, run ``timer``
+       fails on mutant 18 at cycle 1273.
+     - ``make mutant-trace`` (every port of every bench run identical, cycle by cycle, with
+       mutants 3, 18 and 92; differs and fails with a dead fine wheel that starts at zero)
