@@ -152,9 +152,10 @@ model:
 endif
 
 # What CI runs on every landing, with the release 1.1 bench on the patched RTL (its corners
-# name the late kit's Liberty, which must exist for the design check)
+# name the late kit's Liberty, which must exist for the design check). The function checks run
+# eight at a time, since the mutant check alone took 12 minutes at four.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) eco1-src late-kit
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco1 --only design,bench -j 4 --out build/signoff/ci-eco1
 	$(MAKE) eco1-mutant-trace
