@@ -76,3 +76,7 @@ Not run or not judged in this release: the late variant's whole sign-off (see ab
 run that fails on mutants 18 or 92 (none can, run mutants-wheel-01); the DRC deck's 16 stock
 rules (88,376 markers) and the 294 windows it did not draw; the SRAM paths, which rest on
 typical-only views.
+
+CI (``.ci/run`` on a clean clone, with an empty HOME) passed on commit 2f4af83 in 19 min 13 s,
+with the function checks eight at a time; at four (commit ab737c7) it had passed in 22 min 57 s,
+12 minutes of them in the mutant check. Both gave the same draw, 25 of 30 and 15 of 20.
