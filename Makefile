@@ -91,7 +91,6 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # stage to $(LAYOUT_DIR)/STAGE.odb, with a DEF and a Verilog netlist for the stages that others read.
 include flow/layout.mk
 include flow/eco.mk
-include flow/eco1.mk
 include flow/handoff.mk
 
 place: layout
@@ -151,22 +150,18 @@ model:
 	@echo "model/model.mk is missing" >&2; exit 1
 endif
 
-# What CI runs on every landing, with the release 1.1 bench on the patched RTL (its corners
-# name the late kit's Liberty, which must exist for the design check). The function checks run
-# eight at a time, since the mutant check alone took 12 minutes at four.
+# What CI runs on every landing. The function checks run eight at a time, since the mutant check
+# alone took 12 minutes at four.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
-	$(MAKE) eco1-src late-kit
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco1 --only design,bench -j 4 --out build/signoff/ci-eco1
-	$(MAKE) eco1-mutant-trace
 	$(MAKE) synth
 	$(MAKE) layout-6_global_place
 	$(MAKE) equiv early check scan-flush reset-check latency-check checks-test layout-check-test mutant-trace mutant-trace-test LAYOUT_LAST=6_global_place
 
-# Sign-off from a clean checkout: every level to GDS, the late kit by ECO, release 1.1 by ECO on
-# the late layout, then the hand-off views of each
-.PHONY: signoff-base signoff-late signoff-eco1
-signoff: signoff-base signoff-late signoff-eco1
+# Sign-off from a clean checkout: every level to GDS, then the late kit by ECO, and the hand-off
+# views of both
+.PHONY: signoff-base signoff-late
+signoff: signoff-base signoff-late
 
 signoff-base:
 	$(MAKE) synth layout-final
@@ -179,8 +174,3 @@ signoff-late: signoff-base
 	$(MAKE) late-checks
 	signoff run $(SIGNOFF_CONFIG) -D variant=late -j 4 --record
 	$(MAKE) handoff handoff-check-test eco-check-test HANDOFF_VARIANTS="base late"
-
-signoff-eco1: signoff-late
-	$(MAKE) eco1-src eco1 eco1-checks eco1-check-test eco1-mutant-trace
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco1 -j 4 --record
-	$(MAKE) handoff HANDOFF_VARIANTS=eco1

@@ -72,7 +72,8 @@
       "+test=exhaust",
       "+test=reset_traffic",
       "+test=reset_apb",
-      "+test=apb"
+      "+test=apb",
+      "+test=price_guard"
     ],
     "timescale": "1ns/1ps"
   },

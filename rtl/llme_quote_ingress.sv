@@ -61,9 +61,12 @@ module llme_quote_ingress
   assign arrived_update.tier = port_data[QUOTE_TIER_LSB +: TIER_W];
   assign arrived_update.price = port_data[QUOTE_PRICE_LSB +: PRICE_W];
   assign arrived_update.qty = port_data[QUOTE_QTY_LSB +: QTY_W];
+  // Release 1.1: a set with price 0 is an error too, like a set with quantity 0; a pull is not
+  // checked
   assign arrived_update.error = port_data[QUOTE_OP_LSB + 1]
                               | ((port_data[QUOTE_OP_LSB +: 2] == QUOTE_OP_SET)
-                                 & (port_data[QUOTE_QTY_LSB +: QTY_W] == '0));
+                                 & ((port_data[QUOTE_QTY_LSB +: QTY_W] == '0)
+                                    | (port_data[QUOTE_PRICE_LSB +: PRICE_W] == '0)));
 
   // Skid buffer, entry 0 is the older
   logic [1:0] entry_valid;

@@ -55,7 +55,9 @@ module llme_taker_ingress
   assign arrived_order.limit = port_data[TAKER_LIMIT_LSB +: PRICE_W];
   assign arrived_order.qty = port_data[TAKER_QTY_LSB +: QTY_W];
   assign arrived_order.side = port_data[TAKER_SIDE_BIT];
+  // Release 1.1: an order with limit 0, on either side, is an error too, like one with quantity 0
   assign arrived_order.error = (port_data[TAKER_QTY_LSB +: QTY_W] == '0)
+                             | (port_data[TAKER_LIMIT_LSB +: PRICE_W] == '0)
                              | (|port_data[127:TAKER_RESERVED_LSB]);
 
   // Skid buffer, entry 0 is the older

@@ -1,6 +1,6 @@
-# Sign-off of llme_slice; the base variant is the installed kit, late the kit update taken by ECO,
-# eco1 the release 1.1 change taken by functional ECO on the late layout. Each variant's file
-# names its design description and the synthesized netlist that equivalence compares with.
+# Sign-off of llme_slice; the base variant is the installed kit, late the kit update taken by ECO
+# on the base's routed layout. Each variant's file names its design description and the
+# synthesized netlist that equivalence compares with.
 include = ["signoff/llme_slice.limits.toml", "signoff/$variant.toml"]
 name = "llme_slice-$variant"
 # The proof that sets a mutant aside as unobservable took 15 s on one run and ran past the time-out

@@ -358,7 +358,7 @@ package llme_ref_pkg;
       int unsigned qty = data[QUOTE_QTY_LSB +: QTY_W];
       int index;
 
-      if (op > 1 || (op == QUOTE_OP_SET && qty == 0)) begin
+      if (op > 1 || (op == QUOTE_OP_SET && (qty == 0 || price == 0))) begin
         push_report(RPT_QUOTE_ERROR, 0, 0, price, qty, lp, tier, side, 0);
         error_count++;
         return;
@@ -403,7 +403,7 @@ package llme_ref_pkg;
       order.limit = data[TAKER_LIMIT_LSB +: PRICE_W];
       order.qty = data[TAKER_QTY_LSB +: QTY_W];
       order.side = data[TAKER_SIDE_BIT];
-      if (order.qty == 0 || data[127:TAKER_RESERVED_LSB] != '0) begin
+      if (order.qty == 0 || order.limit == 0 || data[127:TAKER_RESERVED_LSB] != '0) begin
         push_report(RPT_ORDER_ERROR, 0, order.order_id, 0, 0, 0, 0, 0, 1);
         error_count++;
         return;
