@@ -31,6 +31,7 @@ if {[info exists ::env(REPORT_LATE_KIT)]} {
   set kit_words "the platform's rules"
 }
 source [file join [file dirname [info script]] port_skew.tcl]
+source [file join [file dirname [info script]] clock_gating.tcl]
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -59,6 +60,7 @@ foreach command [list \
 ] {
   tee -append -file $report $command
 }
+report_clock_gating $report clk
 
 # scan_en tree: buffers and inverters behind the port, their depth, and the largest fanout
 set block [ord::get_db_block]

@@ -2,6 +2,7 @@
 
 set stage_input 6_global_place
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock_gating.tcl]
 
 read_sdc $::env(SDC_FUNC)
 source $kit_dir/setRC.tcl
@@ -30,6 +31,7 @@ foreach command {
 } {
   tee -append -file $report $command
 }
+report_clock_gating $report clk
 
 write_stage 7_detail_place 1
 write_verilog $layout_dir/7_detail_place.v

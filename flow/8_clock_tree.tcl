@@ -3,6 +3,7 @@
 set stage_input 7_detail_place
 set stage_corners {SS FF}
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock_gating.tcl]
 
 read_sdc $::env(SDC_FUNC)
 source $kit_dir/setRC.tcl
@@ -132,6 +133,8 @@ foreach corner $stage_corners {
   report_checks -path_delay min_max -scenes $corner -format end -digits 1
 }
 report_clock_skew
+file delete $layout_dir/reports/8_clock_tree_gating.rpt
+report_clock_gating $layout_dir/reports/8_clock_tree_gating.rpt clk
 report_design_area
 
 write_stage 8_clock_tree 1

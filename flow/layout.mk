@@ -18,8 +18,8 @@ $(LAYOUT_DIR)/3_pins.odb: flow/3_pins.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_macro
 $(LAYOUT_DIR)/4_grid.odb: flow/4_grid.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_pins.odb
 $(LAYOUT_DIR)/5_scan_swap.odb: flow/5_scan_swap.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/4_grid.odb
 $(LAYOUT_DIR)/6_global_place.odb: flow/6_global_place.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/5_scan_swap.odb $(SDC_FUNC)
-$(LAYOUT_DIR)/7_detail_place.odb: flow/7_detail_place.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_global_place.odb $(SDC_FUNC)
-$(LAYOUT_DIR)/8_clock_tree.odb: flow/8_clock_tree.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_detail_place.odb $(SDC_FUNC)
+$(LAYOUT_DIR)/7_detail_place.odb: flow/7_detail_place.tcl flow/clock_gating.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_global_place.odb $(SDC_FUNC)
+$(LAYOUT_DIR)/8_clock_tree.odb: flow/8_clock_tree.tcl flow/clock_gating.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_detail_place.odb $(SDC_FUNC)
 $(LAYOUT_DIR)/9_global_route.odb: flow/9_global_route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/8_clock_tree.odb $(SDC_FUNC)
 $(LAYOUT_DIR)/10_detail_route.odb: flow/10_detail_route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/9_global_route.odb $(SDC_FUNC)
 
@@ -67,7 +67,7 @@ REPORT_ENV := $(filter-out SCAN_EN_FREE=1,$(LAYOUT_ENV))
 
 layout-reports: $(LAYOUT_DIR)/reports/12_reports_SS.rpt $(LAYOUT_DIR)/reports/12_reports_FF.rpt
 
-$(LAYOUT_DIR)/reports/12_reports_%.rpt: flow/12_reports.tcl flow/port_skew.tcl $(LAYOUT_COMMON) \
+$(LAYOUT_DIR)/reports/12_reports_%.rpt: flow/12_reports.tcl flow/port_skew.tcl flow/clock_gating.tcl $(LAYOUT_COMMON) \
 		$(LAYOUT_DIR)/final.odb $(SDC_FUNC)
 	$(REPORT_ENV) REPORT_CORNER=$* $(PNR) -exit flow/12_reports.tcl > $(LAYOUT_DIR)/logs/12_reports_$*.log 2>&1 \
 		|| { tail -30 $(LAYOUT_DIR)/logs/12_reports_$*.log; exit 1; }
