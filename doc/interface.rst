@@ -62,17 +62,18 @@ Taker order
 bits     field      meaning
 =======  =========  ==========================================================
 31:0     order_id   returned in every fill and report of the order
-55:32    limit      worst price the order takes
+55:32    limit      worst price the order takes, 1 or more
 79:56    qty        lots wanted, 1 or more
 80       side       0 buys (sweeps the ask window), 1 sells (sweeps the bids)
 127:81   reserved   must be zero
 =======  =========  ==========================================================
 
-An order with quantity 0 or a reserved bit set is not matched. It ends at once with an
-``ORDER_ERROR`` report. From release 1.1 an order with limit 0, buying or selling, is treated
-the same way (see Release 1.1 below). An accepted order takes one of 128 taker contexts until it ends, and one
-of four sweep places while it sweeps. The taker port holds up to two orders that wait for a free
-context or sweep place, and ``taker_ready`` is low while both are held.
+An order with quantity 0, limit 0 (buying or selling) or a reserved bit set is not matched. It
+is taken at the port like any other order, takes no taker context or sweep place, and ends at
+once with an ``ORDER_ERROR`` report that has ``last`` set. An accepted order takes one of 128
+taker contexts until it ends, and one of four sweep places while it sweeps. The taker port holds
+up to two orders that wait for a free context or sweep place, and ``taker_ready`` is low while
+both are held.
 
 Quote update
 ~~~~~~~~~~~~
@@ -84,13 +85,14 @@ bits     field     meaning
 2        side      0 bid, 1 ask
 8:3      lp        LP id
 10:9     tier      tier of this LP and side
-34:11    price     price in ticks
+34:11    price     price in ticks, 1 or more for a set
 58:35    qty       lots offered
 127:59   reserved  ignored
 =======  ========  ===================================================
 
-An invalid op, or a set with quantity 0, is dropped with a ``QUOTE_ERROR`` report. From
-release 1.1 a set with price 0 is dropped the same way, and a pull is still not checked.
+An invalid op, or a set with quantity 0 or price 0, is dropped with a ``QUOTE_ERROR`` report
+(fields as received) and leaves the window unchanged. A pull is not checked for price or
+quantity, so a pull with price 0 takes effect.
 
 LP response
 ~~~~~~~~~~~
@@ -361,27 +363,10 @@ reissued pending id                              the new record
 an APB access and either reset                   see Resets
 ===============================================  ============================================
 
-Release 1.1
------------
+Release history
+---------------
 
-Release 1.1 adds one rule, the price guard. An unpriced quote or order is a keying error, and a
-sell with limit 0 would otherwise take any bid, so both are now refused at the port:
-
-=====================================  ===================================================
-input                                  outcome from release 1.1
-=====================================  ===================================================
-quote set (op 0) with price 0          dropped with ``QUOTE_ERROR`` (fields as received),
-                                       the window is unchanged
-quote pull (op 1) with price 0         unchanged: the pull takes effect
-taker order with limit 0, either side  not matched: no taker context, no sweep place, and
-                                       an ``ORDER_ERROR`` report with ``last`` set at once
-=====================================  ===================================================
-
-A refused order is taken at the port like any other, so ``taker_ready`` behaves as it does for
-an order with quantity 0. Nothing else changes. Ports, field layouts, registers, latency,
-throughput and reset behaviour are as above, and a price or limit of 1 or more is handled as in
-release 1.0.
-
-Release 1.0 is built from ``rtl/`` as it stands. Release 1.1 is that RTL with the patch
-``eco/price_guard_rtl.patch``, which make applies to a copy under ``build/eco1``, and its
-layout is an ECO on the late kit's database (see the integration notes).
+The checks on a quote set with price 0 and a taker order with limit 0 (the price guard) came in
+with release 1.1. An unpriced quote or order is a keying error, and a sell with limit 0 would
+otherwise take any bid. Release 1.0 handled both as ordinary updates and orders. Nothing else
+seen at the ports or registers has changed since release 1.0.
