@@ -161,13 +161,15 @@ their drop on top, so the chip must share its budget between the two levels.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of every variant from its final database, the installed kit's
-(base) from ``build/base/layout/final.*``, the late kit update's (late) from
-``build/late/layout/final.*`` and release 1.1's (eco1) from ``build/eco1/layout/final.*``, and
-then checks them. ``make handoff VARIANT=base``, ``VARIANT=late`` or ``VARIANT=eco1`` builds one
-alone. The views land in ``build/VARIANT/handoff/``, and none of them is committed. The ECO
-scripts (``flow/eco.tcl`` and ``flow/eco1.tcl``) go to the chip with them. From release 1.1 on,
-the eco1 views are the late-kit views that the chip takes.
+``make handoff`` builds the views of both variants from their final databases, the installed
+kit's (base) from ``build/base/layout/final.*`` and the late kit update's (late) from
+``build/late/layout/final.*``, and then checks them. ``make handoff VARIANT=base`` or
+``VARIANT=late`` builds one alone. The views land in ``build/VARIANT/handoff/``, and none of
+them is committed. The ECO script ``flow/eco.tcl`` goes to the chip with them.
+
+``make signoff`` builds and checks the views of both kits as its last step. An earlier release is
+rebuilt, views included, by ``make signoff`` on a checkout of its own commit: 00c1d5e for release
+1.0, 58f6f57 for release 1.1 and 70a229c for release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -180,48 +182,42 @@ the eco1 views are the late-kit views that the chip takes.
      - mode
    * - GDS
      - ``llme_slice.gds``
-     - base, late, eco1
+     - base, late
      - any
      - any
    * - database
      - ``llme_slice.def``, ``llme_slice.odb``
-     - base, late, eco1
+     - base, late
      - any
      - any
    * - LEF abstract
      - ``llme_slice.lef``
-     - base, late, eco1
+     - base, late
      - any
      - any
    * - Liberty
      - ``llme_slice_SS.lib``, ``llme_slice_TT.lib``, ``llme_slice_FF.lib``
-     - base, late, eco1
+     - base, late
      - SS, TT, FF
      - ``func``
    * - netlist
      - ``llme_slice.v``
-     - base, late, eco1
+     - base, late
      - any
      - any
    * - SPEF
      - ``llme_slice_SS.spef``, ``llme_slice_TT.spef``, ``llme_slice_FF.spef``
-     - base, late, eco1
+     - base, late
      - SS, TT, FF
      - any
    * - SDC
      - ``llme_slice.func.sdc``, ``llme_slice.shift.sdc``
-     - base, late, eco1
+     - base, late
      - SS, TT, FF
      - ``func``, ``shift``
    * - ECO patch
      - ``llme_slice.eco.patch``
      - late
-     - any
-     - any
-   * - release 1.1 patches
-     - ``llme_slice.rtl.patch`` (the RTL change), ``llme_slice.eco1.patch`` (the netlist change),
-       ``llme_slice.before.v`` (the late netlist it applies to)
-     - eco1
      - any
      - any
 
@@ -246,11 +242,6 @@ the rounding of a few coupling capacitances. The SDC of each mode is the committ
 on the routed block with all three corners loaded, written out by the router. It needs no other
 file, and its port budgets refer to the register inside the block whose clock arrival lies
 nearest the mean at every corner. The reasons for its exceptions are in ``constraints/``.
-
-Release 1.1 adds its RTL change as ``eco/price_guard_rtl.patch`` is committed, and the change of
-the netlist as a unified diff of the late and eco1 final netlists (``make eco1-patch``, 6 lines
-out and 116 in), with the late netlist beside it, so that the chip can see both sides of the
-ECO.
 
 The ECO patch is the ECO's change of the netlist against the base netlist, a unified diff of the
 two final netlists that the ECO's own rule (``make eco-patch``) writes to
@@ -279,9 +270,9 @@ of them failing on the broken copies in ``tests/cases/handoff/``.
   uncertainty, which a view must not use up at the chip, and several times what interpolation in
   the view's tables gives.
 
-The base and late rows come from run release-1.0, on which ``make signoff`` built and checked
-the views of both kits, and the eco1 rows from ``make handoff VARIANT=eco1`` on the database of
-run eco1-01. The 20 new gates lie off every port path, so eco1's figures equal late's.
+The table comes from run release-1.0, on which ``make signoff`` built and checked the views of
+both kits. Run release-1.2 built them again and passed every check, with each timing view within
+0.6 ps of flat timing.
 
 ========  ======  ============================  ==================  ===============================
 kit       corner  port figures within 2 ps      largest difference  at
@@ -292,16 +283,11 @@ base      FF      1,326 of 1,326                0.34 ps             ``apb_pready
 late      SS      1,326 of 1,326                0.58 ps             ``fill_data[47]``, late output
 late      TT      1,326 of 1,326                0.38 ps             ``fill_data[104]``, late output
 late      FF      1,326 of 1,326                0.40 ps             ``fill_data[23]``, late output
-eco1      SS      1,326 of 1,326                0.58 ps             ``fill_data[47]``, late output
-eco1      TT      1,326 of 1,326                0.38 ps             ``fill_data[104]``, late output
-eco1      FF      1,326 of 1,326                0.40 ps             ``fill_data[23]``, late output
 ========  ======  ============================  ==================  ===============================
 
 On both kits the LEF showed 770 signal pins equal to the netlist's 770 ports, a size of 227.88 by
 153.36 um equal to the die, and 21 shapes each of ``VDD`` and ``VSS`` on M9. Every file had its
-header: 13 on the base kit and 14 on the late kit, with the ECO patch. On eco1 the LEF check
-gave the same figures, and all 16 files had their headers, the two release 1.1 patches and the
-late netlist among them.
+header: 13 on the base kit and 14 on the late kit, with the ECO patch.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
@@ -314,7 +300,7 @@ What was not checked
   compared. There is no view of ``shift`` mode.
 - Hold from ``rst_n`` and ``presetn`` is a false path in the block's constraints, so the views
   have no hold arc from them and the comparison has no figure there.
-- The SDC, SPEF, netlist, DEF and database files and the ECO patches were checked only for their
+- The SDC, SPEF, netlist, DEF and database files and the ECO patch were checked only for their
   headers.
 
 Late kit update
