@@ -1026,55 +1026,21 @@ cells out, so the late variant records their total share as a goal without a bou
 Release 1.1: price guard
 ------------------------
 
-Release 1.1 refuses a quote set with price 0 and a taker order with limit 0 (the interface
-gives the rule). The late kit is the kit in force by then, so the change is taken by functional
-ECO on the late variant's signed-off database, and the base and late layouts stay as released.
-The RTL stays frozen too. ``eco/price_guard_rtl.patch`` adds one term to each ingress error
-check, and make applies it to a copy of the RTL under ``build/eco1``, with the testbench and
-reference-model patch ``eco/price_guard_tb.patch`` beside it.
+The ingress units refuse a quote set with price 0 and a taker order with limit 0 (the interface
+gives the rule). Both checks sit in the ingress decode, one register after the port, next to the
+quantity-zero check. In logic each is a 24-bit zero detect on the port register's price or limit
+bits and one more input to the error term, so no port-budget path is touched. The checks are
+part of ``rtl/llme_quote_ingress.sv`` and ``rtl/llme_taker_ingress.sv`` and are synthesized with
+the rest of the block, and the testbench's ``price_guard`` run covers them.
 
-Both checks sit in the ingress decode, one register after the port, next to the quantity-zero
-check. In logic each is a 24-bit zero detect on the port register's price or limit bits and one
-more input to the error term, so no port-budget path is touched. In the late netlist, synthesis
-left each error term as one net, low for an error: ``AOI21xp5`` output ``_047633_`` for quotes
-and ``AND3x2`` output ``_038497_`` for orders. ``flow/eco1.tcl`` finds that net again by its
-logic, not its name, as the one net in front of the error register whose cone starts exactly at
-the port register bits of the released check, and reads its polarity by evaluating it for a
-quote or order with and without an error. It then adds, at each unit:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - gates
-     - function
-   * - 6 ``NAND4xp25``
-     - some bit set in each nibble of the price or limit, from the port registers' ``QN``
-   * - 2 ``NOR3xp33``
-     - no bit set in each 12-bit half
-   * - 1 ``NAND4xp25`` (quote) or ``NAND2xp5`` (order)
-     - not (set and price 0), or limit not 0
-   * - 1 ``AND2x2``
-     - the new error term, low for an error, which takes over the three loads of the old one
-
-The block has no spare cells, so this is an all-layer ECO, not a metal-only one. The 20 gates are
-LVT cells from the late kit's Liberty. They are placed next to the port registers that they read
-and the decode that they feed, in sites freed by taking out the fill around them, and legalized
-with every other cell locked. Only the 72 nets whose pins changed are routed again. No flip-flop
-is added, so the scan chains and the clock tree's sinks are as released. The paths through the
-new gates keep over 100 ps of setup slack at SS, and hold slack rises on them, so the stage makes
-no timing repair. It stops with an error if a path through the change misses.
-
-The variant ``llme_slice-eco1`` is signed off with the same limits and the late kit's corners.
-Its equivalence reference is the patched RTL synthesized again on the late kit's Liberty alone,
-its RTL check reads the patched RTL, and its bench is the patched one. Its frozen table holds the
-clock tree, ports, pins, pin order, outline and placement against the late database. No start
-cell is removed, resized or moved, so the table names no exception. Its own limit is at most
-0.5% of standard-cell instances changed, added, removed, resized or moved against the late
-layout, about 520 instances. Because its database becomes the late-kit database that is handed
-over, it also keeps the late variant's limits against the signed-off base: no banned instance and
-at most 8% of the other standard cells changed. The change check reports both shares and fails
-``make signoff`` if either is over.
+Release 1.1 brought the checks in by functional ECO on the late variant's signed-off database,
+because the late kit was in force by then and the base and late layouts stayed as released. The
+block has no spare cells, so that was an all-layer ECO of 20 gates from the late kit's Liberty,
+placed next to the port registers with no flip-flop added. It was signed off as
+``llme_slice-eco1``, with at most 0.5% of standard-cell instances changed against the late layout
+on top of the late variant's limits. Release 1.3 lays the block out again, so it carries the
+checks in its RTL and has no such variant. This section at commit 58f6f57 describes the ECO's
+gates, script and sign-off in full, and ``make signoff`` on that commit rebuilds it.
 
 What these figures rest on
 --------------------------
