@@ -178,12 +178,20 @@ module llme_pending
   // The context read goes out in the same B cycle, addressed from the unregistered record.
   assign read_context_id = read_next.context_id;
 
+  // Registered record
+  logic read_clk;
+
+  llme_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(phase_b),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
   // A forwarded write always comes from a fill, which also marks the id used.
-  always_ff @(posedge clk) begin
-    if (phase_b) begin
-      read_record <= read_next;
-      read_used <= used[read_id_q] | forward_new;
-    end
+  always_ff @(posedge read_clk) begin
+    read_record <= read_next;
+    read_used <= used[read_id_q] | forward_new;
   end
 
   // Reads only in A cycles
