@@ -133,13 +133,20 @@ module llme_context
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!phase_b) begin
-      if (held_valid && (held_id == read_id_q)) begin
-        read_context <= held_context;
-      end else begin
-        read_context <= taker_context_t'({read_high, read_low});
-      end
+  logic read_clk;
+
+  llme_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(~phase_b),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (held_valid && (held_id == read_id_q)) begin
+      read_context <= held_context;
+    end else begin
+      read_context <= taker_context_t'({read_high, read_low});
     end
   end
 
