@@ -143,10 +143,17 @@ module llme_report
     .read_data(read_data)
   );
 
-  always_ff @(posedge clk) begin
-    if (read_second) begin
-      read_low <= read_data;
-    end
+  logic read_low_clk;
+
+  llme_clock_gate u_read_low_gate (
+    .clk(clk),
+    .enable(read_second),
+    .test_enable(scan_en),
+    .gated_clk(read_low_clk)
+  );
+
+  always_ff @(posedge read_low_clk) begin
+    read_low <= read_data;
   end
 
   // Queue counts
