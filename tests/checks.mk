@@ -188,7 +188,7 @@ late-checks: $(LATE_REPORTS) $(ECO_LAYOUT_DIR)/final.def $(LAYOUT_DIR)/5_scan_sw
 	tclsh scripts/slvt_share.tcl $(LATE_NETLIST)
 
 # Reports of the late layout, one corner a session, with the late kit's Liberty and extraction rules
-$(ECO_LAYOUT_DIR)/reports/12_reports_%.rpt: flow/12_reports.tcl flow/port_skew.tcl $(LAYOUT_COMMON) \
+$(ECO_LAYOUT_DIR)/reports/12_reports_%.rpt: flow/12_reports.tcl flow/port_skew.tcl flow/clock_gating.tcl $(LAYOUT_COMMON) \
 		$(ECO_LAYOUT_DIR)/final.odb $(SDC_FUNC) $(LATE_KIT)
 	@mkdir -p $(@D) $(ECO_LAYOUT_DIR)/logs
 	BUILD_DIR=build/late THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) REPORT_LATE_KIT=$(LATE_KIT_DIR) REPORT_CORNER=$* \
