@@ -156,7 +156,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) synth
 	$(MAKE) layout-6_global_place
-	$(MAKE) equiv early check scan-flush reset-check latency-check checks-test layout-check-test mutant-trace mutant-trace-test LAYOUT_LAST=6_global_place
+	$(MAKE) equiv early check scan-flush reset-check latency-check checks-test layout-check-test mutant-trace mutant-trace-test clock-gating-report clock-gating-report-test LAYOUT_LAST=6_global_place
 
 # Sign-off from a clean checkout: every level to GDS, then the late kit by ECO, and the hand-off
 # views of both
@@ -165,7 +165,7 @@ signoff: signoff-base signoff-late
 
 signoff-base:
 	$(MAKE) synth layout-final
-	$(MAKE) equiv check scan-flush reset-check latency-check port-skew-check layout-check-test mutant-trace mutant-trace-test LAYOUT_LAST=final
+	$(MAKE) equiv check scan-flush reset-check latency-check port-skew-check layout-check-test mutant-trace mutant-trace-test clock-gating-report clock-gating-report-test LAYOUT_LAST=final
 	tclsh scripts/slvt_share.tcl $(LAYOUT_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j 4 --record
 

@@ -195,3 +195,46 @@ $(ECO_LAYOUT_DIR)/reports/12_reports_%.rpt: flow/12_reports.tcl flow/port_skew.t
 		$(PNR) -exit flow/12_reports.tcl > $(ECO_LAYOUT_DIR)/logs/12_reports_$*.log 2>&1 \
 		|| { tail -30 $(ECO_LAYOUT_DIR)/logs/12_reports_$*.log; exit 1; }
 endif
+
+# Clock gates and gated flops by unit, on the netlist of the last layout stage, or on another
+# named by GATING_NETLIST (such as the synthesized netlist)
+GATING_NETLIST ?= $(LAYOUT_NETLIST)
+clock_gating_report = python3 scripts/clock_gating_report.py $(1)
+
+.PHONY: clock-gating-report clock-gating-report-test
+
+clock-gating-report: $(if $(filter $(LAYOUT_NETLIST),$(GATING_NETLIST)),$(LAYOUT_DIR)/$(LAYOUT_LAST).odb,$(GATING_NETLIST))
+	@mkdir -p $(CHECKS_DIR)
+	$(call clock_gating_report,$(GATING_NETLIST)) > $(CHECKS_DIR)/clock_gating.txt
+	@cat $(CHECKS_DIR)/clock_gating.txt
+
+# The report must fail on each broken copy in tests/cases/gating, and give the expected table on
+# the copy unbroken. The cases also break a real netlist (GATING_TEST_NETLIST=...
+# GATING_TEST_EXPECTED=), where the table is not compared.
+GATING_CASES := $(wildcard tests/cases/gating/*.sh)
+GATING_TEST_NETLIST ?= tests/cases/gating/slice.v
+GATING_TEST_EXPECTED ?= tests/cases/gating/slice.txt
+GATING_TEST_DIR := $(CHECKS_DIR)/gating_cases
+
+clock-gating-report-test:
+	@test -n "$(GATING_CASES)" || { echo "no cases in tests/cases/gating" >&2; exit 1; }
+	@for case in $(GATING_CASES); do \
+		scratch=$(GATING_TEST_DIR)/$$(basename $$case .sh); \
+		rm -rf $$scratch; mkdir -p $$scratch; \
+		cp $(GATING_TEST_NETLIST) $$scratch/netlist.v; \
+		sh $$case $$scratch || exit 1; \
+		. $$scratch/expect; \
+		$(call clock_gating_report,$$scratch/netlist.v) > $$scratch/report.log 2>&1; \
+		status=$$?; \
+		if [ $$status -ne 1 ] || ! grep -q "FAIL: $$message" $$scratch/report.log; then \
+			echo "$$case: the report did not fail with '$$message' (exit $$status)"; exit 1; \
+		fi; \
+		echo "$$case: fails as it should ($$message)"; \
+	done
+	@$(call clock_gating_report,$(GATING_TEST_NETLIST)) > $(GATING_TEST_DIR)/unbroken.txt \
+		|| { cat $(GATING_TEST_DIR)/unbroken.txt; exit 1; }
+	@if [ -n "$(GATING_TEST_EXPECTED)" ]; then \
+		tail -n +2 $(GATING_TEST_DIR)/unbroken.txt | diff $(GATING_TEST_EXPECTED) - \
+			|| { echo "$(GATING_TEST_NETLIST): the table differs from $(GATING_TEST_EXPECTED)"; exit 1; }; \
+	fi
+	@echo "$(GATING_TEST_NETLIST): passes unbroken"
