@@ -21,3 +21,4 @@ eco1-func-01,2026-12-23,006cc0a,function checks of the patched copy,,,,,,,"bench
 release-1.1,2026-12-23,58f6f57,base and eco1 from a clean checkout,46.3,0.0,3.5,0,0,18710,"make signoff: SIGNOFF PASS llme_slice-base (figures equal release-1.0); late rebuilt bit for bit, own checks pass, its whole sign-off stopped by hand; eco1 steps by hand: SIGNOFF OPEN llme_slice-eco1, 28 passed, open mutants all 25 of 30 (tool: row); setup +61.3 hold +3.2; IR 1.04%; 54.3 mW; hand-off views of eco1"
 mutants-wheel-01,2026-12-23,70a229c,mutant diagnosis,,,,,,,"signoff 1.6d --only mutants: base 25 of 30 (bar 26) and 15 of 20, eco1 the same; proof setting mutant 3 aside needs 80 s CPU against a fixed 34 s; mutants 3, 18 and 92 give port traces identical to the RTL in every bench run (make mutant-trace); 18 from a zero start fails run timer at cycle 1273"
 release-1.2,2026-12-24,70a229c,base late and eco1 from a clean checkout,46.3,0.0,3.5,0,0,18710,"make signoff under signoff 1.6d: SIGNOFF OPEN llme_slice-base, 27 passed, open mutants all 25 of 30 (tool: row), every figure equal to release-1.0; late rebuilt with the same figures, own checks pass, whole sign-off stopped at its start; eco1 steps by hand: SIGNOFF OPEN llme_slice-eco1, 28 passed, same open item; mutant traces pass on both RTL copies; hand-off views of all three pass"
+power-01,2026-12-24,70a229c,power breakdown of the release 1.2 base database,,,,,,18710,"no new run: release-1.2 sign-off power table joined with the routed netlist; 53.77 mW = clock 4.49 + flops 11.35 + logic 3.60 + macros 34.32 (14.00 fixed, 20.32 Liberty, 19.35 of it clock-pin energy on every edge whatever the access rate); 9210 clk flops ungated at 0.95 uW plus 0.385 uW of tree each, 6799 gated at 0.30 uW; gating about 5300 flops saves 5.3 to 6.3 mW, 5.8 mW in the middle, against 5.47 mW needed for 48.3 mW"
