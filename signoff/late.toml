@@ -46,3 +46,9 @@ reason = "the late kit update is taken by ECO on the signed-off base layout"
 [[goal]]
 figure = "eco_changed_cells_pct"
 value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+
+# Release 1.3's clock gating must bring the workload's power at SS at least 10% below release
+# 1.2's 54.28 mW
+[[goal]]
+figure = "power_mw"
+max = 48.8
