@@ -108,6 +108,7 @@ module llme_context
 
   llme_sram_128x64 u_context_mem_lo (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(memory_enable),
     .we(memory_write),
     .addr(memory_address),
@@ -117,6 +118,7 @@ module llme_context
 
   llme_sram_128x64 u_context_mem_hi (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(memory_enable),
     .we(memory_write),
     .addr(memory_address),

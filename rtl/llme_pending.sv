@@ -131,6 +131,7 @@ module llme_pending
 
   llme_sram_256x64 u_pending_mem_lo (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(memory_enable),
     .we(memory_write),
     .addr(memory_address),
@@ -140,6 +141,7 @@ module llme_pending
 
   llme_sram_256x64 u_pending_mem_hi (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(memory_enable),
     .we(memory_write),
     .addr(memory_address),

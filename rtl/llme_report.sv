@@ -135,6 +135,7 @@ module llme_report
 
   llme_rf_64x64 u_report_queue (
     .clk(clk),
+    .scan_en(scan_en),
     .write_enable(write_enable),
     .write_addr(write_addr),
     .write_data(write_data),

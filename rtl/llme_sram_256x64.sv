@@ -1,6 +1,7 @@
 // Pending-record memory half, 256 words of 64 bits
 module llme_sram_256x64 (
   input  logic clk,
+  input  logic scan_en,
   input  logic ce,
   input  logic we,
   input  logic [7:0] addr,
@@ -8,8 +9,18 @@ module llme_sram_256x64 (
   output logic [63:0] rdata
 );
 
-  fakeram_256x64 u_macro (
+  // The macro takes clock energy on every edge, enabled or not, so its clock stops when idle.
+  logic macro_clk;
+
+  llme_clock_gate u_clock_gate (
     .clk(clk),
+    .enable(ce),
+    .test_enable(scan_en),
+    .gated_clk(macro_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk(macro_clk),
     .ce_in(ce),
     .we_in(we),
     .addr_in(addr),

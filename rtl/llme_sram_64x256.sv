@@ -1,6 +1,7 @@
 // Timeout wheel memory, 64 slots of 256 bits
 module llme_sram_64x256 (
   input  logic clk,
+  input  logic scan_en,
   input  logic ce,
   input  logic we,
   input  logic [5:0] addr,
@@ -8,8 +9,18 @@ module llme_sram_64x256 (
   output logic [255:0] rdata
 );
 
-  fakeram7_64x256 u_macro (
+  // The macro takes clock energy on every edge, enabled or not, so its clock stops when idle.
+  logic macro_clk;
+
+  llme_clock_gate u_clock_gate (
     .clk(clk),
+    .enable(ce),
+    .test_enable(scan_en),
+    .gated_clk(macro_clk)
+  );
+
+  fakeram7_64x256 u_macro (
+    .clk(macro_clk),
     .ce_in(ce),
     .we_in(we),
     .addr_in(addr),

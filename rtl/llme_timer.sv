@@ -416,6 +416,7 @@ module llme_timer
 
   llme_sram_64x256 u_fine_wheel (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(fine_enable),
     .we(fine_write),
     .addr(fine_address),
@@ -425,6 +426,7 @@ module llme_timer
 
   llme_sram_64x256 u_coarse_wheel (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(coarse_enable),
     .we(coarse_write),
     .addr(coarse_address),
