@@ -12,10 +12,11 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 estimate_parasitics -placement
 
-# SRAM clock pins off the tree
+# SRAM clocks off the tree
 # Left on the clock net, the macros join the flops as sinks of one tree, which came out 48 ps
-# longer and needed about 380 more hold buffers. Their clock pins are taken off here and hung on
-# the flop tree once it stands.
+# longer and needed about 380 more hold buffers. Each macro clock pin has a clock gate of its own
+# in front of it, and the gate's clock pin is taken off here and hung on the flop tree, one level
+# early, once the tree stands. A pin with no gate gets a buffer there instead.
 set block [ord::get_db_block]
 set macro_clocks {}
 foreach inst [$block getInsts] {
@@ -23,11 +24,21 @@ foreach inst [$block getInsts] {
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
     if {![get_property $pin is_clock]} continue
     set iterm [$inst findITerm [get_name $pin]]
-    dict lappend macro_clocks $inst [list $iterm [[$iterm getNet] getName]]
-    $iterm disconnect
+    set gate ""
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    set taken $iterm
+    if {$gate ne ""} {
+      set taken [$gate findITerm CLK]
+    }
+    lappend macro_clocks [list $inst $iterm $gate [[$taken getNet] getName]]
+    $taken disconnect
   }
 }
-puts "clock tree: [dict size $macro_clocks] macros taken off their clock nets"
+puts "clock tree: [llength $macro_clocks] macro clock pins taken off the tree"
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
 
@@ -64,18 +75,19 @@ proc flop_drivers {net_name} {
 # its 25 fF pin loads no flop buffer. The copy is fed macro_clock_advance tree levels higher than
 # the buffer it copies, and clocks the macro that much early.
 set drivers {}
-dict for {inst pins} $macro_clocks {
-  set net_name [lindex $pins 0 1]
+foreach entry $macro_clocks {
+  set net_name [lindex $entry 3]
   if {![dict exists $drivers $net_name]} {
     dict set drivers $net_name [flop_drivers $net_name]
   }
 }
 set index 0
-dict for {inst pins} $macro_clocks {
-  lassign [[lindex $pins 0 0] getAvgXY] placed x y
+foreach entry $macro_clocks {
+  lassign $entry inst iterm gate net_name
+  lassign [$iterm getAvgXY] placed x y
   set nearest ""
   set best -1
-  foreach leaf [dict get $drivers [lindex $pins 0 1]] {
+  foreach leaf [dict get $drivers $net_name] {
     lassign [$leaf getLocation] lx ly
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$best < 0 || $distance < $best} {
@@ -88,24 +100,28 @@ dict for {inst pins} $macro_clocks {
   }
   set feed [[$nearest findITerm A] getNet]
   for {set level 0} {$level < $macro_clock_advance} {incr level} {
-    foreach iterm [$feed getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set feed [[[$iterm getInst] findITerm A] getNet]
+    foreach feed_iterm [$feed getITerms] {
+      if {[$feed_iterm isOutputSignal]} {
+        set feed [[[$feed_iterm getInst] findITerm A] getNet]
       }
     }
   }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "macro_clock_buffer_$index"]
-  set macro_net [odb::dbNet_create $block "macro_clock_$index"]
-  $macro_net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $macro_net
-  foreach entry $pins {
-    [lindex $entry 0] connect $macro_net
+  if {$gate ne ""} {
+    set clock_cell $gate
+    [$gate findITerm CLK] connect $feed
+  } else {
+    set clock_cell [odb::dbInst_create $block [$nearest getMaster] "macro_clock_buffer_$index"]
+    set macro_net [odb::dbNet_create $block "macro_clock_$index"]
+    $macro_net setSigType CLOCK
+    [$clock_cell findITerm A] connect $feed
+    [$clock_cell findITerm Y] connect $macro_net
+    $iterm connect $macro_net
   }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "clock tree: %s beside %s (%s), %.1f um away" [$inst getName] \
-    [$nearest getName] [[$nearest getMaster] getName] [expr {$best / double([$block getDefUnits])}]]
+  $clock_cell setLocation $x $y
+  $clock_cell setPlacementStatus PLACED
+  puts [format "clock tree: %s/%s through %s, fed beside %s (%s), %.1f um away" [$inst getName] \
+    [[$iterm getMTerm] getName] [$clock_cell getName] [$nearest getName] [[$nearest getMaster] getName] \
+    [expr {$best / double([$block getDefUnits])}]]
   incr index
 }
 global_connect
