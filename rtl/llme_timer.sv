@@ -147,11 +147,25 @@ module llme_timer
 
   assign insert_deadline = tick_target[TICK_W-1:0] + insert_hold + 1'b1;
 
-  always_ff @(posedge clk) begin
-    if (insert_valid) begin
-      queue_id[queue_tail] <= insert_id;
-      queue_deadline[queue_tail] <= insert_deadline;
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue_entry
+    logic entry_clk;
+    logic [PENDING_ID_W-1:0] queued_id;
+    logic [TICK_W-1:0] queued_deadline;
+
+    llme_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(insert_valid & (queue_tail == 3'(entry))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queued_id <= insert_id;
+      queued_deadline <= insert_deadline;
     end
+
+    assign queue_id[entry] = queued_id;
+    assign queue_deadline[entry] = queued_deadline;
   end
 
   always_ff @(posedge clk) begin
@@ -195,12 +209,27 @@ module llme_timer
   assign head_slot = head_coarse ? head_deadline[11:6] : head_deadline[5:0];
 
   // Deadlines
+  // One gate per id. The enable is the insert strobe and a decode of the registered id, and it
+  // is the longest gate enable in the block, so its clock-gating check must be read again after
+  // the clock tree is built.
   logic [TICK_W-1:0] deadline [NUM_PENDING];
 
-  always_ff @(posedge clk) begin
-    if (insert_valid) begin
-      deadline[insert_id] <= insert_deadline;
+  for (genvar id = 0; id < NUM_PENDING; id++) begin : g_deadline
+    logic deadline_clk;
+    logic [TICK_W-1:0] value;
+
+    llme_clock_gate u_deadline_gate (
+      .clk(clk),
+      .enable(insert_valid & (insert_id == PENDING_ID_W'(id))),
+      .test_enable(scan_en),
+      .gated_clk(deadline_clk)
+    );
+
+    always_ff @(posedge deadline_clk) begin
+      value <= insert_deadline;
     end
+
+    assign deadline[id] = value;
   end
 
   // Deadline match against the value under test
