@@ -21,6 +21,7 @@ module llme_apb_regs
   // Core side
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic core_ready,
   output logic [4:0] tick_shift,
   input  logic [LP_W-1:0] hold_lp,
@@ -252,15 +253,23 @@ module llme_apb_regs
     park_hold <= settling_seen | (park_hold & (request_seen | acknowledge_toggle));
   end
 
-  always_ff @(posedge clk) begin
-    if (!parked && pending) begin
-      if (rst || access_error) begin
-        response_error <= 1'b1;
-        response_data <= '0;
-      end else begin
-        response_error <= 1'b0;
-        response_data <= request_write ? '0 : read_value;
-      end
+  // Response
+  logic response_clk;
+
+  llme_clock_gate u_response_gate (
+    .clk(clk),
+    .enable(~parked & pending),
+    .test_enable(scan_en),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (rst || access_error) begin
+      response_error <= 1'b1;
+      response_data <= '0;
+    end else begin
+      response_error <= 1'b0;
+      response_data <= request_write ? '0 : read_value;
     end
   end
 
@@ -273,14 +282,28 @@ module llme_apb_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lp = 0; lp < NUM_LPS; lp++) begin
+  // The gate enables decode the held APB request, a pclk register that stays stable while its
+  // toggle crosses. They fall under the same pclk to clk maximum delay as the old load path.
+  for (genvar lp = 0; lp < NUM_LPS; lp++) begin : g_hold
+    logic hold_clk;
+    logic [HOLD_W-1:0] window;
+
+    llme_clock_gate u_hold_gate (
+      .clk(clk),
+      .enable(rst | (write_hold & (request_addr[7:2] == LP_W'(lp)))),
+      .test_enable(scan_en),
+      .gated_clk(hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
       if (rst) begin
-        hold[lp] <= HOLD_RESET;
-      end else if (write_hold && request_addr[7:2] == lp[5:0]) begin
-        hold[lp] <= request_data;
+        window <= HOLD_RESET;
+      end else begin
+        window <= request_data;
       end
     end
+
+    assign hold[lp] = window;
   end
 
   // Event counters

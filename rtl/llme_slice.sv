@@ -188,6 +188,7 @@ module llme_slice
     .apb_pslverr(apb_pslverr),
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .core_ready(core_ready),
     .tick_shift(tick_shift),
     .hold_lp(hold_lp),
