@@ -12,6 +12,7 @@ module llme_match
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic port_enable,
   input  logic phase_b,
 
@@ -217,20 +218,27 @@ module llme_match
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase_b) begin
-      slot_a_kind <= grant_kind;
-      slot_a_live <= grant_live;
-      slot_a_side <= grant_side;
-      slot_a_lp <= grant_lp;
-      slot_a_tier <= grant_tier;
-      slot_a_price <= grant_price;
-      slot_a_qty <= grant_qty;
-      slot_a_id <= grant_id;
-      slot_a_generation <= grant_generation;
-      slot_a_order_id <= grant_order_id;
-      slot_a_sweep <= grant_sweep;
-    end
+  logic slot_a_clk;
+
+  llme_clock_gate u_slot_a_gate (
+    .clk(clk),
+    .enable(phase_b),
+    .test_enable(scan_en),
+    .gated_clk(slot_a_clk)
+  );
+
+  always_ff @(posedge slot_a_clk) begin
+    slot_a_kind <= grant_kind;
+    slot_a_live <= grant_live;
+    slot_a_side <= grant_side;
+    slot_a_lp <= grant_lp;
+    slot_a_tier <= grant_tier;
+    slot_a_price <= grant_price;
+    slot_a_qty <= grant_qty;
+    slot_a_id <= grant_id;
+    slot_a_generation <= grant_generation;
+    slot_a_order_id <= grant_order_id;
+    slot_a_sweep <= grant_sweep;
   end
 
   // Window operands for phase A
@@ -277,22 +285,29 @@ module llme_match
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase_b) begin
-      win_a_lp <= grant_lp;
-      win_a_tier <= grant_tier;
-      win_a_limit <= sweep_limit[grant_sweep];
-      win_a_exclude_valid <= fill_exclude_valid;
-      win_a_exclude_lp <= fill_exclude_lp;
-      win_a_delete <= (grant_kind == EVENT_QUOTE_SET) | (grant_kind == EVENT_QUOTE_PULL);
-      case (grant_kind)
-        EVENT_QUOTE_SET: win_a_op <= WIN_A_FIND_LIVE;
-        EVENT_QUOTE_PULL: win_a_op <= WIN_A_FIND_PULL;
-        EVENT_FILL: win_a_op <= WIN_A_FIND_BEST;
-        EVENT_ACCEPT, EVENT_REJECT, EVENT_TIMEOUT: win_a_op <= WIN_A_FIND_EQUAL;
-        default: win_a_op <= WIN_A_NONE;
-      endcase
-    end
+  logic window_a_clk;
+
+  llme_clock_gate u_window_a_gate (
+    .clk(clk),
+    .enable(phase_b),
+    .test_enable(scan_en),
+    .gated_clk(window_a_clk)
+  );
+
+  always_ff @(posedge window_a_clk) begin
+    win_a_lp <= grant_lp;
+    win_a_tier <= grant_tier;
+    win_a_limit <= sweep_limit[grant_sweep];
+    win_a_exclude_valid <= fill_exclude_valid;
+    win_a_exclude_lp <= fill_exclude_lp;
+    win_a_delete <= (grant_kind == EVENT_QUOTE_SET) | (grant_kind == EVENT_QUOTE_PULL);
+    case (grant_kind)
+      EVENT_QUOTE_SET: win_a_op <= WIN_A_FIND_LIVE;
+      EVENT_QUOTE_PULL: win_a_op <= WIN_A_FIND_PULL;
+      EVENT_FILL: win_a_op <= WIN_A_FIND_BEST;
+      EVENT_ACCEPT, EVENT_REJECT, EVENT_TIMEOUT: win_a_op <= WIN_A_FIND_EQUAL;
+      default: win_a_op <= WIN_A_NONE;
+    endcase
   end
 
   assign win_a_price = record_read.price;
@@ -337,10 +352,23 @@ module llme_match
     restored_entry.tier = record_read.tier;
   end
 
-  always_ff @(posedge clk) begin
+  // Arrival counter
+  logic arrival_step;
+  logic arrival_clk;
+
+  assign arrival_step = ~phase_b & slot_a_valid & (slot_a_kind == EVENT_QUOTE_SET);
+
+  llme_clock_gate u_arrival_gate (
+    .clk(clk),
+    .enable(rst | arrival_step),
+    .test_enable(scan_en),
+    .gated_clk(arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
     if (rst) begin
       arrival_counter <= '0;
-    end else if (!phase_b && slot_a_valid && slot_a_kind == EVENT_QUOTE_SET) begin
+    end else begin
       arrival_counter <= arrival_counter + 1'b1;
     end
   end
@@ -376,30 +404,37 @@ module llme_match
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!phase_b) begin
-      slot_b_kind <= slot_a_kind;
-      slot_b_stale <= stale_now;
-      slot_b_lp <= slot_a_lp;
-      slot_b_tier <= slot_a_tier;
-      slot_b_price <= slot_a_price;
-      slot_b_qty <= slot_a_qty;
-      slot_b_id <= slot_a_id;
-      slot_b_generation <= (record_read_used ? record_read.generation : '0) + 1'b1;
-      slot_b_order_id <= slot_a_order_id;
-      slot_b_sweep <= slot_a_sweep;
-      slot_b_context <= record_read.context_id;
-      slot_b_record_tier <= record_read.tier;
-      slot_b_record_lp <= record_read.lp;
-      slot_b_record_qty <= record_read.qty;
-      slot_b_record_price <= record_read.price;
-      slot_b_entry <= (slot_a_kind == EVENT_QUOTE_SET) ? quote_entry : restored_entry;
-      case (slot_a_kind)
-        EVENT_FILL: slot_b_side <= ~sweep_side[slot_a_sweep];
-        EVENT_ACCEPT, EVENT_REJECT, EVENT_TIMEOUT: slot_b_side <= record_read.side;
-        default: slot_b_side <= slot_a_side;
-      endcase
-    end
+  logic slot_b_clk;
+
+  llme_clock_gate u_slot_b_gate (
+    .clk(clk),
+    .enable(~phase_b),
+    .test_enable(scan_en),
+    .gated_clk(slot_b_clk)
+  );
+
+  always_ff @(posedge slot_b_clk) begin
+    slot_b_kind <= slot_a_kind;
+    slot_b_stale <= stale_now;
+    slot_b_lp <= slot_a_lp;
+    slot_b_tier <= slot_a_tier;
+    slot_b_price <= slot_a_price;
+    slot_b_qty <= slot_a_qty;
+    slot_b_id <= slot_a_id;
+    slot_b_generation <= (record_read_used ? record_read.generation : '0) + 1'b1;
+    slot_b_order_id <= slot_a_order_id;
+    slot_b_sweep <= slot_a_sweep;
+    slot_b_context <= record_read.context_id;
+    slot_b_record_tier <= record_read.tier;
+    slot_b_record_lp <= record_read.lp;
+    slot_b_record_qty <= record_read.qty;
+    slot_b_record_price <= record_read.price;
+    slot_b_entry <= (slot_a_kind == EVENT_QUOTE_SET) ? quote_entry : restored_entry;
+    case (slot_a_kind)
+      EVENT_FILL: slot_b_side <= ~sweep_side[slot_a_sweep];
+      EVENT_ACCEPT, EVENT_REJECT, EVENT_TIMEOUT: slot_b_side <= record_read.side;
+      default: slot_b_side <= slot_a_side;
+    endcase
   end
 
   // ---------------------------------------------------------------------------------------
@@ -835,20 +870,27 @@ module llme_match
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase_b) begin
-      slot_r_restore <= do_return;
-      slot_r_side <= slot_b_side;
-      slot_r_main <= main_report;
-      slot_r_end <= make_report(RPT_ORDER_END, '0, event_order, '0, unfilled, '0, '0, 1'b0, 1'b1);
-      if (do_return) begin
-        slot_r_dropped <= make_report(RPT_RETURN_DROPPED, slot_b_id, context_read.order_id,
-                                      slot_b_record_price, slot_b_record_qty, slot_b_record_lp,
-                                      slot_b_record_tier, slot_b_side, 1'b0);
-      end else begin
-        slot_r_dropped <= make_report(RPT_QUOTE_REJECT, '0, '0, slot_b_price, slot_b_qty, slot_b_lp,
-                                      slot_b_tier, slot_b_side, 1'b0);
-      end
+  logic report_stage_clk;
+
+  llme_clock_gate u_report_stage_gate (
+    .clk(clk),
+    .enable(phase_b),
+    .test_enable(scan_en),
+    .gated_clk(report_stage_clk)
+  );
+
+  always_ff @(posedge report_stage_clk) begin
+    slot_r_restore <= do_return;
+    slot_r_side <= slot_b_side;
+    slot_r_main <= main_report;
+    slot_r_end <= make_report(RPT_ORDER_END, '0, event_order, '0, unfilled, '0, '0, 1'b0, 1'b1);
+    if (do_return) begin
+      slot_r_dropped <= make_report(RPT_RETURN_DROPPED, slot_b_id, context_read.order_id,
+                                    slot_b_record_price, slot_b_record_qty, slot_b_record_lp,
+                                    slot_b_record_tier, slot_b_side, 1'b0);
+    end else begin
+      slot_r_dropped <= make_report(RPT_QUOTE_REJECT, '0, '0, slot_b_price, slot_b_qty, slot_b_lp,
+                                    slot_b_tier, slot_b_side, 1'b0);
     end
   end
 

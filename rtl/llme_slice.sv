@@ -423,6 +423,7 @@ module llme_slice
   ) u_match (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .port_enable(port_enable),
     .phase_b(phase_b),
     .grant_valid(grant_valid),
