@@ -310,6 +310,7 @@ module llme_event_arbiter
     end
   end
 
+  // Not gated, because grant_now comes out of the round robin, too long a path for a gate's enable
   always_ff @(posedge clk) begin
     if (grant_now) begin
       grant_side <= quote_side;

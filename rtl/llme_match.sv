@@ -655,6 +655,8 @@ module llme_match
     end
   end
 
+  // The sweep table stays on the free-running clock. Every field also loads on intake, which comes
+  // out of the arbiter's round robin, and we keep such long paths out of clock-gate enables.
   always_ff @(posedge clk) begin
     if (intake) begin
       sweep_context[grant_sweep_next] <= intake_context;
