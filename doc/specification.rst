@@ -467,10 +467,363 @@ toggle from ``pclk`` to ``clk`` and an acknowledge toggle back, each through a t
 ``llme_sync``. The address, data and response stay stable while their toggle crosses, so they
 need no synchronizer.
 
-Clock gates are used per window side and per wide register, with enables from registers. Each
-gate's enable includes the synchronous reset, so that gated flops see the reset. Entry-level
-enables go into the data path, because the insert path cannot also meet the gate's setup. Every
-gate's test enable is ``scan_en``.
+Clock gating
+~~~~~~~~~~~~
+
+Most ``clk`` flops keep their value in most cycles, but a flop that reloads itself through an
+enable multiplexer still pays for its clock pin on every edge. Register banks with a common
+enable therefore sit behind an ``llme_clock_gate``, and so does every SRAM clock pin. The rules
+are:
+
+- A group of 8 or more flops that load under one enable gets one gate, with ``scan_en`` as its
+  test enable, so every gate is open in ``shift`` mode.
+- The gate's enable is exactly the OR of the group's load conditions, and the group loads in the
+  same cycle as it would without the gate. An enable is never registered to give the gate more
+  time.
+- A group that resets has ``rst`` in its enable, so that the reset reaches its flops.
+- A group whose enable comes from a long path stays ungated. The usual cases are the arbiter's
+  round robin (``grant_now`` and every grant or take derived from it) and a wide compare, such as
+  the timer's 60-bit tick compare.
+- Port registers of budgeted ports stay ungated and at their pins, and so do groups of under 8
+  flops.
+- The window's entry-level enables stay in the data path, because the insert path cannot also
+  meet a gate's setup. Each side has one gate for all its entries, open in every cycle in which
+  an entry can change.
+
+The SRAM gates sit in the wrappers, one in front of each macro clock pin, enabled by the port's
+own chip enable (``ce``, or ``write_enable`` and ``read_enable`` on the two ports of the report
+queue). We added them because the macros' Liberty views charge 1.345 pJ on every clock edge
+whether the macro is enabled or not, which was 20.3 mW of release 1.2's 53.8 mW (run power-01).
+These gates take the chip enable as it is, so some of them break the long-path rule. The enable
+of the context and pending memories contains the arbiter's read grant, and that of the coarse
+wheel the start of a cascade, which follows the tick compare. Each macro gate is placed beside its macro and fed
+one tree level early, where the macro clock pin itself was fed before, so its enable is timed
+against the same early edge as the chip enable was at the macro.
+
+A gate sits higher in the tree than its flops, so its enable has the period less the gate's
+earlier clock arrival, and every enable path is timed as a clock-gating check at every corner.
+By the plan the longest is the timer's deadline decode (the registered ``insert_id`` to 256
+enables), with about 940 ps available at SS. That check, and those of the macro gates, are read
+at placement and again after clock-tree synthesis, because only then does the gate's earlier
+arrival appear.
+
+The table lists the ``clk`` register groups of every unit, the reset synchronizers aside. Flop counts are those of the RTL at
+``WINDOW_DEPTH`` 24 (synthesis drops a few constant bits), and load terms are written as in the
+RTL, with ``rst`` where the group resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 25 9 28 25
+
+   * - unit
+     - group (signals)
+     - flops
+     - load terms
+     - gate, or why none
+   * - ``u_taker_ingress``, ``u_quote_ingress``, ``u_response_ingress``
+     - port registers (``port_valid``, ``port_data``, ``port_ready``)
+     - 130, 130, 66
+     - every cycle
+     - none, port registers of budgeted ports
+   * -
+     - skid buffer (``entry[0]``, ``entry[1]``)
+     - 2 x 82, 2 x 60, 2 x 31
+     - ``pop | ~entry_valid[i]`` for entry i, with ``pop = out_valid & out_ready``
+     - none, ``out_ready`` is the arbiter's take, from the round robin
+   * -
+     - ``entry_valid``, ``ready_reg``
+     - 3 each
+     - every cycle
+     - none, under 8 flops
+   * - ``u_arbiter``
+     - grant (``grant_side``, ``grant_lp``, ``grant_tier``, ``grant_price``, ``grant_qty``,
+       ``grant_generation``, ``grant_order_id``, ``grant_id``, ``grant_sweep``)
+     - 115
+     - ``grant_now``
+     - none, ``grant_now`` is the round robin itself
+   * -
+     - ``grant_kind``, ``last_class``, ``last_sweep``, ``grant_valid``, ``phase_b``
+     - 10
+     - ``rst`` and terms of ``grant_now``, or every cycle
+     - none, under 8 flops each
+   * - ``u_match``
+     - phase A slot (``slot_a_kind``, ``slot_a_live``, ``slot_a_side``, ``slot_a_lp``,
+       ``slot_a_tier``, ``slot_a_price``, ``slot_a_qty``, ``slot_a_id``, ``slot_a_generation``,
+       ``slot_a_order_id``, ``slot_a_sweep``)
+     - 119
+     - ``phase_b``
+     - ``u_slot_a_gate``
+   * -
+     - window operands (``win_a_lp``, ``win_a_tier``, ``win_a_limit``, ``win_a_exclude_valid``,
+       ``win_a_exclude_lp``, ``win_a_delete``, ``win_a_op``)
+     - 64
+     - ``phase_b``
+     - ``u_window_a_gate``
+   * -
+     - ``arrival_counter``
+     - 48
+     - ``rst | arrival_step``, with ``arrival_step = ~phase_b & slot_a_valid & (slot_a_kind ==
+       EVENT_QUOTE_SET)``
+     - ``u_arrival_gate``
+   * -
+     - phase B slot (``slot_b_kind``, ``slot_b_stale``, ``slot_b_side``, ``slot_b_lp``,
+       ``slot_b_tier``, ``slot_b_price``, ``slot_b_qty``, ``slot_b_id``, ``slot_b_generation``,
+       ``slot_b_order_id``, ``slot_b_sweep``, ``slot_b_context``, ``slot_b_record_*`` (4),
+       ``slot_b_entry``)
+     - 297
+     - ``~phase_b``
+     - ``u_slot_b_gate``
+   * -
+     - report staging (``slot_r_restore``, ``slot_r_side``, ``slot_r_main``, ``slot_r_end``,
+       ``slot_r_dropped``)
+     - 386
+     - ``phase_b``
+     - ``u_report_stage_gate``
+   * -
+     - sweep table, per entry e (``sweep_context``, ``sweep_order``, ``sweep_limit``,
+       ``sweep_side``, ``sweep_remaining``, ``sweep_fills``, ``sweep_open``,
+       ``sweep_exclude_valid``, ``sweep_exclude_lp``)
+     - 4 x 128
+     - every field on ``intake & (grant_sweep_next == e)`` and ``return_starts_sweep &
+       (sweep_free_index == e)``. Some also on ``fill_take & (slot_b_sweep == e)``, on
+       ``return_joins_sweep & (context_sweep == e)`` (a reject or timeout merged into the
+       running sweep), or on ``(do_accept | do_return) & context_sweeping & (context_sweep ==
+       e)``.
+     - none, ``intake`` is the arbiter's grant, from the round robin
+   * -
+     - fill buffer (``fill_entry[0]`` to ``fill_entry[2]``)
+     - 3 x 128
+     - ``fill_take & (fill_held - fill_pop == p)`` for place p, and ``fill_pop`` for places 0
+       and 1
+     - none, ``fill_entry[0]`` is the port register of ``fill_data``, and ``fill_pop`` contains
+       the ``fill_ready`` pin
+   * -
+     - flags, counts and counter pulses (``sweep_used``, ``slot_a_valid``, ``slot_b_valid``,
+       ``slot_r_insert``, ``bid_a_valid``, ``fill_held``, ``count_*`` and the like)
+     - 21
+     - ``rst`` with their own terms, or every cycle
+     - none, under 8 flops each
+   * - ``u_window_bid``, ``u_window_ask``
+     - entries and the evicted copy (``g_place[i].u_entry``, ``r_evicted_entry``)
+     - 25 x 115 a side
+     - ``rst | (a_valid & a_delete) | b_valid``, with the entry-level enables in the data path
+     - ``u_clock_gate``, 1 a side (before release 1.3)
+   * -
+     - results (``second_onehot``, ``r_hit``, ``r_hit_onehot``, ``r_hit_entry``, ``r_dropped``,
+       ``r_evicted``)
+     - 166 a side
+     - every cycle
+     - none, loads every cycle
+   * - ``u_pending``
+     - registered record (``read_record``, ``read_used``)
+     - 129
+     - ``phase_b``
+     - ``u_read_gate``
+   * -
+     - held write (``held_id``, ``held_record``)
+     - 136
+     - ``write_valid``
+     - ``u_held_gate`` (before release 1.3)
+   * -
+     - id masks (``live``, ``claimed``, ``used``)
+     - 3 x 256
+     - one set of terms per bit, for example bit i of ``used`` on ``rst | (open_valid & (open_id
+       == i))``
+     - none, every bit has its own enable
+   * -
+     - ``read_id_q``
+     - 8
+     - ``read_valid``
+     - none, ``read_valid`` is the arbiter's read grant
+   * -
+     - ``free_valid``, ``free_id``, ``held_valid``
+     - 10
+     - every cycle, ``rst | phase_b``
+     - none, loads every cycle or under 8 flops
+   * -
+     - record memories (``u_pending_mem_lo``, ``u_pending_mem_hi``)
+     - macros
+     - ``ce = read_valid | memory_write``
+     - ``u_clock_gate`` in each wrapper, 2
+   * - ``u_context``
+     - registered context (``read_context``)
+     - 128
+     - ``~phase_b``
+     - ``u_read_gate``
+   * -
+     - held write (``held_id``, ``held_context``)
+     - 135
+     - ``write_valid``
+     - ``u_held_gate`` (before release 1.3)
+   * -
+     - free mask (``in_use``)
+     - 128
+     - one set of terms per bit
+     - none, every bit has its own enable
+   * -
+     - ``free_valid``, ``free_id``, ``held_valid``, ``read_id_q``
+     - 16
+     - every cycle, ``rst | phase_b``, ``read_valid``
+     - none, loads every cycle or under 8 flops
+   * -
+     - context memories (``u_context_mem_lo``, ``u_context_mem_hi``)
+     - macros
+     - ``ce = read_valid | memory_write``
+     - ``u_clock_gate`` in each wrapper, 2
+   * - ``u_timer``
+     - deadlines (``g_deadline[id]``)
+     - 256 x 12
+     - ``insert_valid & (insert_id == id)``
+     - ``g_deadline[id].u_deadline_gate``, 256
+   * -
+     - insert queue (``queue_id``, ``queue_deadline``, per entry)
+     - 8 x 20
+     - ``insert_valid & (queue_tail == entry)``
+     - ``g_queue_entry[entry].u_entry_gate``, 8
+   * -
+     - ``merge_word``
+     - 256
+     - ``state`` is ``ST_CAPTURE``, ``ST_ACT`` or ``ST_KEEP``
+     - ``u_merge_gate`` (before release 1.3)
+   * -
+     - ``cascade_word``
+     - 256
+     - ``(state == ST_CASCADE_CAPTURE) | (cascade_begin & merge_holds_cascade)``
+     - ``u_cascade_gate`` (before release 1.3)
+   * -
+     - ``sample_time``
+     - 64
+     - ``rst | vt_valid``
+     - none, port register of ``vt_time``, and ``vt_valid`` is a pin
+   * -
+     - ``tick_target``, ``tick_next``
+     - 2 x 60
+     - ``rst | ~target_hold``, ``rst | do_resync | expire_skip | (state == ST_KEEP)``
+     - none, the enables follow the 61-bit tick subtraction and the 60-bit tick compare
+   * -
+     - ``job``, ``job_coarse``, ``job_slot``, ``due_start``
+     - 17
+     - ``rst | idle_start``, ``rst | timeout_take``
+     - none, ``idle_start`` follows the tick compare and the OR of 256 deadline compares, and
+       ``timeout_take`` is the arbiter's round robin
+   * -
+     - ``tick_sampled``, ``due``, ``timeout_valid``, ``timeout_id``
+     - 325
+     - every cycle
+     - none, loads every cycle
+   * -
+     - occupancy (``fine_occupied``, ``coarse_occupied``)
+     - 2 x 64
+     - one set of terms per bit
+     - none, every bit has its own enable
+   * -
+     - sequencer, queue pointers, merge slot and venue time flags
+     - 49
+     - ``rst`` with their own terms, or every cycle
+     - none, under 8 flops each
+   * -
+     - wheels (``u_fine_wheel``, ``u_coarse_wheel``)
+     - macros
+     - ``ce = fine_enable``, ``coarse_enable`` (state decode, ``cascade_begin`` for the coarse
+       wheel)
+     - ``u_clock_gate`` in each wrapper, 2
+   * - ``u_report``
+     - buffer (``buffered[0]``, ``buffered[1]``)
+     - 256
+     - ``pushing``, which is ``~phase_b``
+     - ``u_buffer_gate`` (before release 1.3)
+   * -
+     - ``writer_report``
+     - 128
+     - ``take = pushing & (waiting_count != 0) & (queue_count < REPORT_QUEUE)``
+     - no gate of its own. It stays on ``u_buffer_gate`` and ``take`` selects in the data path,
+       because ``take`` follows the window's phase B rank compare and would make every report a
+       cycle late if registered.
+   * -
+     - ``read_low``
+     - 64
+     - ``read_second``
+     - ``u_read_low_gate``
+   * -
+     - output places (``out_report[0]``, ``out_report[1]``)
+     - 2 x 128
+     - ``read_complete & (out_count - out_pop == p)`` for place p, and ``out_pop`` for place 0
+     - none, ``out_report[0]`` is the port register of ``rpt_data``, and ``out_pop`` contains
+       the ``rpt_ready`` pin
+   * -
+     - counts, slots and room (``buffered_count``, ``writer_busy``, ``write_slot``,
+       ``read_slot``, ``queue_count``, ``queue_readable``, ``read_second``, ``read_complete``,
+       ``out_count``, ``out_valid``, ``report_level``, ``report_free``)
+     - 38
+     - ``rst`` with their own terms, or every cycle
+     - none, under 8 flops each or loads every cycle
+   * -
+     - report queue (``u_report_queue``, two ports)
+     - macro
+     - ``write_enable = writer_busy``, ``read_enable = read_start | read_second``
+     - ``u_write_gate`` and ``u_read_gate`` in the wrapper, 2
+   * - ``u_apb_regs``
+     - hold windows (``g_hold[lp]``)
+     - 64 x 12
+     - ``rst | (write_hold & (request_addr[7:2] == lp))``
+     - ``g_hold[lp].u_hold_gate``, 64
+   * -
+     - response (``response_data``, ``response_error``)
+     - 33
+     - ``~parked & pending``
+     - ``u_response_gate``
+   * -
+     - event counters (``stale_count``, ``quote_reject_count``, ``error_count``,
+       ``timeout_count``, ``fill_count``)
+     - 5 x 32
+     - every cycle, each adding its ``count_*`` input
+     - none, loads every cycle
+   * -
+     - ``tick_shift_reg``, ``acknowledge_toggle``, ``park_hold`` and the two synchronizers
+     - 11
+     - ``rst | write_config``, or every cycle
+     - none, under 8 flops each
+
+The ``hold`` gate enables decode the held APB request, which is a ``pclk`` register that stays
+stable while its toggle crosses. They are covered by the same one-period maximum delay as every
+other ``pclk`` to ``clk`` path. The ``pclk`` registers of the APB interface have no gate.
+
+The block has 352 gates, 345 of them new in release 1.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - unit
+     - gates
+     - of which
+   * - ``u_timer``
+     - 268
+     - 256 deadlines, 8 queue entries, merge and cascade words, 2 wheels
+   * - ``u_apb_regs``
+     - 65
+     - 64 hold windows, the response
+   * - ``u_match``
+     - 5
+     - phase A slot, window operands, arrival counter, phase B slot, report staging
+   * - ``u_pending``
+     - 4
+     - registered record, held write, 2 memories
+   * - ``u_context``
+     - 4
+     - registered context, held write, 2 memories
+   * - ``u_report``
+     - 4
+     - buffer, ``read_low``, the report queue's two ports
+   * - ``u_window_bid``, ``u_window_ask``
+     - 1 each
+     - entries
+   * - total
+     - 352
+     - 8 of them in front of SRAM clock pins
+
+The measured figures (gate count and gated share of the netlists, clock-gating slack, insertion
+delay of gated and ungated sinks, and power) are in the run records.
 
 Resets
 ~~~~~~
