@@ -259,3 +259,67 @@ mutants-wheel-01). It is the case of R19 seen from the memories' side.
        fails on mutant 18 at cycle 1273.
      - ``make mutant-trace`` (every port of every bench run identical, cycle by cycle, with
        mutants 3, 18 and 92; differs and fails with a dead fine wheel that starts at zero)
+
+Release 1.3
+-----------
+
+The plan's release 1.3 section, which puts the wide register banks behind clock gates, went
+through the same review. G1 to G4 are its findings. The SRAM clock gates came later, from the
+power breakdown that G1 asked for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The plan's timer section still gave each pending id a 6-bit slot and an epoch bit, 7
+       flops and so below the gating minimum of 8, while the power estimate counted a bank of
+       3,072 deadline flops. The 10% power goal rested on that count, and no measured breakdown
+       of release 1.2 stood behind it.
+     - high
+     - The timer section now describes the built design, a 12-bit deadline per id (R11). The
+       goals give the basis of the estimate (about 1.4 uW for a flop clocked every cycle at SS,
+       about 5,300 newly gated flops, about 0.8 mW for the new gates, about 11%) and the late
+       goal exactly (48.8 mW, with 48.3 mW on base). Release 1.2's power is broken down by group
+       and by unit before any RTL change.
+     - run power-01 (which also corrected the plan: the macros' clock energy, hence the macro
+       gates), ``make clock-gating-report`` on the synthesized and routed netlists, and the
+       sign-off power of both variants against their goals in run release-1.3
+   * - G2
+     - About 4,650 fewer cells raise the SLVT share by a factor of about 1.056, so a variant
+       that had 33.2% or more would now break the 35% limit. The late ECO's 8% allowance of
+       changed cells shrinks the same way.
+     - low
+     - None needed. Release 1.2 has 9.18% SLVT on base and 9.16% on late, so the share stays
+       near 9.7%, and the late ECO used 0.25% of its 8%. Both figures are reported for both
+       variants.
+     - the SLVT share and changed-cell share of both variants in run release-1.3
+   * - G3
+     - A gate on the sweep registers that opens only at a sweep's start and at its steps stays
+       shut when a reject or timeout for the order of a running sweep is merged into it. The
+       returned lots and the newly excluded LP are then lost.
+     - medium
+     - A gate's enable is exactly the OR of every load condition of its group, and the
+       specification's table lists the terms. The match unit's sweep table, whose load terms
+       include the reject or timeout merged into a running sweep (``return_joins_sweep``),
+       stays ungated, because its enable also comes from the arbiter's round robin
+       (``intake``). No gate therefore carries the merge term.
+     - the locked bench, ``make equiv-release`` (the synthesized netlist against release 1.2's
+       RTL with the price guard) and the cycle-by-cycle port traces of run gating-01
+   * - G4
+     - The rule let a group take a registered enable wherever no latency bound applied. Report
+       staging loads on a condition that comes from the window's phase B rank compare, so with a
+       registered enable it would load a cycle late, and every report would leave a cycle later.
+     - medium
+     - A gated group loads in exactly the cycle it loads without the gate. A group whose load
+       condition is not ready for the gate's setup in that cycle stays ungated and is listed
+       with its reason. The report unit's ``writer_report`` gets no gate on its load (``take``).
+       It stays on the buffer's gate, which opens on the phase alone, and ``take`` selects in
+       the data path.
+     - the locked bench, unchanged, on RTL and netlists, the port traces of run gating-01, and
+       the specification's table (section Clock gating)
