@@ -100,6 +100,9 @@ In ``shift`` mode both clocks run at 10 ns. Neither clock is divided or generate
 block, and no port is timed against a clock other than its own. Both clocks must run while their
 reset is asserted, because the core flops reset synchronously.
 
+The block contains 352 clock gates, one of them in front of each SRAM clock pin (two for the
+report queue, one per port), and ``scan_en`` is the test enable of every gate.
+
 Resets and their sequencing
 ---------------------------
 
@@ -156,7 +159,8 @@ Power
 ``VDD`` and ``VSS`` enter on the block's M9 straps, which are its supply pins along their whole
 length. Static IR drop inside the block is signed off at SS, with 2 mW in each SRAM, at 2% of
 the supply per rail. That 2% is measured from the M9 pins. The chip's own grid and bumps add
-their drop on top, so the chip must share its budget between the two levels.
+their drop on top, so the chip must share its budget between the two levels. The block's
+workload power at SS is given in the run records of each release.
 
 Hand-off views
 --------------
