@@ -108,6 +108,7 @@ foreach entry $macro_clocks {
   }
   if {$gate ne ""} {
     set clock_cell $gate
+    $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
     [$gate findITerm CLK] connect $feed
   } else {
     set clock_cell [odb::dbInst_create $block [$nearest getMaster] "macro_clock_buffer_$index"]

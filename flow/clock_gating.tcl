@@ -90,7 +90,7 @@ proc report_clock_gating {report clock_port} {
   puts $channel "\nClock gates: [llength $gates] on $clock_port"
   if {[dict size $gate_loads] > 0} {
     set counts [dict values $gate_loads]
-    puts $channel [format "registers per gate: %d to %d, %.1f on average" \
+    puts $channel [format "sinks per gate (registers or a macro pin): %d to %d, %.1f on average" \
       [tcl::mathfunc::min {*}$counts] [tcl::mathfunc::max {*}$counts] \
       [expr {double([tcl::mathop::+ {*}$counts]) / [llength $counts]}]]
   }

@@ -49,9 +49,9 @@ set dont_use_cells {*_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DHLx* DLLx*}
 # its scan twin's area, because the swap comes after the floorplan (review finding R9).
 set core_utilization 0.52
 set core_aspect 1.5
-# The rule gave 552 rows of 4140 sites on the synthesis of commit 03a2d53 (52.1%), and the
-# outline is held there from then on: a core of 223.56 by 149.04 um.
-set core_rows_sites {552 4140}
+# The rule gave 546 rows of 4095 sites on the synthesis of release 1.3's gated RTL (run synth-03),
+# and the outline is held there: a core of 221.13 by 147.42 um. Release 1.2 held 552 rows of 4140.
+set core_rows_sites {546 4095}
 set core_margin 2.16
 
 # Signals on M1 to M7 (cell pins on M1), M8 and M9 for power
@@ -164,6 +164,10 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 # macros up to 40 ps early. Their inputs need 50 ps of hold and have over 100 ps of setup slack,
 # and the early clock spares about 670 hold buffers against clocking them with the flops.
 set macro_clock_advance 1
+# The gate in front of each macro clock pin drives 25 fF and its wire. At the size that synthesis
+# gives it (x1) it took 150 ps and left a 230 ps slew at the pin, so it is sized like the tree's
+# leaf buffers.
+set macro_clock_gate ICGx5_ASAP7_75t_L
 # The fakeram inputs need 50 ps of hold at every corner, which the Liberty states. The margin
 # here is on top, for the routed wires.
 set hold_margin 10
