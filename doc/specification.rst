@@ -991,8 +991,9 @@ about five hold buffers, which are 25 to 35 ps each at SS. Most SRAM inputs come
 flop. The record and context addresses come through a short selection instead (the grant's
 id, and the record's context id on its way into its register), because that is what lets the
 record be read a cycle early and registered before the window compares it; both had over 160 ps
-to spare after placement. The SRAM clock pins are balanced with the flops that talk to them, not put
-on a separate macro tree.
+to spare after placement. The SRAM clock pins are not put on a separate macro tree. Each pin's
+gate is hung on the flop tree one level above the leaf buffer nearest to it, so the macros are
+clocked a little ahead of the flops that talk to them, which spares hold buffers on their inputs.
 
 SLVT cells may make up at most 35% of the cells, and LVT is unrestricted.
 
