@@ -83,12 +83,12 @@ latency-check-rtl: $(CELL_MODELS)
 latency-check-netlist: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
 	$(call latency_check,rtl/llme_pkg.sv $(LAYOUT_NETLIST),$(CHECKS_DIR)/latency_netlist,$(LATENCY_BOUND))
 
-# Port traces, cycle by cycle, of the released RTL against the mutants that the sign-off draw
-# leaves with no port effect (tb/mutants.rst). Mutant runs start every register and memory at all
-# ones. A dead fine wheel that starts at zero must differ.
-MUTANT_TRACE_CASES := mutant3:tests/mutants/mutant_3.patch:1:same:all \
+# Port traces, cycle by cycle, of the RTL against the mutants that the sign-off draw leaves with no
+# port effect (tb/mutants.rst). Mutant runs start every register and memory at all ones. A dead
+# fine wheel that starts at zero must differ.
+MUTANT_TRACE_CASES := mutant24:tests/mutants/mutant_24.patch:1:same:all \
 	mutant18:tests/mutants/mutant_18.patch:1:same:all \
-	mutant92:tests/mutants/mutant_92.patch:1:same:all \
+	mutant29:tests/mutants/mutant_29.patch:1:same:all \
 	mutant18-zero:tests/mutants/mutant_18.patch:0:differs:timer
 
 # Usage: $(call mutant_trace,DESIGN,WORK,CASES)
