@@ -53,6 +53,7 @@ proc report_clock_gating {report clock_port} {
   # Register clock pins by source
   set delays [dict create gated {} ungated {} macro {}]
   set gate_loads [dict create]
+  set gate_places [dict create]
   set open_pins 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -77,6 +78,11 @@ proc report_clock_gating {report clock_port} {
         lassign [clock_source_of [[$block findInst $name] findITerm CLK]] root_source root_name
         if {$root_source ne "port" || $root_name ne $clock_port} continue
         dict incr gate_loads $name
+        if {$kind eq "macro"} {
+          dict lappend gate_places $name [lrange [$iterm getAvgXY] 1 2]
+        } else {
+          dict lappend gate_places $name [$inst getLocation]
+        }
       }
       set group [expr {$kind eq "macro" ? "macro" : ($source eq "gate" ? "gated" : "ungated")}]
       dict lappend delays $group [get_property $pin arrival_max_rise]
@@ -111,6 +117,38 @@ proc report_clock_gating {report clock_port} {
     set low [tcl::mathfunc::min {*}$all]
     set high [tcl::mathfunc::max {*}$all]
     puts $channel [format "%-10s %7d %8.1f %8s %8.1f %8.1f" registers [llength $all] $low "" $high [expr {$high - $low}]]
+  }
+  close $channel
+
+  # Enable slack and distance to the sinks, by gate group (indices dropped from the name)
+  set groups [dict create]
+  foreach inst $gates {
+    set group [regsub -all {\\?\[[0-9]+\\?\]} [$inst getName] {[*]}]
+    set pin [get_pins [$inst getName]/ENA]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    set far 0.0
+    if {[dict exists $gate_places [$inst getName]]} {
+      lassign [$inst getLocation] gx gy
+      set dbu [$block getDefUnits]
+      foreach place [dict get $gate_places [$inst getName]] {
+        lassign $place sx sy
+        set far [expr {max($far, (abs($sx - $gx) + abs($sy - $gy)) / double($dbu))}]
+      }
+    }
+    if {![dict exists $groups $group]} {
+      dict set groups $group [list 0 $setup $hold 0.0]
+    }
+    lassign [dict get $groups $group] count worst_setup worst_hold farthest
+    dict set groups $group [list [expr {$count + 1}] [expr {min($worst_setup, $setup)}] \
+      [expr {min($worst_hold, $hold)}] [expr {max($farthest, $far)}]]
+  }
+  set channel [open $report a]
+  puts $channel "\nGate groups: enable slack (ps) and the farthest sink from its gate (um, Manhattan)"
+  puts $channel [format "%-56s %5s %8s %8s %8s" group gates setup hold sink_um]
+  foreach group [lsort [dict keys $groups]] {
+    lassign [dict get $groups $group] count worst_setup worst_hold farthest
+    puts $channel [format "%-56s %5d %8.1f %8.1f %8.1f" $group $count $worst_setup $worst_hold $farthest]
   }
   close $channel
 
