@@ -48,6 +48,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after the floorplan"
 
+# every pending id timed out from an unanswered fill
+[[extra_bench]]
+top = "llme_timeout_ids_tb"
+files = ["tests/bench/llme_timeout_ids_tb.sv"]
+plusargs = ["+test=timeout_ids"]
+
 # port environment, as the plan states it
 [[timing.port]]
 name = "*"
