@@ -174,13 +174,20 @@ model:
 	@echo "model/model.mk is missing" >&2; exit 1
 endif
 
-# What CI runs on every landing. The function checks run eight at a time, since the mutant check
-# alone took 12 minutes at four.
+# What CI runs on every landing. The function checks (eight at a time, since the mutant check
+# alone took 10 minutes) run beside synthesis, placement and the checks of the placed design,
+# which do not depend on them.
+.PHONY: ci-function ci-implementation
 ci:
+	$(MAKE) -j 2 ci-function ci-implementation
+
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
-	$(MAKE) synth
-	$(MAKE) layout-6_global_place
-	$(MAKE) equiv early check scan-flush reset-check latency-check checks-test layout-check-test mutant-trace mutant-trace-test clock-gating-report clock-gating-report-test LAYOUT_LAST=6_global_place
+
+ci-implementation:
+	$(MAKE) -j 1 synth
+	$(MAKE) -j 1 layout-6_global_place
+	$(MAKE) -j 1 equiv early check scan-flush reset-check latency-check checks-test layout-check-test mutant-trace mutant-trace-test clock-gating-report clock-gating-report-test LAYOUT_LAST=6_global_place
 
 # Sign-off from a clean checkout: every level to GDS, then the late kit by ECO, and the hand-off
 # views of both
