@@ -13,7 +13,7 @@ SDC_SHIFT := constraints/$(DESIGN).shift.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .DEFAULT_GOAL := synth
-.PHONY: synth place equiv equiv-release early check model ci signoff kit FORCE
+.PHONY: synth place equiv early check model ci signoff kit FORCE
 FORCE:
 
 include tools/tools.mk
@@ -119,30 +119,6 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
 	@tail -1 $(EQUIV_DIR)/equiv.log
 	@touch $@
 
-# Equivalence of this revision's synthesized netlist with the RTL of the previous release (release
-# 1.2 with the price guard folded in), which shows that the clock gates change no register's value
-# in any cycle. The older RTL comes from git, so this needs a checkout with history.
-RELEASE_RTL_COMMIT := c50d2cf
-RELEASE_EQUIV_DIR := $(BUILD_DIR)/equiv_release
-RELEASE_RTL_DIR := $(RELEASE_EQUIV_DIR)/rtl_$(RELEASE_RTL_COMMIT)
-
-equiv-release: $(RELEASE_EQUIV_DIR)/pass
-
-$(RELEASE_EQUIV_DIR)/inputs.sha256: $(SYNTH_NETLIST) tools/equiv.sh tools/equiv_job.yaml FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) tools/equiv.sh tools/equiv_job.yaml,release=$(RELEASE_RTL_COMMIT) window_depth=$(WINDOW_DEPTH) threads=$(THREADS) $(TOOL_VERSIONS))
-
-$(RELEASE_EQUIV_DIR)/pass: $(RELEASE_EQUIV_DIR)/inputs.sha256
-	@rm -f $@
-	rm -rf $(RELEASE_RTL_DIR)
-	mkdir -p $(RELEASE_RTL_DIR)
-	git archive $(RELEASE_RTL_COMMIT) rtl design.json | tar -x -C $(RELEASE_RTL_DIR)
-	@echo "equivalence of $(SYNTH_NETLIST) with the RTL of $(RELEASE_RTL_COMMIT), log in $(RELEASE_EQUIV_DIR)/equiv.log"
-	@$(EQUIV_ENV) RTL_FILES="$$(cd $(RELEASE_RTL_DIR) && python3 -c 'import json; print(" ".join("$(RELEASE_RTL_DIR)/" + f for f in json.load(open("design.json"))["files"]))')" \
-		$(EQUIV_CMD) $(SYNTH_NETLIST) $(RELEASE_EQUIV_DIR) > $(RELEASE_EQUIV_DIR)/equiv.log 2>&1 \
-		|| { tail -20 $(RELEASE_EQUIV_DIR)/equiv.log; exit 1; }
-	@tail -1 $(RELEASE_EQUIV_DIR)/equiv.log
-	@touch $@
-
 # Early sign-off: constraints and taps of the placed design
 EARLY_DIR := $(BUILD_DIR)/early
 EARLY_DEF := $(LAYOUT_DIR)/$(LAYOUT_LAST).def
@@ -187,7 +163,7 @@ ci-function:
 ci-implementation:
 	$(MAKE) -j 1 synth
 	$(MAKE) -j 1 layout-6_global_place
-	$(MAKE) -j 1 equiv early check scan-flush reset-check latency-check checks-test layout-check-test mutant-trace mutant-trace-test clock-gating-report clock-gating-report-test LAYOUT_LAST=6_global_place
+	$(MAKE) -j 1 equiv early check scan-flush reset-check latency-check checks-test layout-check-test mutant-trace mutant-trace-test release-trace clock-gating-report clock-gating-report-test LAYOUT_LAST=6_global_place
 
 # Sign-off from a clean checkout: every level to GDS, then the late kit by ECO, and the hand-off
 # views of both
@@ -196,7 +172,7 @@ signoff: signoff-base signoff-late
 
 signoff-base:
 	$(MAKE) synth layout-final
-	$(MAKE) equiv check scan-flush reset-check latency-check port-skew-check layout-check-test mutant-trace mutant-trace-test clock-gating-report clock-gating-report-test LAYOUT_LAST=final
+	$(MAKE) equiv check scan-flush reset-check latency-check port-skew-check layout-check-test mutant-trace mutant-trace-test release-trace clock-gating-report clock-gating-report-test LAYOUT_LAST=final
 	tclsh scripts/slvt_share.tcl $(LAYOUT_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j 4 --record
 

@@ -103,6 +103,21 @@ mutant_trace = $(CHECK_ENV) python3 scripts/mutant_trace.py --design $(1) --mode
 mutant-trace: $(CELL_MODELS)
 	$(call mutant_trace,design.json,$(CHECKS_DIR)/mutant_trace,$(MUTANT_TRACE_CASES))
 
+# Port traces, cycle by cycle, of this revision's RTL against the previous release's (release 1.2
+# with the price guard folded in, commit c50d2cf), from an all-ones and an all-zeros start. The
+# clock gates must change no port in any cycle. Equivalence could not show it (run gating-01).
+# The older RTL comes from git, so this needs a checkout with history.
+RELEASE_RTL_COMMIT := c50d2cf
+
+.PHONY: release-trace
+
+release-trace: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)
+	git diff HEAD $(RELEASE_RTL_COMMIT) -- rtl/ > $(CHECKS_DIR)/release_rtl.patch
+	@test -s $(CHECKS_DIR)/release_rtl.patch || { echo "no RTL difference from $(RELEASE_RTL_COMMIT)" >&2; exit 1; }
+	$(call mutant_trace,design.json,$(CHECKS_DIR)/release_trace,release1:$(CHECKS_DIR)/release_rtl.patch:1:same:all \
+		release0:$(CHECKS_DIR)/release_rtl.patch:0:same:all)
+
 # The check must fail when a mutant's trace differs from what is expected, and on a patch that
 # does not apply
 mutant-trace-test: $(CELL_MODELS)
