@@ -91,6 +91,7 @@ MUTANT_TRACE_CASES := mutant24:tests/mutants/mutant_24.patch:1:same:all \
 	mutant29:tests/mutants/mutant_29.patch:1:same:all \
 	mutant90:tests/mutants/mutant_90.patch:1:same:all \
 	mutant106:tests/mutants/mutant_106.patch:1:same:all \
+	mutant107:tests/mutants/mutant_107.patch:1:same:all \
 	mutant18-zero:tests/mutants/mutant_18.patch:0:differs:timer
 
 # Usage: $(call mutant_trace,DESIGN,WORK,CASES)
