@@ -4,9 +4,10 @@ Integration notes for llme_slice
 ``llme_slice`` is the last-look matcher of one currency pair, and the chip places sixteen of
 them. Each is a flat hard block on ASAP7 with seven SRAM macros inside, its signal pins on all
 four edges and its supply pins on M9. Signals inside the block use M1 to M7, and M8 and M9 carry
-its power grid. Its die is 227.88 by 153.36 um (34,948 um2), around a 3:2 core of 223.56 by
-149.04 um inside a 2.16 um margin. That outline comes from the floorplan rule on the netlist of
-run synth-02 and is held from then on, the late kit update included.
+its power grid. Its die is 225.45 by 151.74 um (34,210 um2), around a 3:2 core of 221.13 by
+147.42 um inside a 2.16 um margin. That outline comes from the floorplan rule on the gated
+netlist of run synth-03 (release 1.3) and is held from then on, the late kit update included.
+Releases 1.0 to 1.2 had a die of 227.88 by 153.36 um.
 
 What the block does at its ports and registers is in the interface specification (Interface of
 llme_slice). How it is built, and where each budget below comes from, is in the specification

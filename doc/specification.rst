@@ -1080,9 +1080,16 @@ The base is built on the installed kit as it ships, so synthesis may use every c
 but RVT logic, flops without a scan twin and latches (run synth-02). On that netlist the rule
 gives 11,898 um^2 of cells counted at their scan areas plus 5,473 um^2 of macros, 552 rows of
 4,140 sites at 52.1%: a core of 223.56 by 149.04 um (33,319 um^2) and a die of 227.88 by 153.36 um
-(34,948 um^2). The floorplan stage holds that outline from then on (``core_rows_sites`` in
-``flow/settings.tcl``). After placement, the tree and repair the design area is 18,591 um^2, 56%
+(34,948 um^2). The floorplan stage held that outline through release 1.2 (``core_rows_sites`` in
+``flow/settings.tcl``). After placement, the tree and repair the design area was 18,591 um^2, 56%
 of the core (run route-06).
+
+Release 1.3's clock gates took out most enable multiplexers, and the rule was applied again to
+the gated netlist (run synth-03): 11,499 um^2 of cells at their scan areas plus the same macros
+give 546 rows of 4,095 sites at 52.1%, a core of 221.13 by 147.42 um and a die of 225.45 by
+151.74 um (34,210 um^2). The floorplan stage holds this outline now. The south macro row with its
+channels still ends 57 um short of the east edge. The routed design area is 18,578 um^2
+(run route-07).
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -1399,9 +1406,9 @@ gates, script and sign-off in full, and ``make signoff`` on that commit rebuilds
 What these figures rest on
 --------------------------
 
-The outline, the utilization and the IR drop are measured on the routed base (run route-06, which
-the release run release-1.0 repeats exactly). The README's figures for both kits are those of
-release-1.0. The channel widths and the hold-buffer count are the
+The outline, the utilization and the IR drop are measured on the routed base (run route-07, which
+the release run release-1.3 repeats exactly). The README's figures for both kits are those of
+release-1.3. The channel widths and the hold-buffer count are the
 plan's estimates, from the LEF sizes and the pin counts, and the layout check holds the channels
 to them. The SRAM timing and power rest on the kit's typical-only abstract views, under the
 derate of the constraints, so every figure on a path into or out of a macro is an estimate.
