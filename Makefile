@@ -174,10 +174,10 @@ signoff-base:
 	$(MAKE) synth layout-final
 	$(MAKE) equiv check scan-flush reset-check latency-check port-skew-check layout-check-test mutant-trace mutant-trace-test release-trace clock-gating-report clock-gating-report-test LAYOUT_LAST=final
 	tclsh scripts/slvt_share.tcl $(LAYOUT_DIR)/final.v
-	signoff run $(SIGNOFF_CONFIG) -j 4 --record
+	signoff run $(SIGNOFF_CONFIG) -j 6 --record
 
 signoff-late: signoff-base
 	$(MAKE) eco eco-check VARIANT=late
 	$(MAKE) late-checks
-	signoff run $(SIGNOFF_CONFIG) -D variant=late -j 4 --record
+	signoff run $(SIGNOFF_CONFIG) -D variant=late -j 6 --record
 	$(MAKE) handoff handoff-check-test eco-check-test HANDOFF_VARIANTS="base late"
