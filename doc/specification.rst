@@ -918,6 +918,12 @@ synchronizers, so the tester controls the resets directly, and ``scan_en`` opens
 gate. ASAP7's SDFH flops have only a QN output, so a chain may invert between flops, and the
 stitching records where. At 100 MHz a chain of 1,000 flops shifts in 10 us.
 
+Synthesis may build a bypass multiplexer with its consensus term. In the gated netlist of
+release 1.3 the core reset's bypass is one AOI222 whose third term is ``rst_n`` and the second
+stage together. With ``test_mode`` at 0 that term can never change the reset, but it is a
+structural path from the pin to every register that the core reset reaches, so the sign-off's
+crossing list names it with that reason.
+
 Timing budgets
 --------------
 
