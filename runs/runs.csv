@@ -22,3 +22,6 @@ release-1.1,2026-12-23,58f6f57,base and eco1 from a clean checkout,46.3,0.0,3.5,
 mutants-wheel-01,2026-12-23,70a229c,mutant diagnosis,,,,,,,"signoff 1.6d --only mutants: base 25 of 30 (bar 26) and 15 of 20, eco1 the same; proof setting mutant 3 aside needs 80 s CPU against a fixed 34 s; mutants 3, 18 and 92 give port traces identical to the RTL in every bench run (make mutant-trace); 18 from a zero start fails run timer at cycle 1273"
 release-1.2,2026-12-24,70a229c,base late and eco1 from a clean checkout,46.3,0.0,3.5,0,0,18710,"make signoff under signoff 1.6d: SIGNOFF OPEN llme_slice-base, 27 passed, open mutants all 25 of 30 (tool: row), every figure equal to release-1.0; late rebuilt with the same figures, own checks pass, whole sign-off stopped at its start; eco1 steps by hand: SIGNOFF OPEN llme_slice-eco1, 28 passed, same open item; mutant traces pass on both RTL copies; hand-off views of all three pass"
 power-01,2026-12-24,70a229c,power breakdown of the release 1.2 base database,,,,,,18710,"no new run: release-1.2 sign-off power table joined with the routed netlist; 53.77 mW = clock 4.49 + flops 11.35 + logic 3.60 + macros 34.32 (14.00 fixed, 20.32 Liberty, 19.35 of it clock-pin energy on every edge whatever the access rate); 9210 clk flops ungated at 0.95 uW plus 0.385 uW of tree each, 6799 gated at 0.30 uW; gating about 5300 flops saves 5.3 to 6.3 mW, 5.8 mW in the middle, against 5.47 mW needed for 48.3 mW"
+synth-03,2026-12-24,b6df53f,synthesis and floorplan of the gated RTL,-297,,,,,,"82739 cells (release 1.2 88363), 16078 registers, 352 clock gates, 74.8% of clk flops gated; estimate before repair; floorplan rule 546 rows of 4095 sites at 52.06%, die 225.45 x 151.74 um (34210 um2); south macro row ends 57 um short of the east edge"
+gating-01,2026-12-24,b6df53f,equivalence of the gated RTL with release 1.2's,,,,,,,"bench 11 of 11 and coverage 99.75%/99.60% on the gated RTL; port traces against c50d2cf identical in every cycle of all 11 runs from all-ones and all-zeros starts, per unit and together; equivalence tool: not equivalent on the 7 macro clock pins with 8612 registers unpaired, inconclusive with the SRAM gates in the reference, stopped after 25 min with the reset named"
+route-07,2026-12-24,d6b841b,routed gated base on the new outline,75.9,0.0,6.0,2,0,18578,"ours: placed +59.6 ps with ideal clocks, routed SS +75.9/+12.6 ps, FF +187.2/+6.0 ps; macro clock gates sized ICGx5; deadline gate enables +161.3 ps at SS routed; --only power: 35.78 mW (release 1.2 53.77), flop gates about 4.9 mW and SRAM gates 12.9 mW of the saving"
