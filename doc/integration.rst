@@ -276,8 +276,9 @@ of them failing on the broken copies in ``tests/cases/handoff/``.
   the view's tables gives.
 
 The table comes from run release-1.0, on which ``make signoff`` built and checked the views of
-both kits. Run release-1.2 built them again and passed every check, with each timing view within
-0.6 ps of flat timing.
+both kits. Runs release-1.2 and release-1.3 built them again and passed every check. In
+release-1.3 each timing view was within 0.67 ps of flat timing at every corner on both kits, and
+the LEF has the new outline of 225.45 by 151.74 um.
 
 ========  ======  ============================  ==================  ===============================
 kit       corner  port figures within 2 ps      largest difference  at

@@ -76,7 +76,23 @@ reports give setup +62.8 ps and hold +3.5 ps. The own checks passed: layout chec
 share 11.69%. The late ``final.def`` equals the one that the same steps made before the release
 run (MD5 9b47d861...).
 
-LATE_SIGNOFF_BLOCK
+The late whole sign-off gave::
+
+   PASS  frozen       5 of 5 items passed, 810 s
+   PASS  power        4 of 4 items passed, 1777 s
+   OPEN  mutants      1 of 2 items passed, 4254 s
+   PASS  clocks       16 of 16 items passed, 4494 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF OPEN llme_slice-late (not signed off): 28 passed; open: mutants; not applicable:
+   antenna, rebuilt, levels, faults, record
+
+Its hold slack at FF is +2.7 ps (release 1.2: +3.2 ps), setup +81.3 ps, power 36.42 mW. Its
+standard-cell area, 13,198 um2, is 0.6% over release 1.2's late 13,125 um2 because of the 727
+hold buffers, so the area target is met on base only. The command's total change share,
+banned cells included, is 27.1%, recorded without a bound. ``make handoff handoff-check-test
+eco-check-test`` then built the views of both variants and passed every check: each Liberty view
+within 0.67 ps of flat timing at every corner, and every broken case failed as it must. The
+whole ``make signoff`` ended with exit 0 at about 08:33.
 
 Figures
 -------
@@ -84,24 +100,24 @@ Figures
 ==================================  ====================  ====================  ===================
 figure                              release 1.2 (base)    base                  late
 ==================================  ====================  ====================  ===================
-setup slack at SS (sign-off)        +88.4 ps              +94.2 ps              LATE_SETUP
-hold slack at FF (sign-off)         +8.9 ps               +6.7 ps               LATE_HOLD
-power on the workload at SS         53.77 mW              35.78 mW              LATE_POWER
-  clock network                     4.49                  3.80                  LATE_PCLK
-  sequential                        11.35                 7.08                  LATE_PSEQ
-  combinational                     3.60                  3.45                  LATE_PCOMB
-  macros (14.00 fixed)              34.32                 21.44                 LATE_PMAC
-power goal                          none                  48.3 mW, met          48.8 mW, LATE_GOAL
-port-register skew at SS            13.6 ps               22.8 ps               LATE_SKEW
-clock slew at TT                    24.3 ps               24.9 ps               LATE_SLEW
-IR drop VDD / VSS                   1.04 / 0.98%          0.73 / 0.69%          LATE_IR
+setup slack at SS (sign-off)        +88.4 ps              +94.2 ps              +81.3 ps
+hold slack at FF (sign-off)         +8.9 ps               +6.7 ps               +2.7 ps
+power on the workload at SS         53.77 mW              35.78 mW              36.42 mW
+  clock network                     4.49                  3.80                  3.86
+  sequential                        11.35                 7.08                  7.10
+  combinational                     3.60                  3.45                  4.01
+  macros (14.00 fixed)              34.32                 21.44                 21.44
+power goal                          none                  48.3 mW, met          48.8 mW, met
+port-register skew at SS            13.6 ps               22.8 ps               24.1 ps
+clock slew at TT                    24.3 ps               24.9 ps               25.3 ps
+IR drop VDD / VSS                   1.04 / 0.98%          0.73 / 0.69%          0.73 / 0.69%
 die area                            34,948 um2            34,210 um2            34,210 um2
-standard cells (sign-off)           103,926               103,567               LATE_CELLS
-standard-cell area                  13,007 um2            12,995 um2            LATE_AREA
+standard cells (sign-off)           103,926               103,567               104,629
+standard-cell area                  13,007 um2            12,995 um2            13,198 um2
 SLVT share (ours)                   9.18%                 11.77%                11.69%
 clock gates, gated clk flops        7, 42.5%              352, 74.8%            352, 74.8%
-coverage, lines and branches        99.75%, 99.61%        99.75%, 99.59%        LATE_COV
-mutants, all and control            25 of 30, 15 of 20    25 of 30, 15 of 20    LATE_MUT
+coverage, lines and branches        99.75%, 99.61%        99.75%, 99.59%        99.75%, 99.59%
+mutants, all and control            25 of 30, 15 of 20    25 of 30, 15 of 20    25 of 30, 15 of 20
 ==================================  ====================  ====================  ===================
 
 The late release 1.2 column is not repeated here: its setup was +61.3 ps, hold +3.2 ps and power

@@ -25,3 +25,4 @@ power-01,2026-12-24,70a229c,power breakdown of the release 1.2 base database,,,,
 synth-03,2026-12-24,b6df53f,synthesis and floorplan of the gated RTL,-297,,,,,,"82739 cells (release 1.2 88363), 16078 registers, 352 clock gates, 74.8% of clk flops gated; estimate before repair; floorplan rule 546 rows of 4095 sites at 52.06%, die 225.45 x 151.74 um (34210 um2); south macro row ends 57 um short of the east edge"
 gating-01,2026-12-24,b6df53f,equivalence of the gated RTL with release 1.2's,,,,,,,"bench 11 of 11 and coverage 99.75%/99.60% on the gated RTL; port traces against c50d2cf identical in every cycle of all 11 runs from all-ones and all-zeros starts, per unit and together; equivalence tool: not equivalent on the 7 macro clock pins with 8612 registers unpaired, inconclusive with the SRAM gates in the reference, stopped after 25 min with the reset named"
 route-07,2026-12-24,d6b841b,routed gated base on the new outline,75.9,0.0,6.0,2,0,18578,"ours: placed +59.6 ps with ideal clocks, routed SS +75.9/+12.6 ps, FF +187.2/+6.0 ps; macro clock gates sized ICGx5; deadline gate enables +161.3 ps at SS routed; --only power: 35.78 mW (release 1.2 53.77), flop gates about 4.9 mW and SRAM gates 12.9 mW of the saving"
+release-1.3,2026-12-24,ad0346e,base and late from a clean checkout,94.2,0.0,6.7,2,0,18578,"make signoff: SIGNOFF OPEN llme_slice-base 27 passed and llme_slice-late 28 passed, open only mutants all 25 of 30 (tool: row); power 35.78 mW base and 36.42 mW late (goals 48.3 and 48.8, release 1.2 53.77 and 54.28); late setup +81.3 hold +2.7 ps; ECO 0.909% changed, 0 banned; own checks and hand-off views pass; first attempt on 6385146 stopped at the crossing check (rst_n consensus term, now listed)"
