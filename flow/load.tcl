@@ -36,6 +36,15 @@ if {$stage_input eq ""} {
   read_db $layout_dir/$stage_input.odb
 }
 
+# The reset synchronizers' bypass cells stay as the RTL builds them
+if {$stage_input ne ""} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *.u_bypass_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 proc write_stage {name {with_def 0}} {
   global layout_dir
   write_db $layout_dir/$name.odb

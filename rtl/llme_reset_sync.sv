@@ -20,7 +20,24 @@ module llme_reset_sync (
     end
   end
 
-  // Test mode hands the reset pin straight to the core so the tester controls it.
-  assign rst_n_out = test_mode ? rst_n_in : second_stage;
+  // Test mode hands the reset pin straight to the core so the tester controls it:
+  // rst_n_out = test_mode ? rst_n_in : second_stage. The select is built from kit cells, as the
+  // clock gate is, so that synthesis cannot rebuild it with a term in which rst_n_in reaches the
+  // output while test_mode is 0. The kit has no 2:1 multiplexer; an AO22 and an inverter serve,
+  // and the layout keeps both cells as they are (dont_touch).
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_L u_bypass_inv (
+    .A(test_mode),
+    .Y(functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass_select (
+    .A1(test_mode),
+    .A2(rst_n_in),
+    .B1(functional_mode),
+    .B2(second_stage),
+    .Y(rst_n_out)
+  );
 
 endmodule

@@ -114,25 +114,6 @@ to = ["u_apb_reset.first_stage", "u_apb_reset.second_stage"]
 reason = "the APB reset pin, released through its reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["presetn"]
-reason = "the pclk flops reset synchronously from the APB reset synchronizer, whose output falls asynchronously with presetn and rises on a pclk edge; a flop that samples the falling edge late is cleared on the next edge, which the minimum reset length of 4 pclk cycles covers"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["rst_n"]
-to = ["u_quote_ingress.port_ready", "u_response_ingress.port_ready", "u_taker_ingress.port_ready"]
-reason = "port_ready records the ready that the port showed, and the ready falls asynchronously with rst_n through the port gate; the record is used only with the core reset, which is asserted at the same moment, so a late sample takes no transfer"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["rst_n"]
-reason = "the core reset's test-mode bypass in u_core_reset is built by synthesis as one AOI222 that also holds the consensus term of rst_n and the second stage (cell _084238_ of the gated netlist); with test_mode held at 0 that term is covered by the second-stage term, so rst_n never changes the core reset except through the synchronizer's clear. With the term's arc disabled, rst_n reaches only the synchronizers, the port_ready registers and the gated output ports (run release-1.3)"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.request_toggle", "u_apb_regs.apb_settling", "u_apb_regs.acknowledge_toggle", "u_apb_regs.park_hold"]
 reason = "the APB handshake toggles and the park flags, each through a two-stage synchronizer"
