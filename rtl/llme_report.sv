@@ -237,7 +237,20 @@ module llme_report
   end
 
   // Checks
-  buffer_bound: assert property (@(posedge clk) disable iff (rst)
+  // The counts keep their start values until the first reset and may be past the bound, so the
+  // check waits for a clock edge in reset. The flag is cleared by its own process rather than left
+  // to the start state, because an all-ones start would otherwise arm it before any reset.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    @(posedge clk iff rst);
+    reset_seen = 1'b1;
+  end
+
+  buffer_bound: assert property (@(posedge clk) disable iff (rst || !reset_seen)
                                  !(pushing && (waiting_count - 3'(take)) > 3'(REPORT_BUFFER)));
+`endif
 
 endmodule

@@ -130,6 +130,37 @@ mutant-trace-test: $(CELL_MODELS)
 	@grep -q "does not apply" $(CHECKS_DIR)/mutant_trace_test.log
 	@echo "mutant trace: both broken cases fail as they must"
 
+# The report unit's buffer bound check on its own: quiet before the first reset and in legal
+# traffic, and exactly one failure on an overflow after reset. Each case in
+# tests/cases/report_bound breaks a copy of the RTL and names the line that must be printed.
+REPORT_BOUND_CASES := $(wildcard tests/cases/report_bound/*.sh)
+
+# Usage: $(call report_bound,DESIGN FILES,WORK)
+report_bound = $(CHECK_ENV) python3 tests/reset/report_bound.py --design $(1) --models $(MACRO_MODELS) \
+	--model-list $(CELL_MODELS) --bench tests/reset/llme_report_bound_tb.sv --work $(2) \
+	--simulator tools/reset_check.sh --timeout $(CHECK_TIMEOUT)
+
+.PHONY: report-bound-test
+
+report-bound-test: $(CELL_MODELS)
+	$(call report_bound,$(RTL_FILES),$(CHECKS_DIR)/report_bound)
+	@test -n "$(REPORT_BOUND_CASES)" || { echo "no cases in tests/cases/report_bound" >&2; exit 1; }
+	@for case in $(REPORT_BOUND_CASES); do \
+		scratch=$(CHECKS_DIR)/report_bound_cases/$$(basename $$case .sh); \
+		rm -rf $$scratch; \
+		mkdir -p $$scratch/rtl; \
+		cp $(RTL_FILES) $$scratch/rtl/; \
+		sh $$case $$scratch || { echo "$$case: the RTL copy could not be broken"; exit 1; }; \
+		message=; \
+		. $$scratch/expect; \
+		$(call report_bound,$(addprefix $$scratch/,$(RTL_FILES)),$$scratch/run) > $$scratch/check.log 2>&1; \
+		status=$$?; \
+		if [ $$status -ne 1 ] || [ -z "$$message" ] || ! grep -q "FAIL: $$message" $$scratch/check.log; then \
+			echo "$$case: the bound test did not fail with '$$message' (exit $$status)"; exit 1; \
+		fi; \
+		echo "$$case: fails as it should ($$message)"; \
+	done
+
 # Port registers' clock arrival in the routed reports at both corners
 SKEW_REPORTS := $(LAYOUT_DIR)/reports/12_reports_SS.rpt $(LAYOUT_DIR)/reports/12_reports_FF.rpt
 
