@@ -35,7 +35,22 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
-synthesize -stages $out/stages
+# The reset synchronizers' test-mode bypass is built from kit cells in the RTL (an inverter and an
+# AO22). Keep them as they are, although the functional constraints hold test_mode at 0, so that
+# synthesis cannot fold them into a cell with a term from the raw reset.
+# Each of the three synchronizers has one of each.
+set bypass_selects [get_cells -hierarchical -filter "ref_name =~ AO22x1*"]
+set bypass_inverters [get_cells -hierarchical -filter "ref_name =~ INVx1*"]
+if {[llength $bypass_selects] != 3 || [llength $bypass_inverters] != 3} {
+  error "reset bypass: [llength $bypass_selects] AO22 and [llength $bypass_inverters] inverters found before synthesis, 3 of each expected"
+}
+set_dont_touch [concat $bypass_selects $bypass_inverters]
+
+# Effort high. At the default effort one path out of reach relaxes the whole clock (FLOW-042),
+# and the netlist then shifts with small changes of the RTL: the reset bypass's six kit cells
+# cost 2,606 cells and 136 um2 that way (85,345 against 82,739). At effort high the same RTL
+# gives 83,093 cells in about three times the run time.
+synthesize -effort high -stages $out/stages
 
 # Reports
 report_results > $out/results.txt
