@@ -95,7 +95,8 @@ include flow/handoff.mk
 
 place: layout
 
-# The stage that equivalence and the early sign-off read; CI stops at global placement.
+# The stage that equivalence and the early sign-off read. CI runs them at global placement, and
+# the spare report after detailed placement, once the spares are legal.
 LAYOUT_LAST ?= 7_detail_place
 
 # Equivalence
@@ -162,8 +163,9 @@ ci-function:
 
 ci-implementation:
 	$(MAKE) -j 1 synth
-	$(MAKE) -j 1 layout-6_global_place
-	$(MAKE) -j 1 equiv early check scan-flush reset-check latency-check checks-test layout-check-test mutant-trace mutant-trace-test release-trace clock-gating-report clock-gating-report-test LAYOUT_LAST=6_global_place
+	$(MAKE) -j 1 layout-7_detail_place
+	$(MAKE) -j 1 equiv early check scan-flush reset-check latency-check checks-test layout-check-test mutant-trace mutant-trace-test release-trace report-bound-test clock-gating-report clock-gating-report-test spare-report-test LAYOUT_LAST=6_global_place
+	$(MAKE) -j 1 spare-report LAYOUT_LAST=7_detail_place
 
 # Sign-off from a clean checkout: every level to GDS, then the late kit by ECO, and the hand-off
 # views of both
@@ -172,7 +174,7 @@ signoff: signoff-base signoff-late
 
 signoff-base:
 	$(MAKE) synth layout-final
-	$(MAKE) equiv check scan-flush reset-check latency-check port-skew-check layout-check-test mutant-trace mutant-trace-test release-trace clock-gating-report clock-gating-report-test LAYOUT_LAST=final
+	$(MAKE) equiv check scan-flush reset-check latency-check port-skew-check layout-check-test mutant-trace mutant-trace-test release-trace report-bound-test clock-gating-report clock-gating-report-test spare-report spare-report-test LAYOUT_LAST=final
 	tclsh scripts/slvt_share.tcl $(LAYOUT_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j 6 --record
 

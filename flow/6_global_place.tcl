@@ -10,6 +10,15 @@ set_routing_layers -signal [join $routing_layers -]
 
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
+# Spare clusters, on the placed cells' query
+source [file join [file dirname [info script]] spares.tcl]
+spare_dump $layout_dir/6_spares.dump
+set spare_plan $layout_dir/reports/6_spare_plan.txt
+puts [exec python3 [file join [file dirname [info script]] spare_plan.py] $layout_dir/6_spares.dump \
+  --out $spare_plan --grid {*}$spare_grid --units {*}$spare_units --width $spare_cluster_width \
+  --near $spare_near_aim --second $spare_second_aim]
+spare_create $spare_plan
+
 # Scan flops by clock
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -113,6 +122,21 @@ while {[llength $left] > 0} {
 }
 lappend chains $order
 
+# A spare flop never ends a chain, so that a fix that uses it cannot leave a chain's last stage
+# without a path to its port.
+proc spare_off_end {flops} {
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    if {![is_spare [lindex $flops $index]]} break
+  }
+  if {$index < 0 || $index == [llength $flops] - 1} {
+    return $flops
+  }
+  set last [lindex $flops $index]
+  set flops [lreplace $flops $index $index]
+  lappend flops $last
+}
+set chains [lmap chain $chains {spare_off_end $chain}]
+
 # Stitch
 # Each chain runs scan_in[i], SI to QN through its flops, and a buffer onto scan_out[i].
 set buffer_master [$db findMaster $hold_buffer_master]
@@ -180,7 +204,8 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   lassign [pin_location "$scan_out_port\[$chain\]"] px py
   $buffer setLocation $px $py
   $buffer setPlacementStatus PLACED
-  puts [format "scan: chain %2d holds %5d flops, and %s" $chain [llength $flops] \
+  set spares [llength [lmap flop $flops {expr {[is_spare $flop] ? 1 : [continue]}}]]
+  puts [format "scan: chain %2d holds %5d flops (%d spare), and %s" $chain [llength $flops] $spares \
     [expr {[llength $flops] % 2 ? "inverts" : "does not invert"}]]
 }
 global_connect
@@ -188,7 +213,18 @@ global_connect
 # Repair
 # Every port that switches gets a buffer of its own, which sign-off asks for. Ports held by case
 # analysis (test_mode) are left out.
+# The reset pins feed the bypass cells, whose dont_touch keeps buffer_ports off the pins, so it
+# is lifted for this one command.
+set bypass_cells [lmap inst [$block getInsts] {
+  expr {[string match *.u_bypass_* [$inst getName]] ? $inst : [continue]}
+}]
+foreach inst $bypass_cells {
+  $inst setDoNotTouch 0
+}
 buffer_ports
+foreach inst $bypass_cells {
+  $inst setDoNotTouch 1
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

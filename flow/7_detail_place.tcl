@@ -3,6 +3,7 @@
 set stage_input 6_global_place
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_gating.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 read_sdc $::env(SDC_FUNC)
 source $kit_dir/setRC.tcl
@@ -10,6 +11,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal [join $routing_layers -]
 
 detailed_placement
+spare_fix
 improve_placement
 check_placement -verbose
 

@@ -4,6 +4,7 @@ set stage_input 7_detail_place
 set stage_corners {SS FF}
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_gating.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 read_sdc $::env(SDC_FUNC)
 source $kit_dir/setRC.tcl
@@ -41,6 +42,14 @@ foreach inst [$block getInsts] {
 puts "clock tree: [llength $macro_clocks] macro clock pins taken off the tree"
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+
+# Spare flops keep their size and place from here on, like the spare gates. The tree builder
+# stops on a dont_touch sink, so they get it only now.
+foreach inst [$block getInsts] {
+  if {[is_spare $inst]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # Buffers of the tree under a net that drive flops directly. Clock gates are left out, because
 # the tree reaches them well ahead of the flops.

@@ -189,6 +189,48 @@ proc report_sink_latency {title sinks} {
           [lindex $latencies 0] [lindex $latencies end]]
 }
 
+# Spare cells
+# Every spare must leave the ECO as the base layout placed and tied it, so that a later metal-only
+# fix finds it there. FIRM keeps placement off it, and dont_touch keeps sizing, buffering and
+# removal off it and off its cluster's tie nets.
+proc spare_state {inst} {
+  set ties {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [regexp {^spare_[0-9]+_tie_(hi|lo)$} [$net getName]]} {
+      lappend ties [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] $ties]
+}
+
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    error "eco: spare [$inst getName] is [$inst getPlacementStatus] in the base layout, not FIRM"
+  }
+  if {[banned [[$inst getMaster] getName]]} {
+    error "eco: spare [$inst getName] is of the banned [[$inst getMaster] getName]"
+  }
+  dict set spares [$inst getName] [spare_state $inst]
+}
+set spare_tie_nets [get_nets -quiet {spare_*_tie_hi spare_*_tie_lo}]
+if {[dict size $spares] > 0} {
+  set_dont_touch [get_cells [dict keys $spares]]
+}
+if {[llength $spare_tie_nets] > 0} {
+  set_dont_touch $spare_tie_nets
+}
+note "\nSpare cells: [dict size $spares] and [llength $spare_tie_nets] tie nets, all dont_touch"
+
+# The reset synchronizers' bypass cells stay as the RTL builds them
+set bypass_cells [get_cells -quiet *.u_bypass_*]
+if {[llength $bypass_cells] != 6} {
+  error "eco: [llength $bypass_cells] reset bypass cells in the base layout, 6 expected"
+}
+set_dont_touch $bypass_cells
+
 # Banned instances and those in the clock network
 set banned_insts {}
 foreach inst [$block getInsts] {
@@ -815,6 +857,20 @@ note "\n$touched cells new or resized: $swap_count swapped, $rebuilt_cells in re
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
+
+# Spares against the base layout
+set spares_changed {}
+dict for {name state} $spares {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [spare_state $inst] ne $state} {
+    lappend spares_changed $name
+  }
+}
+note "[llength $spares_changed] of [dict size $spares] spare cells changed"
+if {[llength $spares_changed] > 0} {
+  write_db $layout_dir/eco_failed.odb
+  error "eco: spares changed by the ECO: [lrange $spares_changed 0 9]"
+}
 
 # Timing after the ECO
 extract_late eco_final

@@ -17,9 +17,9 @@ $(LAYOUT_DIR)/2_macros.odb: flow/2_macros.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/1_f
 $(LAYOUT_DIR)/3_pins.odb: flow/3_pins.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_macros.odb
 $(LAYOUT_DIR)/4_grid.odb: flow/4_grid.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_pins.odb
 $(LAYOUT_DIR)/5_scan_swap.odb: flow/5_scan_swap.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/4_grid.odb
-$(LAYOUT_DIR)/6_global_place.odb: flow/6_global_place.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/5_scan_swap.odb $(SDC_FUNC)
-$(LAYOUT_DIR)/7_detail_place.odb: flow/7_detail_place.tcl flow/clock_gating.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_global_place.odb $(SDC_FUNC)
-$(LAYOUT_DIR)/8_clock_tree.odb: flow/8_clock_tree.tcl flow/clock_gating.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_detail_place.odb $(SDC_FUNC)
+$(LAYOUT_DIR)/6_global_place.odb: flow/6_global_place.tcl flow/spares.tcl flow/spare_plan.py $(LAYOUT_COMMON) $(LAYOUT_DIR)/5_scan_swap.odb $(SDC_FUNC)
+$(LAYOUT_DIR)/7_detail_place.odb: flow/7_detail_place.tcl flow/clock_gating.tcl flow/spares.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_global_place.odb $(SDC_FUNC)
+$(LAYOUT_DIR)/8_clock_tree.odb: flow/8_clock_tree.tcl flow/clock_gating.tcl flow/spares.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_detail_place.odb $(SDC_FUNC)
 $(LAYOUT_DIR)/9_global_route.odb: flow/9_global_route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/8_clock_tree.odb $(SDC_FUNC)
 $(LAYOUT_DIR)/10_detail_route.odb: flow/10_detail_route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/9_global_route.odb $(SDC_FUNC)
 
@@ -34,7 +34,7 @@ $(addprefix layout-,$(LAYOUT_STAGES)): layout-%: $(LAYOUT_DIR)/%.odb
 LAYOUT_FINAL := $(addprefix $(LAYOUT_DIR)/final.,odb def v)
 
 layout-final: $(LAYOUT_DIR)/final.gds layout-reports $(LAYOUT_DIR)/final.png $(LAYOUT_DIR)/congestion.png \
-	$(LAYOUT_DIR)/overview.png
+	$(LAYOUT_DIR)/overview.png $(LAYOUT_DIR)/spares.png
 
 $(LAYOUT_FINAL) &: flow/11_finish.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/10_detail_route.odb
 	$(LAYOUT_ENV) $(PNR) -exit flow/11_finish.tcl > $(LAYOUT_DIR)/logs/11_finish.log 2>&1 \
@@ -89,6 +89,10 @@ $(LAYOUT_DIR)/7_detail_place.png: scripts/layout_picture.tcl flow/png_palette.py
 
 $(LAYOUT_DIR)/final.png: scripts/layout_picture.tcl flow/png_palette.py $(LAYOUT_DIR)/final.def
 	$(call layout_picture,$(LAYOUT_DIR)/final.def,routed)
+
+# Spare clusters by number on the placed layout
+$(LAYOUT_DIR)/spares.png: scripts/layout_picture.tcl flow/png_palette.py $(LAYOUT_DIR)/7_detail_place.odb
+	$(call layout_picture,$(LAYOUT_DIR)/7_detail_place.def,spares)
 
 $(LAYOUT_DIR)/congestion.png: scripts/layout_picture.tcl flow/png_palette.py flow/settings.tcl \
 		$(LAYOUT_DIR)/9_global_route.odb

@@ -149,6 +149,26 @@ set core_chain_count 15
 set place_density 0.62
 set place_seed 1
 
+# Spare cells
+# One cluster holds this mix, all of the R flavour and none on the late update's ban list. The
+# grid pitch keeps every point of the core within 25 um of a grid cluster (7 by 5 over the core),
+# and the density clusters go where each unit's placed cells meet the most logic. Fill clusters
+# are added until the distances below hold with 2 to 3 um to spare for legalisation.
+set spare_mix {
+  INVx2_ASAP7_75t_R:2 BUFx2_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2
+  AND2x2_ASAP7_75t_R:1 OR2x2_ASAP7_75t_R:1 XOR2x1_ASAP7_75t_R:1 XNOR2x1_ASAP7_75t_R:1
+  AOI22x1_ASAP7_75t_R:2 OAI22x1_ASAP7_75t_R:2 AOI21x1_ASAP7_75t_R:1 OAI21x1_ASAP7_75t_R:1
+  AO22x1_ASAP7_75t_R:1 SDFHx1_ASAP7_75t_R:2 TIEHIx1_ASAP7_75t_R:1 TIELOx1_ASAP7_75t_R:1
+}
+set spare_cluster_width 2.2
+set spare_grid {7 5}
+set spare_units {
+  u_match:3 u_arbiter:2 u_window_bid:2 u_window_ask:2 u_report:2 u_apb_regs:2:pclk
+  u_taker_ingress:2 u_quote_ingress:1 u_timer:2 u_pending:1 u_context:1
+}
+set spare_near_aim 23
+set spare_second_aim 37
+
 # Repair
 # Setup slack kept in hand at placement, in ps, for the tree and the late kit's wires
 set setup_margin 30

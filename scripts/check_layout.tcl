@@ -111,6 +111,28 @@ if {$stage eq "floorplan"} {
   }
 }
 
+# Placed utilization, with and without the spare cells, reported only
+if {$stage ne "floorplan"} {
+  set cell_area 0.0
+  set spare_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE" && ![string match FILLER* [$master getName]]} {
+      set cell_area [expr {$cell_area + $area}]
+      if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+      }
+    }
+  }
+  set free_area [expr {$core_width * $core_height - $macro_area}]
+  puts [format "placed utilization: %.2f%% of the core outside the macros with the spares, %.2f%% without (%.1f um2 of spares)" \
+    [expr {100 * $cell_area / $free_area}] [expr {100 * ($cell_area - $spare_area) / $free_area}] $spare_area]
+}
+
 # Macros: side, orientation and the channel in front of the pin edge
 set reach [expr {2 * $macro_halo + 0.01}]
 set macros {}
@@ -489,6 +511,9 @@ if {$stage eq "placed"} {
     }
     if {[llength $flops] > 0 && [is_synchronizer [[lindex $flops end] getName]]} {
       fail "chain $chain ends on a synchronizer"
+    }
+    if {[llength $flops] > 0 && [string match spare_* [[lindex $flops end] getName]]} {
+      fail "chain $chain ends on the spare flop [[lindex $flops end] getName]"
     }
     if {$chain < $core_chain_count} {
       lappend core_sizes [llength $flops]

@@ -9,6 +9,8 @@ from pathlib import Path
 
 CHANGED_SHARE_LIMIT = 0.08
 REBUILT_NAME = re.compile(r"^(.+)_eco[0-9]+$")
+SPARE_NAME = re.compile(r"^spare_[0-9]+_[0-9]+$")
+SPARE_TIE_NET = re.compile(r"^spare_[0-9]+_tie_(hi|lo)$")
 STATEMENT_SECTIONS = ("COMPONENTS", "PINS")
 
 
@@ -33,7 +35,7 @@ def master_classes(lefs):
 
 
 class Layout:
-    """What a DEF says of its outline, rows, pins and placed instances."""
+    """What a DEF says of its outline, rows, pins, placed instances and the nets on spare cells' pins."""
 
     def __init__(self, path):
         self.path = Path(path)
@@ -42,6 +44,10 @@ class Layout:
         self.rows = []
         self.pins = {}
         self.instances = {}
+        self.spare_pins = {}
+        self.nets_read = False
+        self._net_head = None
+        self._net_wiring = False
         self._read()
 
     def _read(self):
@@ -49,12 +55,19 @@ class Layout:
         statement = []
         with open(self.path) as stream:
             for line in stream:
+                if section == "NETS":
+                    if self._net_line(line):
+                        section = None
+                    continue
                 words = line.split()
                 if not words:
                     continue
                 if section is None:
                     if words[0] in STATEMENT_SECTIONS:
                         section = words[0]
+                    elif words[0] == "NETS":
+                        section = "NETS"
+                        self.nets_read = True
                     elif words[0] == "UNITS":
                         self.units = int(words[3])
                     elif words[0] == "DIEAREA":
@@ -71,6 +84,52 @@ class Layout:
                     statement = []
         if self.units is None or self.die is None or not self.instances:
             raise DefError(f"{self.path} has no units, die area or components")
+        if section is not None:
+            raise DefError(f"{self.path} ends inside {section}")
+        if not self.nets_read and any(SPARE_NAME.match(name) for name in self.instances):
+            raise DefError(f"{self.path} has spare cells but no NETS section")
+
+    # Nets
+    # Only the name and connections of a net are read, and only spare cells' pins are kept. The
+    # wiring after the first '+' is passed over to the ';' that ends the statement.
+    def _net_line(self, line):
+        if self._net_wiring:
+            if line.rstrip().endswith(";"):
+                self._net_wiring = False
+            return False
+        words = line.split()
+        if not words:
+            return False
+        if self._net_head is None:
+            if words == ["END", "NETS"]:
+                return True
+            if words[0] != "-" or len(words) < 2:
+                raise DefError(f"{self.path}: cannot read '{' '.join(words[:6])}' in NETS")
+            self._net_head = []
+        for word in words:
+            if word in ("+", ";"):
+                self._net(self._net_head)
+                self._net_head = None
+                self._net_wiring = words[-1] != ";"
+                return False
+            self._net_head.append(word)
+        return False
+
+    def _net(self, words):
+        name = words[1].replace("\\", "")
+        connections = words[2:]
+        if len(connections) % 4 != 0:
+            raise DefError(f"{self.path}: cannot read the connections of net {name}")
+        for index in range(0, len(connections), 4):
+            opening, instance, pin, closing = connections[index:index + 4]
+            if opening != "(" or closing != ")" or "(" in (instance, pin) or ")" in (instance, pin):
+                raise DefError(f"{self.path}: cannot read '{' '.join(connections[index:index + 4])}' "
+                               f"in net {name}")
+            instance = instance.replace("\\", "")
+            if SPARE_NAME.match(instance):
+                if (instance, pin) in self.spare_pins:
+                    raise DefError(f"{self.path}: pin {pin} of {instance} is on two nets")
+                self.spare_pins[(instance, pin)] = name
 
     def _statement(self, section, words):
         if words[0] != "-":
@@ -106,6 +165,40 @@ def position(place, units):
 
 def describe(instance, units):
     return "absent" if instance is None else f"{instance[0]} at {position(instance[1], units)}"
+
+
+def place_words(place):
+    words = place.split()
+    return words[1:3], words[3:4]
+
+
+def spare_changes(base, late):
+    """{spare: what the ECO changed of it} for every spare cell of the base layout that it touched."""
+    tied = {}
+    for (instance, pin), net in sorted(base.spare_pins.items()):
+        if SPARE_TIE_NET.match(net):
+            tied.setdefault(instance, []).append((pin, net))
+    changes = {}
+    for name in sorted(name for name in base.instances if SPARE_NAME.match(name)):
+        found = []
+        if name not in late.instances:
+            changes[name] = ["removed"]
+            continue
+        (master, place), (late_master, late_place) = base.instances[name], late.instances[name]
+        if master != late_master:
+            found.append(f"master {master} to {late_master}")
+        (location, orientation), (late_location, late_orientation) = place_words(place), place_words(late_place)
+        if location != late_location:
+            found.append(f"moved from {position(place, base.units)} to {position(late_place, late.units)}")
+        elif orientation != late_orientation:
+            found.append(f"turned from {' '.join(orientation)} to {' '.join(late_orientation)}")
+        for pin, net in tied.get(name, []):
+            late_net = late.spare_pins.get((name, pin))
+            if late_net != net:
+                found.append(f"pin {pin} taken off {net}, now on {late_net or 'no net'}")
+        if found:
+            changes[name] = found
+    return changes
 
 
 def compare(base, late, classes, patterns, listing=None, limit=CHANGED_SHARE_LIMIT):
@@ -156,6 +249,9 @@ def compare(base, late, classes, patterns, listing=None, limit=CHANGED_SHARE_LIM
     changed = len(added) + len(removed) + len(resized) + len(moved)
     share = changed / len(counted) if counted else 1.0
 
+    # Spare cells
+    spares_changed = spare_changes(base, late)
+
     rows = [
         ("standard cells at the start", len(before)),
         ("banned at the start, replaced", len(replaced)),
@@ -171,6 +267,9 @@ def compare(base, late, classes, patterns, listing=None, limit=CHANGED_SHARE_LIM
         ("banned instances left", len(banned)),
         ("macros compared", len(macros)),
         ("pins compared", len(base.pins)),
+        ("spares in base", sum(1 for name in base.instances if SPARE_NAME.match(name))),
+        ("spares in late", sum(1 for name in late.instances if SPARE_NAME.match(name))),
+        ("spares changed", len(spares_changed)),
     ]
     for label, count in rows:
         print(f"{label:32s} {count:8d}")
@@ -181,6 +280,8 @@ def compare(base, late, classes, patterns, listing=None, limit=CHANGED_SHARE_LIM
     if resized:
         shown = ", ".join(f"{name} {before[name][0]} to {after[name][0]}" for name in resized[:5])
         print(f"  resized, first of {len(resized)}: {shown}")
+    for name, found in spares_changed.items():
+        print(f"  spare {name}: {', '.join(found)}")
 
     if listing:
         with open(listing, "w") as stream:
@@ -199,6 +300,10 @@ def compare(base, late, classes, patterns, listing=None, limit=CHANGED_SHARE_LIM
                 stream.write(f"moved {name} {before[name][0]} from {position(before[name][1], base.units)} "
                              f"to {position(after[name][1], late.units)}\n")
 
+    for name in list(spares_changed)[:10]:
+        failures.append(f"spare {name} changed: {', '.join(spares_changed[name])}")
+    if len(spares_changed) > 10:
+        failures.append(f"{len(spares_changed) - 10} more spares changed")
     if share > limit:
         failures.append(f"{changed} of {len(counted)} standard cells changed ({100 * share:.3f}%), "
                         f"over {100 * limit:g}%")

@@ -54,11 +54,55 @@ switch $view {
       {Heat Maps/Routing Congestion} true
     }
   }
+  spares {
+    set settings {
+      Nets/Power false
+      Nets/Ground false
+      Instances/* true
+      Instances/Physical/* false
+      Blockages/Placement true
+    }
+  }
   overview {
   }
   default {
     error "layout picture: no view '$view'"
   }
+}
+
+# Spare clusters, each marked by its number at its cells' centre and its cells highlighted
+if {$view eq "spares"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set centres [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} continue
+    set box [$inst getBBox]
+    dict lappend centres $cluster [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  if {[dict size $centres] == 0} {
+    error "layout picture: no spare cells in $::env(LAYOUT_DEF)"
+  }
+  gui::show {
+    foreach {control value} $settings {
+      gui::set_display_controls $control visible $value
+    }
+    select -type Inst -name spare_* -highlight 1
+    dict for {cluster points} $centres {
+      set x 0.0
+      set y 0.0
+      foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+      }
+      add_label -position [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]] \
+        -anchor center -color #ffff00 -size 14 [scan $cluster %d]
+    }
+    save_image -width 960 $::env(LAYOUT_PICTURE)
+    gui::hide
+  }
+  exit
 }
 
 if {$view ne "overview"} {

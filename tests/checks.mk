@@ -104,11 +104,11 @@ mutant_trace = $(CHECK_ENV) python3 scripts/mutant_trace.py --design $(1) --mode
 mutant-trace: $(CELL_MODELS)
 	$(call mutant_trace,design.json,$(CHECKS_DIR)/mutant_trace,$(MUTANT_TRACE_CASES))
 
-# Port traces, cycle by cycle, of this revision's RTL against the previous release's (release 1.2
-# with the price guard folded in, commit c50d2cf), from an all-ones and an all-zeros start. The
-# clock gates must change no port in any cycle. Equivalence could not show it (run gating-01).
-# The older RTL comes from git, so this needs a checkout with history.
-RELEASE_RTL_COMMIT := c50d2cf
+# Port traces, cycle by cycle, of this revision's RTL against the previous release's (release 1.3,
+# commit ad0346e), from an all-ones and an all-zeros start. The reset bypass built from kit cells
+# and the report check's guard must change no port in any cycle. The older RTL comes from git, so
+# this needs a checkout with history.
+RELEASE_RTL_COMMIT := ad0346e
 
 .PHONY: release-trace
 
@@ -235,6 +235,7 @@ late-checks: $(LATE_REPORTS) $(ECO_LAYOUT_DIR)/final.def $(LAYOUT_DIR)/5_scan_sw
 	$(call latency_check,rtl/llme_pkg.sv $(LATE_NETLIST),$(LATE_CHECKS_DIR)/latency_netlist,$(LATENCY_BOUND))
 	$(call port_skew_check,flow/settings.tcl,$(LATE_REPORTS))
 	tclsh scripts/slvt_share.tcl $(LATE_NETLIST)
+	$(call spare_report,$(ECO_LAYOUT_DIR)/final.def,--out $(ECO_LAYOUT_DIR)/reports/spares.rpt)
 
 # Reports of the late layout, one corner a session, with the late kit's Liberty and extraction rules
 $(ECO_LAYOUT_DIR)/reports/12_reports_%.rpt: flow/12_reports.tcl flow/port_skew.tcl flow/clock_gating.tcl $(LAYOUT_COMMON) \
@@ -287,3 +288,55 @@ clock-gating-report-test:
 			|| { echo "$(GATING_TEST_NETLIST): the table differs from $(GATING_TEST_EXPECTED)"; exit 1; }; \
 	fi
 	@echo "$(GATING_TEST_NETLIST): passes unbroken"
+
+# Spare cells of the last layout stage run: mix by cluster, clocks and chains of the spare flops,
+# ties, and how far every standard cell is from the two nearest full clusters. The mix is the
+# layout's own, from flow/settings.tcl.
+SPARE_MIX := $(strip $(shell sed -n '/^set spare_mix {/,/^}/{/^set spare_mix {/d;/^}/d;p}' flow/settings.tcl))
+ifeq ($(SPARE_MIX),)
+$(error no spare mix in flow/settings.tcl)
+endif
+SPARE_NEAR := 25
+SPARE_SECOND := 40
+SPARE_PCLK_FLOPS := 4
+
+# Usage: $(call spare_report,DEF,EXTRA OPTIONS)
+spare_report = python3 scripts/spare_report.py --def $(1) --lef $(GDS_LEFS) --mix $(SPARE_MIX) --clocks clk pclk \
+	--near $(SPARE_NEAR) --second $(SPARE_SECOND) --pclk-flops $(SPARE_PCLK_FLOPS) $(2)
+
+.PHONY: spare-report spare-report-test
+
+spare-report: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb
+	@mkdir -p $(LAYOUT_DIR)/reports
+	$(call spare_report,$(LAYOUT_DIR)/$(LAYOUT_LAST).def,--out $(LAYOUT_DIR)/reports/spares.rpt)
+
+# The report must pass the small layout in tests/cases/spares with the expected tables, and fail
+# on each broken copy of it with the case's message. The kit's LEFs are read where they are.
+SPARE_CASES := $(wildcard tests/cases/spares/*.sh)
+SPARE_TEST_DEF := tests/cases/spares/good.def
+SPARE_TEST_DIR := $(CHECKS_DIR)/spare_cases
+
+spare-report-test:
+	@test -n "$(SPARE_CASES)" || { echo "no cases in tests/cases/spares" >&2; exit 1; }
+	@rm -rf $(SPARE_TEST_DIR); mkdir -p $(SPARE_TEST_DIR)
+	@$(call spare_report,$(SPARE_TEST_DEF),--out $(SPARE_TEST_DIR)/good.rpt) > $(SPARE_TEST_DIR)/good.log 2>&1 \
+		|| { cat $(SPARE_TEST_DIR)/good.log; echo "$(SPARE_TEST_DEF): the report fails on the good layout"; exit 1; }
+	@cmp -s $(SPARE_TEST_DIR)/good.log $(SPARE_TEST_DIR)/good.rpt \
+		|| { echo "$(SPARE_TEST_DEF): the file that --out wrote differs from the report"; exit 1; }
+	@tail -n +2 $(SPARE_TEST_DIR)/good.log | diff tests/cases/spares/good.txt - \
+		|| { echo "$(SPARE_TEST_DEF): the report differs from tests/cases/spares/good.txt"; exit 1; }
+	@echo "$(SPARE_TEST_DEF): passes with the expected tables"
+	@for case in $(SPARE_CASES); do \
+		scratch=$(SPARE_TEST_DIR)/$$(basename $$case .sh); \
+		mkdir -p $$scratch; \
+		cp $(SPARE_TEST_DEF) $$scratch/layout.def; \
+		sh $$case $$scratch || { echo "$$case: could not break the layout"; exit 1; }; \
+		message=; \
+		. $$scratch/expect; \
+		$(call spare_report,$$scratch/layout.def) > $$scratch/report.log 2>&1; \
+		status=$$?; \
+		if [ $$status -ne 1 ] || ! grep -q "FAIL: $$message" $$scratch/report.log; then \
+			echo "$$case: the report did not fail with '$$message' (exit $$status)"; exit 1; \
+		fi; \
+		echo "$$case: fails as it should ($$message)"; \
+	done
