@@ -323,3 +323,85 @@ power breakdown that G1 asked for.
        the data path.
      - the locked bench, unchanged, on RTL and netlists, the port traces of run gating-01, and
        the specification's table (section Clock gating)
+
+Release 1.4
+-----------
+
+The plan's release 1.4 section, which adds spare cells for metal-only fixes, went through the
+same review, and S1 to S5 are its findings. C1 and C2 come from the review of release 1.3 and
+are the release's only RTL changes. The spare report is ``make spare-report``, run on the placed
+layout in CI and on the routed layout in ``make signoff``. Its figures for the released layout
+are in run release-1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The wheels (33.25 by 46.8 um) and the pending-record macros (16.72 by 42.0 um) stand on
+       the south edge, with the timer logic and its hold buffers in their channels down to the
+       core edge. With every channel closed to spares, a buffer at the south end of a channel
+       is about 46 um from the nearest cluster, where the rule allows 25.
+     - high
+     - Two clusters in each channel of the south row, at a quarter and three quarters of the
+       lower macro's height, beside the pin-access band. Only the band and the space in front
+       of I/O pins stay closed. A channel with no room beside its band is widened by a
+       cluster's width.
+     - the spare report's distances on the placed and routed layouts, channel cells included;
+       the six channel clusters of the plan
+   * - S2
+     - Spare flops with ``SE`` tied low and on no chain leave about 100 flops out of the 16
+       chains, so the block is no longer full scan, and a fix that used one would have to
+       rewire ``SE``, ``SI`` and a chain's order.
+     - medium
+     - Spare flops are stitched like the others, by placement: ``SE`` on ``scan_en``, ``clk``
+       ones on chains 0 to 14 balanced within one flop, ``pclk`` ones on chain 15, only ``D``
+       tied, and none last on a chain.
+     - ``make scan-flush`` through every chain with the spares in it; the layout check's chain
+       rules (balance, no chain ending on a spare), with a broken case of a spare last
+   * - S3
+     - All spare flops are on ``clk``. A fix that needs a new ``pclk`` register in the APB unit
+       must then add an unsynchronized crossing or move a spare onto the ``pclk`` tree as an
+       unbalanced sink.
+     - medium
+     - The flops of the two clusters beside the APB logic are on ``pclk`` and on chain 15.
+     - the spare report's flops by clock (four on ``pclk``); ``make scan-flush`` of chain 15
+   * - S4
+     - A 6 by 4 grid over the 221 by 147 um core has a pitch of about 36.9 um and leaves points
+       26 um from every grid cluster, over the 25 um rule before any macro takes a grid point.
+     - medium
+     - The grid follows from the rule, 7 by 5 at 31.6 by 29.5 um and 21.6 um at worst.
+       Density clusters come on top, and the plan adds a cluster wherever a cell is still
+       short (57 clusters and 1,311 cells in this revision).
+     - the spare report's worst distance to the nearest full cluster
+   * - S5
+     - A cluster has 19 gates and 2 flops, about half of the 30-gate, 4-flop fix it serves,
+       but the rule promised only one cluster within reach, so the other half of such a fix
+       could sit 37 to 47 um away.
+     - medium
+     - Every standard cell within 25 um of one full cluster and within 40 um of a second.
+     - the spare report's distance to the second full cluster
+   * - C1
+     - The crossing entry for the core reset's test-mode bypass named ``rst_n`` with no
+       endpoints, so it excused every crossing from ``rst_n`` in functional mode on the strength
+       of one synthesized cell, an AOI222 that held the consensus term.
+     - medium
+     - The bypass is built in ``llme_reset_sync`` from an ``INVx1`` and an ``AO22x1``, kept as
+       built by synthesis, layout and the late ECO. The entry goes, and so do the ``presetn``
+       and ``port_ready`` entries, because both pins now reach only the synchronizers. The
+       remaining reset entries name their endpoints.
+     - the sign-off's crossing check on the layout (run crossing-01), and in run release-1.4
+   * - C2
+     - From an all-ones start the locked bench's ``reset_traffic`` run stops in
+       ``u_report.buffer_bound`` at the second clock edge, 44 ns before ``rst_n`` is first
+       asserted, because the check was live before any reset with the counts at their start
+       values.
+     - low
+     - No fault of the design. The check waits for the first clock edge in reset, through a
+       flag that an ``initial`` process clears, and fails once on a real overflow after reset.
+     - ``make report-bound-test`` and its four broken cases (run reset-01)

@@ -68,8 +68,10 @@ block's port registers, in functional mode at SS.
 
 The block was closed with each input driven by ``BUFx2_ASAP7_75t_R`` and each output loaded with
 2 fF. That load is about the input of one buffer, so the chip must put a buffer right at every
-output pin, and no input may be driven more weakly than that cell. Every port has a buffer of
-its own inside the block, and every input ready and output valid and data comes from a flop.
+output pin, and no input may be driven more weakly than that cell. Every port but ``rst_n`` and
+``presetn`` has a buffer of its own inside the block, and every input ready and output valid and
+data comes from a flop. The two resets drive their synchronizers' clears and bypass cells, which
+the layout keeps as built, so it puts no port buffer in front of them.
 The block meets hold with inputs that change as early as the clock edge itself (an input delay
 of 0).
 
@@ -147,12 +149,14 @@ Scan
 ----
 
 The block has full scan in 16 chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the
-``clk`` flops, balanced to within one flop, and chain 15 the ``pclk`` flops. For shift, drive
-``scan_en`` and ``test_mode`` to 1 and run both clocks at up to 100 MHz. ``test_mode`` bypasses
-the reset synchronizers, so ``rst_n`` and ``presetn`` act directly and must be held high. In
-functional mode both are tied to 0. The scan flops have only a QN output, so a chain may invert
-between two flops. The final netlist shows the order of each chain and where it inverts. The
-synchronizers and the SRAM contents are not on any chain.
+``clk`` flops, balanced to within one flop, and chain 15 the ``pclk`` flops. The spare flops are
+on the chains like the others. For shift, drive ``scan_en`` and ``test_mode`` to 1 and run both
+clocks at up to 100 MHz. ``test_mode`` bypasses the reset synchronizers, so ``rst_n`` and
+``presetn`` act directly and must be held high. In functional mode both are tied to 0, and each
+synchronizer's bypass (an inverter and an AO22 kept as built) then passes only the synchronized
+reset, so the reset pins reach no flop but the synchronizers'. The scan flops have only a QN
+output, so a chain may invert between two flops. The final netlist shows the order of each chain
+and where it inverts. The synchronizers and the SRAM contents are not on any chain.
 
 Power
 -----
@@ -318,3 +322,102 @@ by 10% on M1 to M3 and 6% on M4 to M7. We take it by ECO on the signed-off block
 and outline stay exactly where they were, so the LEF and the chip's placement of the block do not
 change. The Liberty views, netlist, SPEF and GDS do change, and the chip takes the late set once
 the update lands. The late views hold no banned cell.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 1.4 the block holds 57 clusters of spare cells, 1,311 cells in all, so that a small
+change of function can be made on the metal and via layers alone, with the base layers of the
+late database as they are. Every standard cell must have a full cluster within 25 um and a second
+within 40 um. Their mix, spread, ties and scan are in the specification (section Spare cells).
+Release 1.4 makes no such fix.
+
+Which clusters serve a unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix draws on the full clusters nearest the logic that it changes. ``make spare-report`` lists
+every cluster with its unit region (the unit with the most cells within 10 um of the cluster's
+centre), the spare flops by clock and chain, and for every standard cell the distance to its
+nearest and second-nearest full cluster. It fails on a layout without spares, on a cluster that
+is not full, and on a cell more than 25 or 40 um away. The unit region, not the unit that the
+plan placed a cluster for, is what counts, because a unit's densest logic can lie among another
+unit's cells. The report of run release-1.4 holds the clusters and distances of the released
+layout.
+
+Besides the 29 grid clusters and the fill clusters, the plan gives each unit clusters of its own
+where its placed logic is densest. The six clusters in the channels of the south macro row serve
+the timer and pending logic there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - unit
+     - clusters
+     - flops on
+   * - ``u_match``
+     - 3
+     - ``clk``
+   * - ``u_arbiter``, ``u_window_bid``, ``u_window_ask``, ``u_report``, ``u_taker_ingress``,
+       ``u_timer``
+     - 2 each
+     - ``clk``
+   * - ``u_apb_regs``
+     - 2
+     - ``pclk`` (chain 15)
+   * - ``u_quote_ingress``, ``u_pending``, ``u_context``
+     - 1 each
+     - ``clk``
+
+In the placement of this revision ``u_quote_ingress`` got no cluster of its own, since every
+dense bin of it already had a cluster within 12 um or no room for one, so 19 of the 20 unit
+clusters are placed. A fix that needs a new ``pclk`` register takes a flop from one of the two
+APB clusters. Every other spare flop is on the ungated ``clk``, so a fix in either domain needs
+no new crossing.
+
+Making a fix
+~~~~~~~~~~~~
+
+The fix is a script on the signed-off late database, with the RTL change as a patch in ``eco/``,
+as for the late ECO. It works in this order:
+
+1. Choose spares in the nearest full clusters, about half of a large fix from each of the two.
+2. Cut the pins that the fix uses from their cluster's tie nets, and connect them to new nets or
+   to the design's nets: the inputs and output of a gate, or the ``D`` of a flop and new loads
+   on its ``QN``, which still drives the next flop's ``SI``. A used flop keeps its clock, ``SE``
+   and place in its chain. Unused inputs stay tied, and unused outputs stay open.
+3. Keep the wiring of every net that the fix does not touch. Start with
+   ``global_route -start_incremental``, make the edits, and destroy the wires
+   (``odb::dbWire_destroy``) of the nets whose pins changed and of no other. Then
+   ``global_route -end_incremental`` and ``detailed_route`` route the opened nets.
+4. Place, move and resize no cell, and leave the fill and the clock tree as they are. Timing
+   misses are mended with spares as well.
+
+The fix gets a sign-off variant of its own with the late variant's limits, started from the late
+database. Its ``[frozen]`` table keeps the base layers and leaves out what a change of function
+must change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - item
+     - kept
+     - why
+   * - ``base_layers``, ``placement``
+     - yes
+     - the same cells, masters and fill in the same places, so the layers below metal 1 (the
+       FEOL and the cells) are those of the late layout
+   * - ``clock_tree``
+     - yes
+     - the spare flops are sinks of the tree already
+   * - ``ports``, ``pins``, ``pin_order``, ``outline``
+     - yes
+     - the chip's view of the block does not change
+   * - ``logic``, ``netlist``
+     - no
+     - a functional fix must change them, and equivalence of the fixed netlist with the patched
+       RTL stands for them
+
+The ECO change check of such a fix must count as changed only the spares that it uses, and find
+every other cell as the late database holds it.

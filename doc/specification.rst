@@ -895,6 +895,10 @@ the 8 cycles leave room for up to two register stages in the distribution of ``r
 15,000 flops, should placement need them, and three cycles spare. For ``presetn`` the 4 cycles
 leave two spare. The ``pclk`` side has neither clock gates nor a register stage in its reset.
 
+The RTL's assertions are off while ``rst`` is high. The report unit's check on its buffer bound
+(``buffer_bound``) also waits for the first clock edge in reset, because until then the counts
+hold their start values, and from all ones these already break the bound (run reset-01).
+
 Scan
 ----
 
@@ -913,16 +917,22 @@ floorplan, and the chains are stitched by location after a first global placemen
      - the ``pclk`` flops of the APB interface
 
 Reset and crossing synchronizers are not scanned, and no chain ends on a synchronizer's first
-stage. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1. ``test_mode`` bypasses both reset
-synchronizers, so the tester controls the resets directly, and ``scan_en`` opens every clock
+stage. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1. ``test_mode`` bypasses every reset
+synchronizer, so the tester controls the resets directly, and ``scan_en`` opens every clock
 gate. ASAP7's SDFH flops have only a QN output, so a chain may invert between flops, and the
 stitching records where. At 100 MHz a chain of 1,000 flops shifts in 10 us.
 
-Synthesis may build a bypass multiplexer with its consensus term. In the gated netlist of
-release 1.3 the core reset's bypass is one AOI222 whose third term is ``rst_n`` and the second
-stage together. With ``test_mode`` at 0 that term can never change the reset, but it is a
-structural path from the pin to every register that the core reset reaches, so the sign-off's
-crossing list names it with that reason.
+The bypass is ``rst_n_out = test_mode ? rst_n_in : second_stage``, and ``llme_reset_sync``
+builds it from two kit cells, as the clock gate wrapper builds its gate. The kit has no 2:1
+multiplexer, and in release 1.3 synthesis made the bypass of the core reset one AOI222 with the
+consensus term of ``rst_n`` and the second stage, a path from the pin past the synchronizer. Now
+an ``INVx1`` inverts ``test_mode``, and an ``AO22x1`` takes ``test_mode`` and ``rst_n_in`` on A1
+and A2 and the inverted ``test_mode`` and ``second_stage`` on B1 and B2. Both cells are LVT and
+kept by the late update. Synthesis, every layout stage and the late ECO keep them as built
+(dont_touch). With ``test_mode`` at 0 the A term is off, so in functional mode ``rst_n`` and
+``presetn`` reach only the clears of their synchronizers' flops (``u_core_reset`` and
+``u_port_reset_sync`` for ``rst_n``, ``u_apb_reset`` for ``presetn``). The sign-off's crossing
+list names exactly those flops as the endpoints of each pin.
 
 Timing budgets
 --------------
@@ -1328,6 +1338,134 @@ We share the 12.6 mV as follows: up to 5 mV for the macro's own pins and the M5 
 up to 5 mV for M6 to M9, and the rest, about 2.6 mV, as margin for the standard cells and the
 difference between the lumped figures and the sign-off's solution. The sign-off figure is in
 run route-06. This is the block's own share. At chip level the top grid's drop adds to it.
+
+Spare cells
+-----------
+
+From release 1.4 the block carries spare cells spread over its standard-cell area, so that a
+small change of function can be made later on the metal and via layers alone. They are sized
+for a fix of up to about 30 gates and 4 flops in one unit. Spares are layout cells like the clock
+tree and the hold buffers, so the outline still comes from the synthesized netlist by the
+floorplan rule. How a fix is made with them is in the integration notes (Integration notes for
+llme_slice, section Spare cells and metal-only fixes).
+
+Mix
+~~~
+
+A cluster holds 23 cells, named ``spare_CC_NN`` (cluster, then cell). Every one is of the R
+flavour at x1 drive or more and off the late update's ban list, so the late ECO never has to
+replace a spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - cells
+     - per cluster
+   * - ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``
+     - 2 each
+   * - ``AND2x2``, ``OR2x2``, ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+   * - ``AOI22x1``, ``OAI22x1``
+     - 2 each
+   * - ``AOI21x1``, ``OAI21x1``, ``AO22x1`` (a 2:1 select with an inverter)
+     - 1 each
+   * - ``SDFHx1``, the design's scan flop
+     - 2
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+
+The cells are packed in rows of at most 2.2 um around the cluster's centre, about six rows, and
+take 2.9 um^2.
+
+Spread
+~~~~~~
+
+One cluster holds about half of the largest fix. Every standard cell must therefore lie within
+25 um of one full cluster (every cell of the mix present) and within 40 um of a second. Distances
+run from the cell's centre to the cluster's centre, the mean of its cells' centres. The spare
+report (``make spare-report``) checks the rule on the placed layout in CI and on the routed one
+in ``make signoff``. The placement stage plans the clusters on the globally placed layout by
+querying its cells, and they come from four sources.
+
+- Grid. The 221.13 by 147.42 um core is cut into 7 by 5 cells of 31.59 by 29.48 um, with a
+  cluster at each centre. No point of a grid cell is more than sqrt(15.80^2 + 14.74^2) = 21.6 um
+  from its centre, which leaves about 3 um of the 25 for legalisation. A 6 by 4 grid would give
+  26.1 um. A point on a macro is dropped (6 of the 35), and one in a keep-out moves to the
+  nearest clear place.
+- Channels. Each of the three channels of the south macro row (fine wheel, coarse wheel, pending
+  pair) gets two clusters, at a quarter and three quarters of the height of its lower macro,
+  centred in the part that the pin-access bands leave free. They serve the timer and pending
+  logic and the hold buffers there, which the grid cannot reach past the macros. If that part is
+  narrower than a cluster the plan stops, and the channel must be widened by a cluster's width.
+- Density. Each unit gets a set number of clusters where its own cells meet the most logic.
+  Logic cells are counted in 8 um bins, a bin scores by the unit's cells times all logic cells
+  there, and a cluster goes to the mean of the unit's cells in the best bin that lies at least
+  12 um from every other cluster. The flops of the two ``u_apb_regs`` clusters are on ``pclk``.
+- Fill. While any standard cell is more than 23 um from its nearest cluster or 37 um from its
+  second, a cluster is added at the worst one. The 2 to 3 um in hand are for legalisation.
+
+No cluster overlaps a macro or its halo, a macro's pin-access band (its signal pins at 25.7
+tracks per micron, as in the channel widths) or a strip 10 um deep and 6 um wide in front of an
+I/O pin, and every cluster keeps 1 um from the core edge. The plan of this revision has 29 grid,
+6 channel, 19 density and 3 fill clusters, 57 in all, with 1,311 cells and 114 flops.
+
+Ties, scan and fixing
+~~~~~~~~~~~~~~~~~~~~~
+
+Each cluster's ``TIEHIx1`` and ``TIELOx1`` drive nets of its own (``spare_CC_tie_hi`` and
+``spare_CC_tie_lo``). Every input of a spare gate is on one of them, high and low in turn from
+gate to gate, and the gates' outputs are left open. A fix then only cuts and adds metal, and
+never has to reach a rail. The two tie cells take 48 inputs between them.
+
+Spare flops are scanned like the design's own. ``SE`` is on ``scan_en``, ``CLK`` on the ungated
+``clk`` tree (``pclk`` in the two APB clusters), ``D`` on the tie-low net, and ``SI`` and ``QN``
+on a chain. They are stitched with the other flops by placement, so chains 0 to 14 stay balanced
+within one flop and the four ``pclk`` spares join chain 15. No spare is last on a chain, so a
+fix never adds loads to the stage that drives a scan output. Where one would be, the stitching
+moves the last design flop behind it. The block stays full scan, and a fix that takes a flop
+recuts only its ``D`` and the loads of its ``QN``.
+
+Spare gates, tie cells and tie nets are dont_touch from the moment they are created, so repair
+neither sizes, buffers nor removes them. Spare flops get dont_touch only once the clock tree is
+built, because the tree builder stops on a dont_touch sink. Detailed placement legalises the
+clusters and then sets every spare FIRM, and later stages place and repair around them. The late
+ECO stops if any spare has lost its master, place, orientation or ties, and its change check
+counts a spare that it touched as changed. The target is zero.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - figure
+     - plan
+     - basis
+   * - cells
+     - about 1,300
+     - 57 clusters of 23 (1,311)
+   * - share of standard cells
+     - about 1.3%
+     - about 104,000 in the routed base
+   * - area
+     - 165 um^2
+     - 2.9 um^2 a cluster
+   * - utilization
+     - +0.5%
+     - of the core area, as the outline's 52% is counted (0.6% of the core outside the macros)
+   * - clock sinks
+     - about 110 ``clk``, 4 ``pclk``
+     - two flops a cluster, ``pclk`` in the two APB clusters
+   * - clock power at SS
+     - about 0.15 mW
+     - 1.34 uW a ``clk`` flop (0.95 uW and 0.385 uW of tree, run power-01)
+
+Every locked limit and every release 1.3 target stays, except that the standard-cell count and
+area may exceed release 1.3's by the spares alone. Equivalence, LVS and DRC see the spares as
+ordinary cells with open outputs. The measured distances, utilization with and without the
+spares, spare sinks and power are in run release-1.4.
 
 Late kit update
 ---------------
