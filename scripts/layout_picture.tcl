@@ -99,7 +99,9 @@ if {$view eq "spares"} {
       add_label -position [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]] \
         -anchor center -color #ffff00 -size 14 [scan $cluster %d]
     }
-    save_image -width 960 $::env(LAYOUT_PICTURE)
+    set die [$block getDieArea]
+    save_image -area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+      [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 960 $::env(LAYOUT_PICTURE)
     gui::hide
   }
   exit
