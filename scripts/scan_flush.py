@@ -280,7 +280,7 @@ def trace_chains(netlist, scan_in_port, scan_out_port):
 def read_stitch_log(path, count):
     """Chain lengths and inversions as the stitching stage reported them."""
     reported = {}
-    pattern = re.compile(r"^scan: chain\s+(\d+) holds\s+(\d+) flops, and (inverts|does not invert)$")
+    pattern = re.compile(r"^scan: chain\s+(\d+) holds\s+(\d+) flops(?: \(\d+ spare\))?, and (inverts|does not invert)$")
     for line in Path(path).read_text().splitlines():
         match = pattern.match(line.strip())
         if match:
