@@ -225,6 +225,18 @@ buffer_ports
 foreach inst $bypass_cells {
   $inst setDoNotTouch 1
 }
+
+# Each port keeps the net to its own buffer as buffer_ports leaves it. Repair restructured the
+# logic behind fill_ready and took its input buffer away, which sign-off's port buffer check fails.
+# The clock ports are left to the tree builder.
+set kept_port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in [list $core_clock_port $apb_clock_port]} continue
+  $net setDoNotTouch 1
+  incr kept_port_nets
+}
+puts "ports: $kept_port_nets port nets kept as buffered"
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
