@@ -178,7 +178,7 @@ them is committed. The ECO script ``flow/eco.tcl`` goes to the chip with them.
 
 ``make signoff`` builds and checks the views of both kits as its last step. An earlier release is
 rebuilt, views included, by ``make signoff`` on a checkout of its own commit: 00c1d5e for release
-1.0, 58f6f57 for release 1.1 and 70a229c for release 1.2.
+1.0, 58f6f57 for release 1.1, 70a229c for release 1.2 and ad0346e for release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +326,7 @@ the update lands. The late views hold no banned cell.
 Spare cells and metal-only fixes
 --------------------------------
 
-From release 1.4 the block holds 57 clusters of spare cells, 1,311 cells in all, so that a small
+From release 1.4 the block holds 59 clusters of spare cells, 1,357 cells in all, so that a small
 change of function can be made on the metal and via layers alone, with the base layers of the
 late database as they are. Every standard cell must have a full cluster within 25 um and a second
 within 40 um. Their mix, spread, ties and scan are in the specification (section Spare cells).
@@ -369,9 +369,8 @@ the timer and pending logic there.
      - 1 each
      - ``clk``
 
-In the placement of this revision ``u_quote_ingress`` got no cluster of its own, since every
-dense bin of it already had a cluster within 12 um or no room for one, so 19 of the 20 unit
-clusters are placed. A fix that needs a new ``pclk`` register takes a flop from one of the two
+The plan skips a unit's cluster where every dense bin of the unit already has a cluster within
+12 um, and says so in the placement log. In this revision all 20 are placed. A fix that needs a new ``pclk`` register takes a flop from one of the two
 APB clusters. Every other spare flop is on the ungated ``clk``, so a fix in either domain needs
 no new crossing.
 

@@ -1408,7 +1408,7 @@ querying its cells, and they come from four sources.
 No cluster overlaps a macro or its halo, a macro's pin-access band (its signal pins at 25.7
 tracks per micron, as in the channel widths) or a strip 10 um deep and 6 um wide in front of an
 I/O pin, and every cluster keeps 1 um from the core edge. The plan of this revision has 29 grid,
-6 channel, 19 density and 3 fill clusters, 57 in all, with 1,311 cells and 114 flops.
+6 channel, 20 density and 4 fill clusters, 59 in all, with 1,357 cells and 118 flops.
 
 Ties, scan and fixing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1445,7 +1445,7 @@ Budgets
      - basis
    * - cells
      - about 1,300
-     - 57 clusters of 23 (1,311)
+     - 59 clusters of 23 (1,357)
    * - share of standard cells
      - about 1.3%
      - about 104,000 in the routed base
@@ -1456,7 +1456,7 @@ Budgets
      - +0.5%
      - of the core area, as the outline's 52% is counted (0.6% of the core outside the macros)
    * - clock sinks
-     - about 110 ``clk``, 4 ``pclk``
+     - 114 ``clk``, 4 ``pclk``
      - two flops a cluster, ``pclk`` in the two APB clusters
    * - clock power at SS
      - about 0.15 mW

@@ -26,3 +26,8 @@ synth-03,2026-12-24,b6df53f,synthesis and floorplan of the gated RTL,-297,,,,,,"
 gating-01,2026-12-24,b6df53f,equivalence of the gated RTL with release 1.2's,,,,,,,"bench 11 of 11 and coverage 99.75%/99.60% on the gated RTL; port traces against c50d2cf identical in every cycle of all 11 runs from all-ones and all-zeros starts, per unit and together; equivalence tool: not equivalent on the 7 macro clock pins with 8612 registers unpaired, inconclusive with the SRAM gates in the reference, stopped after 25 min with the reset named"
 route-07,2026-12-24,d6b841b,routed gated base on the new outline,75.9,0.0,6.0,2,0,18578,"ours: placed +59.6 ps with ideal clocks, routed SS +75.9/+12.6 ps, FF +187.2/+6.0 ps; macro clock gates sized ICGx5; deadline gate enables +161.3 ps at SS routed; --only power: 35.78 mW (release 1.2 53.77), flop gates about 4.9 mW and SRAM gates 12.9 mW of the saving"
 release-1.3,2026-12-24,ad0346e,base and late from a clean checkout,94.2,0.0,6.7,2,0,18578,"make signoff: SIGNOFF OPEN llme_slice-base 27 passed and llme_slice-late 28 passed, open only mutants all 25 of 30 (tool: row); power 35.78 mW base and 36.42 mW late (goals 48.3 and 48.8, release 1.2 53.77 and 54.28); late setup +81.3 hold +2.7 ps; ECO 0.909% changed, 0 banned; own checks and hand-off views pass; first attempt on 6385146 stopped at the crossing check (rst_n consensus term, now listed)"
+reset-01,2026-12-24,19cbf52,simulation of the locked bench from all-ones and all-zeros starts,,,,,,,"reset_traffic from all ones failed u_report.buffer_bound at 1.668 ns, 44 ns before rst_n first falls: the check was live before any reset on start values (buffered_count 3 of 2); guarded to the first edge in reset; 22 of 22 runs pass from both starts; make report-bound-test fires once on a real overflow, four broken copies fail"
+synth-04,2026-12-24,9ab7e55,synthesis,-333,-518364,,,,,"reset bypass from six kit cells: 85345 cells, area 15792 and a 178 ps estimated miss at the default effort (the clock relaxed, FLOW-042) against release 1.3's 82739; at effort high 83093 cells, area 15689, 85 ps estimated miss"
+crossing-01,2026-12-24,f8c0ab6,sign-off crossing check on the routed base,,,,,,,"7 of 7 items pass with every entry naming its endpoints; release 1.3 passed 10 items with 3942 crossings taken on reasons alone (other/rst_n 3876 and 3, other/presetn 63); the first try failed on the port_ready entry, which matched nothing once the bypass was fixed"
+spares-01,2026-12-24,f8c0ab6,routed base and late ECO with spares,58.7,0.0,8.8,15,0,,"ours: 59 clusters (29 grid, 6 channel, 20 density, 4 fill), 1357 cells, 118 flops (4 pclk); worst distances 21.61 and 33.35 um (limits 25 and 40); placed +45.9 ps; 105449 cells and 13271 um2 routed, 104092 and 13100 without spares (release 1.3 103567 and 12995); late ECO 464 of 82284 changed, 0 of 1357 spares; design area not recorded"
+route-08,2026-12-24,d5b88f6,routed base with port nets kept,61.7,0.0,8.3,10,0,18876,"ours: sign-off electrical on spares-01 failed port_buffers on fill_ready (repair remapped its input buffer away); port nets dont_touch after buffer_ports; placed +59.4 ps; 106903 cells and 13293 um2, 105546 and 13122 without spares"
