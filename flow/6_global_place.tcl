@@ -228,11 +228,13 @@ foreach inst $bypass_cells {
 
 # Each port keeps the net to its own buffer as buffer_ports leaves it. Repair restructured the
 # logic behind fill_ready and took its input buffer away, which sign-off's port buffer check fails.
-# The clock ports are left to the tree builder.
+# The clock ports are left to the tree builder, and the supply nets to global_connect, which
+# skips a dont_touch net.
 set kept_port_nets 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getName] in [list $core_clock_port $apb_clock_port]} continue
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
   $net setDoNotTouch 1
   incr kept_port_nets
 }
