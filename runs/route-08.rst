@@ -34,6 +34,21 @@ two clock ports, whose nets the tree builder takes. Repair can still size a port
 longer remove it or move its loads. 770 port nets are kept. ``test_mode`` is held by case analysis
 and gets no buffer, as before.
 
+The first release run on this fix failed the sign-off's grid check after 20 minutes of it:
+
+.. code-block:: text
+
+   FAIL  grid         6 of 7 items passed, 459 s
+           fail pins: 926660 supply pins are on no net of their kind (global_connect ties cells
+           that were added late): FILLER_0_1001/VDD, ...
+
+The loop had also set dont_touch on ``VDD`` and ``VSS``, which are port nets too, and
+``global_connect`` skips a dont_touch net (ODB-0379, "VDD is marked do not touch, will be skipped
+for global connections"). Every cell added after placement, the clock tree, the repair and hold
+buffers and the fill, was left without supply pins. The loop now leaves out the supply nets
+(commit 518a433), and the release run was started again from an empty folder. Placement,
+timing and routing do not read the supply connections, so the figures below stand.
+
 Before and after
 ----------------
 
