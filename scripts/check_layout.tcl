@@ -121,7 +121,8 @@ if {$stage ne "floorplan"} {
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] eq "CORE" && ![string match FILLER* [$master getName]]} {
+    } elseif {[string match CORE* [$master getType]] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}
+               && ![string match FILLER* [$master getName]]} {
       set cell_area [expr {$cell_area + $area}]
       if {[string match spare_* [$inst getName]]} {
         set spare_area [expr {$spare_area + $area}]
