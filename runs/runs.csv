@@ -31,3 +31,4 @@ synth-04,2026-12-24,9ab7e55,synthesis,-333,-518364,,,,,"reset bypass from six ki
 crossing-01,2026-12-24,f8c0ab6,sign-off crossing check on the routed base,,,,,,,"7 of 7 items pass with every entry naming its endpoints; release 1.3 passed 10 items with 3942 crossings taken on reasons alone (other/rst_n 3876 and 3, other/presetn 63); the first try failed on the port_ready entry, which matched nothing once the bypass was fixed"
 spares-01,2026-12-24,f8c0ab6,routed base and late ECO with spares,58.7,0.0,8.8,15,0,,"ours: 59 clusters (29 grid, 6 channel, 20 density, 4 fill), 1357 cells, 118 flops (4 pclk); worst distances 21.61 and 33.35 um (limits 25 and 40); placed +45.9 ps; 105449 cells and 13271 um2 routed, 104092 and 13100 without spares (release 1.3 103567 and 12995); late ECO 464 of 82284 changed, 0 of 1357 spares; design area not recorded"
 route-08,2026-12-24,d5b88f6,routed base with port nets kept,61.7,0.0,8.3,10,0,18876,"ours: sign-off electrical on spares-01 failed port_buffers on fill_ready (repair remapped its input buffer away); port nets dont_touch after buffer_ports; placed +59.4 ps; 106903 cells and 13293 um2, 105546 and 13122 without spares"
+release-1.4,2026-12-24,518a433,base and late from a clean checkout,78.0,0.0,8.3,10,0,,"make signoff: SIGNOFF PASS llme_slice-base 28 passed and llme_slice-late 29 passed; late setup +47.5 hold +4.6 ps; power 36.25 and 36.98 mW (goals 48.3 and 48.8); 59 spare clusters, 1357 cells, worst distances 21.6 and 33.6 um, 0 spares changed by the ECO (0.397% changed); crossings 7 of 7 with named endpoints; mutants 26 of 30 and 15 of 20; cells and area without spares over release 1.3 (105546 and 13122 um2 base), target missed; first attempt on d5b88f6 stopped at the grid check (supply nets dont_touch)"

@@ -1,32 +1,32 @@
 name,figure,value
 llme_slice-base,bench_events_per_kcycle,500
 llme_slice-base,bench_taker_to_fill_cycles,6
-llme_slice-base,cell_area_um2,12994.9
+llme_slice-base,cell_area_um2,13293
 llme_slice-base,core_area_um2,32599
 llme_slice-base,die_area_um2,34209.8
-llme_slice-base,excepted_endpoints,19450
+llme_slice-base,excepted_endpoints,11554
 llme_slice-base,exceptions,20
-llme_slice-base,hold_slack_ns,0.006736
+llme_slice-base,hold_slack_ns,0.008262
 llme_slice-base,max_delays_ns,11.111
 llme_slice-base,period_ns,1.111
-llme_slice-base,power_mw,35.7785
-llme_slice-base,setup_slack_ns,0.094244
-llme_slice-base,synth_cells,82732
-llme_slice-base,timed_endpoints,67277
-llme_slice-base,wire_length_um,748651
+llme_slice-base,power_mw,36.2537
+llme_slice-base,setup_slack_ns,0.078009
+llme_slice-base,synth_cells,83086
+llme_slice-base,timed_endpoints,67513
+llme_slice-base,wire_length_um,764731
 llme_slice-late,bench_events_per_kcycle,500
 llme_slice-late,bench_taker_to_fill_cycles,6
-llme_slice-late,cell_area_um2,13198.2
+llme_slice-late,cell_area_um2,13498.4
 llme_slice-late,core_area_um2,32599
 llme_slice-late,die_area_um2,34209.8
-llme_slice-late,eco_changed_cells_pct,27.11
-llme_slice-late,excepted_endpoints,19450
+llme_slice-late,eco_changed_cells_pct,26.8992
+llme_slice-late,excepted_endpoints,11554
 llme_slice-late,exceptions,20
-llme_slice-late,hold_slack_ns,0.002697
+llme_slice-late,hold_slack_ns,0.004628
 llme_slice-late,max_delays_ns,11.111
 llme_slice-late,period_ns,1.111
-llme_slice-late,power_mw,36.4158
-llme_slice-late,setup_slack_ns,0.081322
-llme_slice-late,synth_cells,82732
-llme_slice-late,timed_endpoints,67277
-llme_slice-late,wire_length_um,752490
+llme_slice-late,power_mw,36.9841
+llme_slice-late,setup_slack_ns,0.047466
+llme_slice-late,synth_cells,83086
+llme_slice-late,timed_endpoints,67513
+llme_slice-late,wire_length_um,767932
