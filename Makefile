@@ -91,6 +91,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # stage to $(LAYOUT_DIR)/STAGE.odb, with a DEF and a Verilog netlist for the stages that others read.
 include flow/layout.mk
 include flow/eco.mk
+include flow/eco2.mk
 include flow/handoff.mk
 
 place: layout

@@ -215,3 +215,14 @@ foreach vt {R L SL} {
 # Sign-off holds the registers on port paths to 30 ps of their clock's mean arrival
 set port_skew_bound 30
 set port_groups {taker_ quote_ lpr_ fill_ rpt_ vt_ apb_ scan_in scan_out}
+
+# Release 1.5 metal-only fix
+# The fix's masks are M1 to M5 and V1 to V4. Routing starts at M2, as in the flow, and M1 only
+# reaches the pins.
+set eco2_routing_layers {M2 M5}
+set eco2_spare_or OR2x2_ASAP7_75t_R
+set eco2_spare_or_set AO22x1_ASAP7_75t_R
+set eco2_spare_inverter INVx2_ASAP7_75t_R
+set eco2_spare_and AND2x2_ASAP7_75t_R
+# Joins tried on estimated wiring, those with the most slack before the fix first
+set eco2_join_trials 6

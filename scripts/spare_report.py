@@ -424,6 +424,14 @@ def report(arguments):
         if port not in layout.ports:
             raise ReportError(f"{layout.path} has no port {port}")
 
+    used = set()
+    if arguments.used:
+        for line in open_text(arguments.used):
+            if line.strip() and not line.startswith("#"):
+                used.add(line.split()[0])
+        if not used:
+            raise ReportError(f"{arguments.used} lists no spare cell")
+
     # Spares and clusters
     spares, odd_names = {}, []
     for name in layout.components:
@@ -452,7 +460,7 @@ def report(arguments):
         contents[cluster] = Counter(layout.master(name).name for name in names)
         short = [f"{master} {contents[cluster][master]} of {count}"
                  for master, count in mix.items() if contents[cluster][master] < count]
-        full[cluster] = not short
+        full[cluster] = not short and not any(name in used for name in names)
         if short:
             failures.append(f"cluster {cluster} is not full: {', '.join(short)}")
 
@@ -579,7 +587,7 @@ def report(arguments):
         inputs_checked = outputs_open = 0
         for name in clusters[cluster]:
             master = layout.master(name)
-            if master.kind in TIE_CLASSES:
+            if master.kind in TIE_CLASSES or name in used:
                 continue
             if master.is_flop:
                 tied = {"D": "lo"}
@@ -608,6 +616,23 @@ def report(arguments):
     lines += table(("cluster", "tie_hi loads", "tie_lo loads", "inputs", "outputs open"), rows)
     lines.append("")
 
+    # Spares that a fix has used: each must have left its ties for a net of the design
+    if used:
+        rows = []
+        for name in sorted(used):
+            if name not in spares:
+                failures.append(f"{name} is listed as used but is no spare cell of the layout")
+                continue
+            master = layout.master(name)
+            nets = [layout.pin_net.get((name, pin)) for pin in master.inputs() + master.outputs()]
+            taken = [net for net in nets if net and not re.fullmatch(r"spare_\d+_tie_(hi|lo)", net)]
+            if not taken:
+                failures.append(f"spare {name} is listed as used but only ties or nothing reach it")
+            rows.append((spares[name], name, master.name, " ".join(sorted(set(taken))) or "-"))
+        lines.append("Spares used")
+        lines += table(("cluster", "cell", "master", "nets"), rows, (0, 1, 2, 3))
+        lines.append("")
+
     # Distances to the full clusters
     full_clusters = sorted(cluster for cluster in clusters if full[cluster])
     if full_clusters and len(cells):
@@ -630,14 +655,17 @@ def report(arguments):
     for label, quantile in (("median", 50), ("90%", 90), ("99%", 99), ("99.9%", 99.9), ("max", 100)):
         rows.append((label, distance_text(np.percentile(nearest, quantile)) if len(cells) else "-",
                      distance_text(np.percentile(second, quantile)) if len(cells) else "-"))
-    rows.append(("limit", f"{arguments.near:.2f}", f"{arguments.second:.2f}"))
-    rows.append(("over limit", int((nearest > arguments.near).sum()), int((second > arguments.second).sum())))
+    if arguments.near is not None and arguments.second is not None:
+        rows.append(("limit", f"{arguments.near:.2f}", f"{arguments.second:.2f}"))
+        rows.append(("over limit", int((nearest > arguments.near).sum()), int((second > arguments.second).sum())))
+    else:
+        rows.append(("limit", "none", "none"))
     lines += table(("", "nearest", "second"), rows)
     lines.append("")
 
     lines.append("Cells by distance")
     step = 5.0
-    edges = list(np.arange(0, arguments.second + step, step))
+    edges = list(np.arange(0, (arguments.second if arguments.second is not None else float(np.max(second[np.isfinite(second)], initial=0.0))) + step, step))
     rows = []
     for low, high in zip(edges, edges[1:] + [np.inf]):
         band = f"{low:g} to {high:g}" if np.isfinite(high) else f"over {low:g}"
@@ -671,6 +699,8 @@ def report(arguments):
         lines.append("")
 
     for label, values, limit in (("nearest", nearest, arguments.near), ("second", second, arguments.second)):
+        if limit is None:
+            continue
         over = np.flatnonzero(values > limit)
         if len(over):
             worst = over[np.argmax(values[over])]
@@ -687,8 +717,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--mix", nargs="+", required=True, help="one cluster's cells, as MASTER:COUNT ...")
     parser.add_argument("--clocks", nargs="+", default=["clk", "pclk"], help="clock ports, APB clock last")
-    parser.add_argument("--near", type=float, required=True, help="most distance to the nearest full cluster, um")
-    parser.add_argument("--second", type=float, required=True, help="most distance to the second full cluster, um")
+    parser.add_argument("--near", type=float, help="most distance to the nearest full cluster, um; unbounded if left out")
+    parser.add_argument("--second", type=float, help="most distance to the second full cluster, um; unbounded if left out")
+    parser.add_argument("--used", help="file that lists the spare cells a fix has used, one a line, first word")
     parser.add_argument("--pclk-flops", type=int, required=True, help="spare flops on the APB clock")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--scan-in", default="scan_in")
