@@ -143,6 +143,7 @@ check: layout-check
 
 # Scan flush and four-state reset checks
 include tests/checks.mk
+include tests/eco2_trace.mk
 
 # Protocol models, outside CI
 ifneq ($(wildcard model/model.mk),)
