@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -38,6 +39,8 @@ def build(root, work, name, patch, design, args):
     files += [os.path.join(folder, "rtl", os.path.basename(path)) for path in design["files"]]
     files += [os.path.join(root, path) for path in bench["files"]]
     files.append(os.path.abspath(args.trace))
+    if args.guard_counts:
+        files.append(os.path.abspath(args.guard_counts))
     with open(os.path.join(folder, "files.f"), "w") as listing:
         for include in design.get("inc", []) + bench.get("inc", []):
             listing.write(f"-I{os.path.join(root, include)}\n")
@@ -53,8 +56,20 @@ def build(root, work, name, patch, design, args):
     return None
 
 
+GUARD_COUNT = re.compile(r"GUARD COUNT quote_sets=(\d+) orders=(\d+) first=(-1|\d+)$")
+
+
+def guard_counts(lines):
+    """Guarded quote sets, guarded orders and the first one's cycle, or None if not printed."""
+    found = [GUARD_COUNT.match(line) for line in lines if line.startswith("GUARD COUNT")]
+    if len(found) != 1 or not found[0]:
+        return None
+    quote_sets, orders, first = (int(value) for value in found[0].groups())
+    return {"quote_sets": quote_sets, "orders": orders, "first": first}
+
+
 def run(work, name, plusargs, start, period, timeout):
-    """One bench run: its status and the port trace as (cycle, value) lines."""
+    """One bench run: its status, the port trace as (cycle, value) lines and its guard counts."""
     binary = os.path.join(work, name, "obj", "bench")
     label = plusargs.replace("+", "").replace(" ", ",")
     command = [binary, "+verilator+seed+1", f"+verilator+rand+reset+{start}"] + plusargs.split() + \
@@ -62,7 +77,7 @@ def run(work, name, plusargs, start, period, timeout):
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
-        return label, "timeout", [], ""
+        return label, "timeout", [], "", None
     lines = result.stdout.splitlines()
     trace = [line for line in lines if line.startswith("PORTS ")]
     bench_lines = [line for line in lines if line.startswith("BENCH ")]
@@ -73,7 +88,8 @@ def run(work, name, plusargs, start, period, timeout):
         status = "pass"
     else:
         status = "no verdict"
-    return label, status, trace, failure or (lines[-1] if lines else "")
+    last = failure or next((line for line in reversed(lines) if not line.startswith("GUARD ")), "")
+    return label, status, trace, last, guard_counts(lines)
 
 
 def first_difference(trace, reference):
@@ -98,6 +114,10 @@ def main():
     # mutant runs, or 0. 'same' expects every run to pass with the unmutated trace.
     parser.add_argument("--case", type=parse_case, action="append", required=True,
                         metavar="NAME:PATCH:START:same|differs:RUNS")
+    # With the guard counter bound in, a 'same' case expects the same trace only in the runs where
+    # the unpatched design took no quote set or order of 2^20 lots or more. A run that took some
+    # may differ from the first of them on, and is left to the patched bench.
+    parser.add_argument("--guard-counts", metavar="COUNTER.sv")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=300)
     args = parser.parse_args()
@@ -141,14 +161,38 @@ def main():
 
     problems = []
     report = []
-    for key, (label, status, trace, last) in results.items():
+    for key, (label, status, trace, last, counts) in results.items():
         if key[0] == "reference" and (status != "pass" or not trace):
             problems.append(f"unmutated design, run {label}, start {key[2]}: {status}, {len(trace)} trace lines: {last}")
+        elif key[0] == "reference" and args.guard_counts and counts is None:
+            problems.append(f"unmutated design, run {label}, start {key[2]}: no guard counts printed")
     for case in args.case:
         outcome = "same"
+        guarded_runs = 0
         for plus in case["selected"]:
-            label, status, trace, last = results[(case["build"], plus, case["start"])]
+            label, status, trace, last, _ = results[(case["build"], plus, case["start"])]
             reference = results[("reference", plus, case["start"])][2]
+            guard = results[("reference", plus, case["start"])][4] if args.guard_counts else None
+            if guard is not None:
+                label = f"{label:<28} sets {guard['quote_sets']:<3} orders {guard['orders']:<3}"
+            if guard is not None and guard["quote_sets"] + guard["orders"] > 0 and case["expect"] == "same" \
+                    and (trace or status == "timeout"):
+                cycle = first_difference(trace, reference) if trace else None
+                if status == "timeout":
+                    line = "hangs"
+                elif cycle is None:
+                    line = f"{status}, {len(trace)} port changes, all as without the mutant"
+                else:
+                    line = f"{status}, ports differ from cycle {cycle}"
+                line += f", first guarded transfer at cycle {guard['first']}"
+                if cycle is not None and cycle <= guard["first"]:
+                    outcome = "differs"
+                    line += ": differs before it"
+                else:
+                    line += ": left to the patched bench"
+                    guarded_runs += 1
+                report.append(f"{case['name']:<16} start {case['start']}  {label:<28} {line}")
+                continue
             if status in ("timeout", "no verdict") or not trace:
                 if status == "timeout":
                     line = "hangs"
@@ -166,6 +210,8 @@ def main():
                     line += f" ({last})"
             report.append(f"{case['name']:<16} start {case['start']}  {label:<28} {line}")
         verdict = "as expected" if outcome == case["expect"] else "NOT AS EXPECTED"
+        if guarded_runs:
+            verdict += f" (runs left to the patched bench: {guarded_runs})"
         report.append(f"{case['name']:<16} expected {case['expect']}, got {outcome}: {verdict}")
         if outcome != case["expect"]:
             problems.append(f"{case['name']}: expected {case['expect']}, got {outcome}")
