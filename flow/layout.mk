@@ -132,3 +132,16 @@ layout-check-test: $(LAYOUT_DIR)/5_scan_swap.odb $(LAYOUT_DIR)/$(LAYOUT_LAST).od
 		echo "$$case: fails as it should ($$message)"; \
 	done; \
 	test -n "$(LAYOUT_CASES)"
+
+# Cell counts of each stage database, from the synthesis netlist as the floorplan reads it to
+# the final layout (run record layout-growth-01). Missing stages are not built.
+STAGE_CELLS := 1_floorplan 5_scan_swap 6_global_place 7_detail_place 8_clock_tree 9_global_route \
+	10_detail_route final
+
+.PHONY: stage-cells
+stage-cells: | $(addprefix $(LAYOUT_DIR)/,$(addsuffix .odb,$(STAGE_CELLS)))
+	@for stage in $(STAGE_CELLS); do \
+		counts=$$(STAGE_DB=$(LAYOUT_DIR)/$$stage.odb $(PNR) -exit scripts/stage_cells.tcl 2>&1) \
+			|| { echo "$$counts"; exit 1; }; \
+		echo "$$counts" | grep '^stage '; \
+	done
