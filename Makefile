@@ -154,25 +154,28 @@ model:
 endif
 
 # What CI runs on every landing. The function checks (eight at a time, since the mutant check
-# alone took 10 minutes) run beside synthesis, placement and the checks of the placed design,
-# which do not depend on them.
+# alone took 10 minutes), with release 1.5's patched bench on its patched RTL, run beside
+# synthesis, placement and the checks of the placed design, which do not depend on them.
 .PHONY: ci-function ci-implementation
 ci:
+	$(MAKE) -j 1 eco2-src late-kit
 	$(MAKE) -j 2 ci-function ci-implementation
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco2 --only design,bench -j 4 --out build/signoff/ci-eco2
 
 ci-implementation:
 	$(MAKE) -j 1 synth
 	$(MAKE) -j 1 layout-7_detail_place
 	$(MAKE) -j 1 equiv early check scan-flush reset-check latency-check checks-test layout-check-test mutant-trace mutant-trace-test release-trace report-bound-test clock-gating-report clock-gating-report-test spare-report-test LAYOUT_LAST=6_global_place
 	$(MAKE) -j 1 spare-report LAYOUT_LAST=7_detail_place
+	$(MAKE) -j 1 quantity-guard-faults eco2-release-trace eco2-release-trace-test
 
-# Sign-off from a clean checkout: every level to GDS, then the late kit by ECO, and the hand-off
-# views of both
-.PHONY: signoff-base signoff-late
-signoff: signoff-base signoff-late
+# Sign-off from a clean checkout: every level to GDS, the late kit by ECO, release 1.5's metal-only
+# fix on the late layout, and the hand-off views of each
+.PHONY: signoff-base signoff-late signoff-eco2
+signoff: signoff-base signoff-late signoff-eco2
 
 signoff-base:
 	$(MAKE) synth layout-final
@@ -185,3 +188,9 @@ signoff-late: signoff-base
 	$(MAKE) late-checks
 	signoff run $(SIGNOFF_CONFIG) -D variant=late -j 6 --record
 	$(MAKE) handoff handoff-check-test eco-check-test HANDOFF_VARIANTS="base late"
+
+signoff-eco2: signoff-late
+	$(MAKE) eco2-src eco2-synth eco2-digest eco2-digest-test eco2 eco2-check-test eco2-checks \
+		eco2-release-trace eco2-release-trace-test quantity-guard-faults
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco2 -j 6 --record
+	$(MAKE) handoff HANDOFF_VARIANTS=eco2

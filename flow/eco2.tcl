@@ -528,10 +528,8 @@ foreach {net kind} $net_kinds {
     note [format "  %-8s %-40s %8.1f" $kind [$net getName] [slack_or_none $net]]
   }
 }
-note "\nDesign after the fix"
-foreach command {{report_worst_slack -max -digits 1} {report_tns -digits 1}} {
-  note [eval $command]
-}
+note [format "\nDesign after the fix: worst setup slack %.1f ps, total negative slack %.1f ps" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 
 # Nets that the fix changed, with their routed lengths, for the change report
 set channel [open $eco2_dir/reports/eco2_nets.txt w]
