@@ -405,3 +405,86 @@ are in run release-1.4.
      - No fault of the design. The check waits for the first clock edge in reset, through a
        flag that an ``initial`` process clears, and fails once on a real overflow after reset.
      - ``make report-bound-test`` and its four broken cases (run reset-01)
+
+Release 1.5
+-----------
+
+The plan's release 1.5 section, which adds a quantity guard as a metal-only fix on the late
+database, went through the same review, and T1 to T5 are its findings. The fix stage is
+``flow/eco2.tcl`` and its change report ``make eco2-check``, whose figures are in run eco2-01.
+The digest check's are in run digest-01.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A tapped quantity bit's net runs up to about 100 um from its port register, partly on M6
+       or M7. Routed again whole on M1 to M5, it loses its upper segments, so those masks change
+       too, and a frozen layer list written after the fix from whatever stayed the same passes
+       any result. The longer, lower route can also take slack from the paths through the net,
+       with no repair allowed to win it back.
+     - high
+     - The masks to remake are fixed before the fix, M1 to M5 and V1 to V4, and the eco2
+       sign-off's frozen layers are M6 to M9 and V5 to V8. A tapped net keeps its wiring and
+       gains only a branch from its driver's pin, and every other routed net is held as special
+       wiring while the router runs. A net routed again whole (a cut net or a used tie net) must
+       lie on M1 to M5, so a join that reaches higher is not tried. As built no quantity bit is
+       tapped, because the guard comes from a net that already ORs bits 23 to 20.
+     - the frozen check of the eco2 sign-off; the fix stage and ``make eco2-check`` (layers of
+       every changed shape, tapped wiring kept), with slack through the fix's nets before and
+       after in run eco2-01
+   * - T2
+     - Routed databases are not committed, so eco2 starts from a late database rebuilt in the
+       same run. If a tool update or the host moves one cell by one site, the rebuilt base
+       layers are no longer release 1.4's, every frozen check of eco2 still passes against that
+       rebuild, and the metal change is drawn for a base that was never released.
+     - high
+     - A digest of release 1.4's late base layers (every instance with master, place and
+       orientation, filler included) is committed in ``eco/`` with its generator,
+       ``scripts/base_digest.py``. It also sums the wiring on M6 and above, the masks that the
+       fix keeps. The fix does not start unless the rebuilt late DEF gives it.
+     - ``make eco2-digest`` (run digest-01) and ``make eco2-digest-test``, which fails the
+       check on four changed copies (a filler moved one site, a master swapped, an M7 wire
+       moved one track, no components)
+   * - T3
+     - The plan held that the locked bench passes unchanged on the patched RTL and traces equal
+       to release 1.4, without looking at what it sends. A run that sends 2^20 lots or more,
+       such as a test of the field's largest value or random 24-bit quantities, gets a
+       ``QUOTE_ERROR`` or ``ORDER_ERROR`` instead and differs. A reading of the bench found no
+       quantity above 1,000 lots outside the random data sent during reset, but the claim needs
+       a count.
+     - medium
+     - The trace first counts each run's guarded sets and orders, through a counter bound into
+       the bench. A run with none must pass and trace equal. A run with some may differ from its
+       first guarded transfer on and is left to the patched bench, whose ``quantity_guard`` run
+       checks the guard on both ports.
+     - ``make eco2-release-trace`` and its broken cases (``make eco2-release-trace-test``); the
+       patched bench on the patched RTL and in the eco2 sign-off's bench check;
+       ``make quantity-guard-faults`` (14 faults of the guard, each caught)
+   * - T4
+     - Release 1.4 keeps every spare gate, tie cell and tie net dont_touch in the late database,
+       and the database refuses to connect or disconnect a pin of such an instance or net, so
+       the fix would stop at its first connection.
+     - medium
+     - The fix stage clears dont_touch on exactly the spares and tie nets that it uses, in its
+       trials as in the drawing, makes the connections and sets the flag again. The change
+       report reads the flag of every spare cell and tie net in the fixed database and fails on
+       one without it, used or not.
+     - the fix stage and ``make eco2-check`` (run eco2-01)
+   * - T5
+     - The quote's term ``~op[0] & |qty[23:20]`` also taps the op bit 0 net, which gains a load
+       and a branch of wiring, but the plan's list of changed nets left it out. A target that
+       the rerouted nets are exactly the fix's would then flag it, or be judged against a wrong
+       list.
+     - low
+     - The op bit 0 net is a tapped net like the two guard nets. The list of changed nets, with
+       each net's kind (cut, new, tapped or tie), is written by the fix stage as it draws, not
+       taken from the plan, and it holds the used clusters' tie nets as well.
+     - ``make eco2-check``, which fails on a changed net that the list lacks and on a listed net
+       that did not change (run eco2-01)

@@ -75,6 +75,12 @@ taker contexts until it ends, and one of four sweep places while it sweeps. The 
 up to two orders that wait for a free context or sweep place, and ``taker_ready`` is low while
 both are held.
 
+In the eco2 database (release 1.5), an order of 2^20 lots (1,048,576) or more is an error as
+well and ends in the same way, so the largest order accepted is 1,048,575 lots. The quantity
+field stays 24 bits wide. An order that fails more than one check gets one ``ORDER_ERROR`` and
+counts once in ``ERROR_COUNT``. The base and late databases of release 1.4 do not have this
+check.
+
 Quote update
 ~~~~~~~~~~~~
 
@@ -93,6 +99,12 @@ bits     field     meaning
 An invalid op, or a set with quantity 0 or price 0, is dropped with a ``QUOTE_ERROR`` report
 (fields as received) and leaves the window unchanged. A pull is not checked for price or
 quantity, so a pull with price 0 takes effect.
+
+In the eco2 database (release 1.5), a set of 2^20 lots (1,048,576) or more is dropped in the
+same way, with a ``QUOTE_ERROR`` report that gives the fields as received, so the largest set
+accepted is 1,048,575 lots. A pull is still not checked, and a pull of 2^20 lots or more takes
+effect. A set that fails more than one check gets one report and counts once in
+``ERROR_COUNT``. The base and late databases of release 1.4 do not have this check.
 
 LP response
 ~~~~~~~~~~~
@@ -368,5 +380,11 @@ Release history
 
 The checks on a quote set with price 0 and a taker order with limit 0 (the price guard) came in
 with release 1.1. An unpriced quote or order is a keying error, and a sell with limit 0 would
-otherwise take any bid. Release 1.0 handled both as ordinary updates and orders. Nothing else
-seen at the ports or registers has changed since release 1.0.
+otherwise take any bid. Release 1.0 handled both as ordinary updates and orders.
+
+Release 1.5 adds the quantity guard, which refuses a quote set or taker order of 2^20 lots or
+more (sections Taker order and Quote update), since such a quantity is most likely a price or an
+account number keyed into the wrong field. It is made as a metal-only fix on the late layout, so
+only the eco2 database has it. From release 1.5 on, that is the database handed over for the late
+kit, while the base and late databases stay as released in 1.4. Nothing else seen at the ports or
+registers has changed since release 1.0.

@@ -1547,6 +1547,44 @@ on top of the late variant's limits. Release 1.3 lays the block out again, so it
 checks in its RTL and has no such variant. This section at commit 58f6f57 describes the ECO's
 gates, script and sign-off in full, and ``make signoff`` on that commit rebuilds it.
 
+Release 1.5: quantity guard
+---------------------------
+
+The ingress units refuse a quote set or a taker order of 2^20 lots or more, as they refuse a zero
+price (the interface gives the rule). The quote's error term gains ``~op[0] & |qty[23:20]`` (an op
+with bit 1 set errs already) and the taker's gains ``|qty[23:20]``. Both come from the port
+registers, beside the other checks, and no flip-flop is added. The RTL stays as released in 1.4.
+``make eco2-src`` applies ``eco/quantity_guard_rtl.patch`` and the testbench's own patch to a copy
+under ``build/eco2/src``. Only the eco2 database (``llme_slice-eco2``) has the guard.
+
+The change is made as a metal-only fix on the late layout. No cell is added, removed, moved or
+resized, and only spare cells gain connections. ``scripts/eco2_terms.py`` finds by logic the net
+in each ingress unit that already carries ``|qty[23:20]`` (one 4-bit group of the quantity-zero
+detect, proved over its four port flops) and the nets of the error check where the guard can join
+(checked by simulation against the patched rule). Each port therefore takes one spare gate where
+the plan counted about four (for the quote, an AO22 makes the AND and the OR together). The fix
+stage (``flow/eco2.tcl``) tries the six joins with the most setup slack, each with the nearest
+full cluster that holds the gates and on estimated wiring, and draws the one that leaves the most
+slack on the new paths. Timing rests on that choice, with no repair.
+
+The fix remakes only M1 to M5 and V1 to V4. While the router runs, every other routed net is held
+as special wiring. A tapped net (each guard net and the quote's op bit 0 net) keeps its wiring and
+gains a branch from its driver's pin. The cut nets and the used clusters' tie nets are routed
+again whole, which is allowed because their wiring lies on M1 to M5. A join that reaches higher is
+not tried, and the stage stops if a net that it must route whole does. The database refuses a
+connection to a dont_touch spare or tie net, so the flag is cleared on exactly those used and set
+again. The fix does not start unless the rebuilt late DEF gives the committed digest of release
+1.4's late base layers and of its wiring on M6 and above (``eco/late_base_layers.digest``, from
+``scripts/base_digest.py``).
+
+The fix stage writes the list of nets that it changed. The change report (``make eco2-check``)
+holds the difference of the two DEFs to that list and checks cells, layers, tapped wiring and
+flags. The eco2 sign-off's frozen table holds the late layout's base layers, placement, clock
+tree, ports, pins and outline, and its layers M6 to M9 and V5 to V8. The patched testbench's
+``quantity_guard`` run catches each of the 14 faults of ``make quantity-guard-faults``, and
+``make eco2-release-trace`` compares the locked testbench on the patched RTL with release 1.4's,
+port by port. Run eco2-01 gives the spares used, the changed nets and the slack before and after.
+
 What these figures rest on
 --------------------------
 
