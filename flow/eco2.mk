@@ -169,6 +169,7 @@ $(ECO2_LAYOUT_DIR)/reports/eco2_changes.txt: scripts/eco2_changes.py scripts/eco
 		|| { cat $@.tmp; exit 1; }
 	@echo "\nAgainst the base layout" >> $@.tmp
 	$(ECO_CHANGES) --base $(BASE_LAYOUT_DIR)/final.def --late $(ECO2_LAYOUT_DIR)/final.def \
+		--used-spares $(ECO2_LAYOUT_DIR)/reports/eco2_spares.txt \
 		--list $(ECO2_LAYOUT_DIR)/reports/eco2_cells_base.txt >> $@.tmp || { cat $@.tmp; exit 1; }
 	@mv $@.tmp $@
 	@cat $@

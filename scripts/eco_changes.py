@@ -201,7 +201,7 @@ def spare_changes(base, late):
     return changes
 
 
-def compare(base, late, classes, patterns, listing=None, limit=CHANGED_SHARE_LIMIT):
+def compare(base, late, classes, patterns, listing=None, limit=CHANGED_SHARE_LIMIT, used_spares=frozenset()):
     failures = []
 
     # Banned instances
@@ -246,11 +246,12 @@ def compare(base, late, classes, patterns, listing=None, limit=CHANGED_SHARE_LIM
     resized = sorted(name for name in counted & after.keys() if before[name][0] != after[name][0])
     moved = sorted(name for name in counted & after.keys()
                    if before[name][0] == after[name][0] and before[name][1] != after[name][1])
-    changed = len(added) + len(removed) + len(resized) + len(moved)
-    share = changed / len(counted) if counted else 1.0
-
-    # Spare cells
+    # Spare cells. A metal-only fix may use the spares it lists, and each counts as changed.
     spares_changed = spare_changes(base, late)
+    spares_used = sorted(name for name in spares_changed if name in used_spares)
+
+    changed = len(added) + len(removed) + len(resized) + len(moved) + len(spares_used)
+    share = changed / len(counted) if counted else 1.0
 
     rows = [
         ("standard cells at the start", len(before)),
@@ -270,6 +271,7 @@ def compare(base, late, classes, patterns, listing=None, limit=CHANGED_SHARE_LIM
         ("spares in base", sum(1 for name in base.instances if SPARE_NAME.match(name))),
         ("spares in late", sum(1 for name in late.instances if SPARE_NAME.match(name))),
         ("spares changed", len(spares_changed)),
+        ("  used by the fix, counted", len(spares_used)),
     ]
     for label, count in rows:
         print(f"{label:32s} {count:8d}")
@@ -300,10 +302,13 @@ def compare(base, late, classes, patterns, listing=None, limit=CHANGED_SHARE_LIM
                 stream.write(f"moved {name} {before[name][0]} from {position(before[name][1], base.units)} "
                              f"to {position(after[name][1], late.units)}\n")
 
-    for name in list(spares_changed)[:10]:
+    unlisted = [name for name in spares_changed if name not in used_spares]
+    for name in unlisted[:10]:
         failures.append(f"spare {name} changed: {', '.join(spares_changed[name])}")
-    if len(spares_changed) > 10:
-        failures.append(f"{len(spares_changed) - 10} more spares changed")
+    if len(unlisted) > 10:
+        failures.append(f"{len(unlisted) - 10} more spares changed")
+    for name in sorted(used_spares - set(spares_changed)):
+        failures.append(f"spare {name} is listed as used but did not change")
     if share > limit:
         failures.append(f"{changed} of {len(counted)} standard cells changed ({100 * share:.3f}%), "
                         f"over {100 * limit:g}%")
@@ -323,12 +328,20 @@ def main():
     parser.add_argument("--list", help="file that gets every changed cell, one a line")
     parser.add_argument("--limit", type=float, default=100 * CHANGED_SHARE_LIMIT,
                         help="most changed share allowed, in percent (default 8)")
+    parser.add_argument("--used-spares", help="file of a metal-only fix that lists the spares it used, first word a line")
     arguments = parser.parse_args()
     try:
+        used_spares = set()
+        if arguments.used_spares:
+            with open(arguments.used_spares) as stream:
+                used_spares = {line.split()[0] for line in stream if line.strip() and not line.startswith("#")}
+            if not used_spares:
+                raise ValueError(f"{arguments.used_spares} lists no spare")
         classes = master_classes(arguments.lef)
         base = Layout(arguments.base)
         late = Layout(arguments.late)
-        failures = compare(base, late, classes, arguments.banned, arguments.list, arguments.limit / 100)
+        failures = compare(base, late, classes, arguments.banned, arguments.list, arguments.limit / 100,
+                           frozenset(used_spares))
     except (DefError, OSError, ValueError, IndexError) as error:
         failures = [str(error)]
     for failure in failures:
