@@ -170,7 +170,6 @@ ci-implementation:
 	$(MAKE) -j 1 layout-7_detail_place
 	$(MAKE) -j 1 equiv early check scan-flush reset-check latency-check checks-test layout-check-test mutant-trace mutant-trace-test release-trace report-bound-test clock-gating-report clock-gating-report-test spare-report-test LAYOUT_LAST=6_global_place
 	$(MAKE) -j 1 spare-report LAYOUT_LAST=7_detail_place
-	$(MAKE) -j 1 quantity-guard-faults eco2-release-trace eco2-release-trace-test
 
 # Sign-off from a clean checkout: every level to GDS, the late kit by ECO, release 1.5's metal-only
 # fix on the late layout, and the hand-off views of each

@@ -32,3 +32,6 @@ crossing-01,2026-12-24,f8c0ab6,sign-off crossing check on the routed base,,,,,,,
 spares-01,2026-12-24,f8c0ab6,routed base and late ECO with spares,58.7,0.0,8.8,15,0,,"ours: 59 clusters (29 grid, 6 channel, 20 density, 4 fill), 1357 cells, 118 flops (4 pclk); worst distances 21.61 and 33.35 um (limits 25 and 40); placed +45.9 ps; 105449 cells and 13271 um2 routed, 104092 and 13100 without spares (release 1.3 103567 and 12995); late ECO 464 of 82284 changed, 0 of 1357 spares; design area not recorded"
 route-08,2026-12-24,d5b88f6,routed base with port nets kept,61.7,0.0,8.3,10,0,18876,"ours: sign-off electrical on spares-01 failed port_buffers on fill_ready (repair remapped its input buffer away); port nets dont_touch after buffer_ports; placed +59.4 ps; 106903 cells and 13293 um2, 105546 and 13122 without spares"
 release-1.4,2026-12-24,518a433,base and late from a clean checkout,78.0,0.0,8.3,10,0,,"make signoff: SIGNOFF PASS llme_slice-base 28 passed and llme_slice-late 29 passed; late setup +47.5 hold +4.6 ps; power 36.25 and 36.98 mW (goals 48.3 and 48.8); 59 spare clusters, 1357 cells, worst distances 21.6 and 33.6 um, 0 spares changed by the ECO (0.397% changed); crossings 7 of 7 with named endpoints; mutants 26 of 30 and 15 of 20; cells and area without spares over release 1.3 (105546 and 13122 um2 base), target missed; first attempt on d5b88f6 stopped at the grid check (supply nets dont_touch)"
+layout-growth-01,2026-12-24,461a6cc,stage databases of release 1.3 (ad0346e) and 1.4 (518a433),,,,,,,"ours: SLVT added at placement in both (22.7% and 24.1%); release 1.4 keeps it because the setup repair after the clock tree found no endpoint under its 30 ps margin (1.3 resized 33293 cells there, 11816 SLVT to LVT); +1979 cells and +126.9 um2 without spares, +619 cells and +125.7 um2 of it from global placement's buffering; no flow change"
+digest-01,2026-12-24,73a4eaa,late layout rebuilt from an empty build (461a6cc),,,,,,,"ours: base and late DEFs identical to release-1.4 (MD5 43fc27ad and daedf75b); digest of 567516 instances and 125172 upper-mask wiring statements matches; four changed copies fail it; a changed committed digest stops make before the fix"
+eco2-01,2026-12-24,1508c1d,metal-only fix on the rebuilt late layout,19.5,0.0,5.1,,0,,"ours: 2 spares (AO22 cluster 08 quote, OR2 cluster 00 taker), 9 nets changed as listed, layers M1-M5 V1-V4 only, 0 router violations; new paths +80.7 and +101.6 ps at SS; 0 cells added, removed, resized or moved; 334 of 83700 changed against base (0.399%); equivalence with the patched RTL; all own checks pass"
