@@ -102,6 +102,28 @@ net                              kind    setup before setup after hold before ho
 The design's own figures did not move: worst setup +19.5 ps at SS and worst hold +5.1 ps at FF
 in our reports, on the late layout and on eco2 alike.
 
+Function
+--------
+
+These ran on commit 73a4eaa in the main working copy. ``make quantity-guard-faults`` built the
+patched RTL with each of 14 hand-made faults of the guard, and the patched bench's
+``quantity_guard`` run caught every one, between cycles 194 and 4,344 of the run. The faults
+that start the guard at bit 19 fail on the first set or order of 1,048,575 lots (cycles 194 and
+238), and a pull checked like a set fails on the pull of 2^20 lots (cycle 4,344). ``make eco2-release-trace`` ran the locked bench
+on the patched RTL against release 1.4's RTL from both start states, counting first:
+
+.. code-block:: text
+
+   eco2-1  start 1  test=reset_traffic  sets 2  orders 6  pass, 5319 port changes, all as without
+           the mutant, first guarded transfer at cycle 0: left to the patched bench
+   eco2-1  expected same, got same: as expected (runs left to the patched bench: 1)
+   eco2-0  expected same, got same: as expected
+   MUTANT TRACE PASS
+
+The other 21 runs take no quote set or order of 2^20 lots or more and trace equal. The eight
+guarded transfers of ``reset_traffic`` fall in its random phase before the first reset, and the
+trace is equal there too. Its four broken inputs fail it (``make eco2-release-trace-test``).
+
 Own checks
 ----------
 
