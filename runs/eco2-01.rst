@@ -136,6 +136,41 @@ RTL. The spare report lists the two used spares and, with 57 full clusters left,
 cell within 26.6 um of a full cluster and 36.3 um of a second (release 1.4: 21.6 and 33.6 um),
 reported without a bound.
 
+Whole sign-off
+--------------
+
+``signoff run signoff/llme_slice.toml -D variant=eco2 -j 6`` on the fix's layout (signoff 1.6d,
+87 minutes) passed 29 checks and failed one, ``record``, because runs/signoff.csv held no row
+for the new variant yet::
+
+   PASS  frozen       15 of 15 items passed, 793 s
+   PASS  equiv        6 of 6 items passed, 674 s
+   PASS  mutants      2 of 2 items passed, 4446 s
+   PASS  goals        3 of 3 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for llme_slice-eco2: run once with --record, and commit it
+   SIGNOFF FAIL llme_slice-eco2 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+============================================  =================  =========================
+figure                                        eco2 (sign-off)    late, release-1.4
+============================================  =================  =========================
+cells added, removed, resized, moved          0, 0, 0, 0         (start)
+nets rerouted                                 9 (fix's list: 9)  (start)
+layers M6 to M9, V5 to V8                     0 changes each     (start)
+setup slack at SS                             +47.5 ps           +47.5 ps
+hold slack at FF                              +4.6 ps            +4.6 ps
+power on the workload at SS                   36.98 mW           36.98 mW
+static IR drop                                0.73%              0.73%
+mutants, all and control                      26 of 30, 15 of 20 26 of 30, 15 of 20
+coverage of lines and branches                99.75%, 99.79%     99.75%, 99.79%
+============================================  =================  =========================
+
+Equivalence passed with the resynthesized patched RTL (84,004 cells on the late kit) and with
+the patched RTL itself, and the bench and gate simulation ran the patched bench's 12 runs. The
+mutant draw meets its bars with the same four survivors as release 1.4 (5, 18, 24 and 29) and,
+in the control draw, 90, 91, 95, 106 and 107, none in the new terms, whose 14 hand-made faults
+the patched bench catches (above).
+
 Not checked or open
 -------------------
 
