@@ -151,6 +151,14 @@ for the new variant yet::
            error run: runs/signoff.csv has no row for llme_slice-eco2: run once with --record, and commit it
    SIGNOFF FAIL llme_slice-eco2 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
+The same run with ``-j 10 --record`` wrote the variant's figures to runs/signoff.csv and gave::
+
+   PASS  frozen       15 of 15 items passed, 866 s
+   SIGNOFF PASS llme_slice-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+It took 95 minutes. The extra jobs shortened the simulations (gate simulation 22 against 61
+minutes), but the clock, SDC and constraint checks, which end last, took as long as before.
+
 ============================================  =================  =========================
 figure                                        eco2 (sign-off)    late, release-1.4
 ============================================  =================  =========================
