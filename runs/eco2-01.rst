@@ -87,17 +87,17 @@ Slack
 Worst slack through each net of the fix, from ``flow/eco2_slack.tcl`` on the late and eco2
 layouts with extracted parasitics, in ps:
 
-===============================  ======  ===========  ==========  ==========  ==========
-net                              kind    setup before setup after hold before hold after
-===============================  ======  ===========  ==========  ==========  ==========
-``_025300_`` (quote op[1])       cut     213.4        125.8       53.5        78.0
-``eco2_quote__025300__guarded``  new     \-           80.7        \-          78.0
-``_027917_`` (quote guard)       tapped  155.4        80.7        68.4        79.9
-``_009982_`` (quote op[0] QN)    tapped  238.5        150.1       28.4        34.3
-``_028357_`` (taker reserved)    cut     218.7        108.8       67.2        104.4
-``eco2_taker__028357__guarded``  new     \-           101.6       \-          104.4
-``_028366_`` (taker guard)       tapped  176.2        101.6       78.1        88.7
-===============================  ======  ===========  ==========  ==========  ==========
+===============================  ======  ============  ===========  ===========  ==========
+net                              kind    setup before  setup after  hold before  hold after
+===============================  ======  ============  ===========  ===========  ==========
+``_025300_`` (quote op[1])       cut     213.4         125.8        53.5         78.0
+``eco2_quote__025300__guarded``  new     \-            80.7         \-           78.0
+``_027917_`` (quote guard)       tapped  155.4         80.7         68.4         79.9
+``_009982_`` (quote op[0] QN)    tapped  238.5         150.1        28.4         34.3
+``_028357_`` (taker reserved)    cut     218.7         108.8        67.2         104.4
+``eco2_taker__028357__guarded``  new     \-            101.6        \-           104.4
+``_028366_`` (taker guard)       tapped  176.2         101.6        78.1         88.7
+===============================  ======  ============  ===========  ===========  ==========
 
 The design's own figures did not move: worst setup +19.5 ps at SS and worst hold +5.1 ps at FF
 in our reports, on the late layout and on eco2 alike.
@@ -169,7 +169,7 @@ setup slack at SS                             +47.5 ps           +47.5 ps
 hold slack at FF                              +4.6 ps            +4.6 ps
 power on the workload at SS                   36.98 mW           36.98 mW
 static IR drop                                0.73%              0.73%
-mutants, all and control                      26 of 30, 15 of 20 26 of 30, 15 of 20
+mutants, all and control                      26/30, 15/20       26/30, 15/20
 coverage of lines and branches                99.75%, 99.79%     99.75%, 99.79%
 ============================================  =================  =========================
 

@@ -35,3 +35,4 @@ release-1.4,2026-12-24,518a433,base and late from a clean checkout,78.0,0.0,8.3,
 layout-growth-01,2026-12-24,461a6cc,stage databases of release 1.3 (ad0346e) and 1.4 (518a433),,,,,,,"ours: SLVT added at placement in both (22.7% and 24.1%); release 1.4 keeps it because the setup repair after the clock tree found no endpoint under its 30 ps margin (1.3 resized 33293 cells there, 11816 SLVT to LVT); +1979 cells and +126.9 um2 without spares, +619 cells and +125.7 um2 of it from global placement's buffering; no flow change"
 digest-01,2026-12-24,73a4eaa,late layout rebuilt from an empty build (461a6cc),,,,,,,"ours: base and late DEFs identical to release-1.4 (MD5 43fc27ad and daedf75b); digest of 567516 instances and 125172 upper-mask wiring statements matches; four changed copies fail it; a changed committed digest stops make before the fix"
 eco2-01,2026-12-24,1508c1d,metal-only fix on the rebuilt late layout,19.5,0.0,5.1,,0,,"ours: 2 spares (AO22 cluster 08 quote, OR2 cluster 00 taker), 9 nets changed as listed, layers M1-M5 V1-V4 only, 0 router violations; new paths +80.7 and +101.6 ps at SS; 0 cells added, removed, resized or moved; 334 of 83700 changed against base (0.399%); equivalence with the patched RTL; all own checks pass"
+release-1.5,2026-12-25,19d9078,base late and eco2 from a clean checkout,47.5,0.0,4.6,,0,,"make signoff (5 h 28 min): SIGNOFF PASS llme_slice-base 28 passed, llme_slice-late 29 passed, llme_slice-eco2 29 passed; base and late DEFs identical to release-1.4 (43fc27ad, daedf75b) and the late digest matches; eco2 DEF 77e66b70 as eco2-01: 0 cells added removed resized moved, 9 nets rerouted as listed, M6-M9 V5-V8 0 changes; eco2 setup +47.5 hold +4.6 ps, 36.98 mW (goal 48.8), IR 0.73%; mutants 26 of 30 and 15 of 20; 14 of 14 guard faults caught; reach after fix 26.6 and 36.3 um (reported); all own checks pass"
