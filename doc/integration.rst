@@ -68,10 +68,10 @@ block's port registers, in functional mode at SS.
 
 The block was closed with each input driven by ``BUFx2_ASAP7_75t_R`` and each output loaded with
 2 fF. That load is about the input of one buffer, so the chip must put a buffer right at every
-output pin, and no input may be driven more weakly than that cell. Every port but ``rst_n`` and
-``presetn`` has a buffer of its own inside the block, and every input ready and output valid and
-data comes from a flop. The two resets drive their synchronizers' clears and bypass cells, which
-the layout keeps as built, so it puts no port buffer in front of them.
+output pin, and no input may be driven more weakly than that cell. Every port but ``test_mode``,
+which is held by case analysis, has a buffer of its own inside the block, and every input ready
+and output valid and data comes from a flop. The buffers of ``rst_n`` and ``presetn`` drive their
+synchronizers' clears and bypass cells.
 The block meets hold with inputs that change as early as the clock edge itself (an input delay
 of 0).
 
@@ -97,7 +97,8 @@ Clocks
        30 ps of their mean arrival.
    * - ``pclk``
      - 10 ns (100 MHz)
-     - asynchronous to ``clk``, any phase and any ratio of edges
+     - asynchronous to ``clk``, any phase and any ratio of edges, and may stop while no access
+       is in flight
 
 In ``shift`` mode both clocks run at 10 ns. Neither clock is divided or generated inside the
 block, and no port is timed against a clock other than its own. Both clocks must run while their
@@ -133,13 +134,14 @@ What the block expects of its neighbours
 - The LP side returns, in each response, the pending id, generation and LP of the fill that
   it answers. A late, duplicated or mismatched response is harmless. The block drops it and
   reports it as ``STALE``.
-- The receiver of ``rpt_`` takes reports at the rate they come, at most one per two cycles. While
-  ``rpt_ready`` stays low the block keeps working until its report queue (32 reports) and its
-  two-entry report buffer are full, and then every event that makes a report waits, which in
+- The receiver of ``rpt_`` takes reports at the rate they come, one per two cycles on average.
+  After ``rpt_ready`` was low, the two reports held at the port can leave in consecutive cycles.
+  While ``rpt_ready`` stays low the block keeps working until its report queue (32 reports) and
+  its two-entry report buffer are full, and then every event that makes a report waits, which in
   turn stops the other ports.
-- Venue time never goes backwards, and a sample (``vt_valid`` high) comes at least once per fine
-  tick (256 ns at the default ``TICK_SHIFT``). A timeout can come as late as the gap between
-  samples. After a jump forward the block works through every tick in between.
+- Venue time follows real time, never goes backwards, and a sample (``vt_valid`` high) comes at
+  least once per fine tick (256 ns at the default ``TICK_SHIFT``). A timeout can come as late as
+  the gap between samples. After a jump forward the block works through every tick in between.
 - ``TICK_SHIFT`` is only changed while no order is open, because a change moves every open
   deadline in time.
 - The APB master follows the usual APB protocol. Each access takes a few cycles of each clock,

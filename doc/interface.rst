@@ -72,8 +72,8 @@ An order with quantity 0, limit 0 (buying or selling) or a reserved bit set is n
 is taken at the port like any other order, takes no taker context or sweep place, and ends at
 once with an ``ORDER_ERROR`` report that has ``last`` set. An accepted order takes one of 128
 taker contexts until it ends, and one of four sweep places while it sweeps. The taker port holds
-up to two orders that wait for a free context or sweep place, and ``taker_ready`` is low while
-both are held.
+up to two orders that wait to start (for a context, a sweep place, or room for their first fill),
+and ``taker_ready`` is low while both are held.
 
 In the eco2 database (release 1.5), an order of 2^20 lots (1,048,576) or more is an error as
 well and ends in the same way, so the largest order accepted is 1,048,575 lots. The quantity
@@ -175,8 +175,9 @@ kind    name             sent when
 7       QUOTE_ERROR      an invalid quote update; fields as received
 ======  ===============  ===========================================================
 
-Each kind fills the fields below, and every other field is 0. The time field is taken when
-the report is formed, not at the event.
+Each kind fills the fields below, and every other field is 0. The time field holds bits 25:0 of
+the latest venue time sample when the report is formed, one slot after its event, and does not
+change while the report waits.
 
 =================  ==========================================================================
 kind               fields
@@ -279,7 +280,7 @@ Latency and rate
 ~~~~~~~~~~~~~~~~
 
 - A taker order taken at edge *n*, with a matching quote in the window and no other event
-  waiting, gives ``fill_valid`` high at edge *n* + 7 at the latest.
+  waiting, raises ``fill_valid`` so that the fill can be taken at edge *n* + 7 at the latest.
 - The slice completes one event (a quote update, an LP response, or one provisional fill)
   every two cycles, at any window depth, while its outputs are taken.
 - Each report is offered within a bounded number of cycles of its event. A report stalled by
@@ -352,6 +353,7 @@ one. The order obeys these rules and is otherwise free:
 
 - quote updates in the order taken at ``quote_``, and LP responses in the order taken at
   ``lpr_``;
+- taker orders start in the order taken at ``taker_``;
 - an order's fills after the order was taken, and in the order sent;
 - a response after the fill that it answers has been sent;
 - a timeout after its deadline tick.

@@ -37,7 +37,7 @@ Since each stage lasts one slot, the stages of four events overlap: while slot N
 slot N+1 is being prepared and slot N-1 is reporting. For example, a taker order taken at edge
 *n* reaches the ingress output in the next cycle, is granted (together with the allocation of
 its context and sweep entry) at the end of the next A cycle, and its first fill is registered at
-the end of that slot's phase B. That puts ``fill_valid`` high at edge *n* + 5 or *n* + 6,
+the end of that slot's phase B. That lets the fill be taken at edge *n* + 5 or *n* + 6,
 depending on the phase of the cycle after *n*, within the bound of seven.
 
 What each event does in its slot:
@@ -273,9 +273,10 @@ Reports
 Reports of slot N are formed in the A cycle of slot N+1, when the window's insert result is
 known. The order within one event is: the window's report (EVICT, QUOTE_REJECT or
 RETURN_DROPPED), then the event's own (FILL, STALE, QUOTE_ERROR, ORDER_ERROR), then ORDER_END.
-A report's time field is filled in by the report unit when the report is taken. Fields that a
-report kind does not name are 0; ORDER_END carries the order id and the unfilled lots, and
-RETURN_DROPPED carries the record's fields and its order id.
+The report unit fills in a report's time field from the latest venue time sample as the report
+is formed, and the field does not change while the report waits. Fields that a report kind does
+not name are 0; ORDER_END carries the order id and the unfilled lots, and RETURN_DROPPED carries
+the record's fields and its order id.
 
 Resets and port gates
 ---------------------

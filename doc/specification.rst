@@ -12,7 +12,7 @@ We build it as one flat block, ``llme_slice``, on ASAP7 at 900 MHz (``clk``, 111
 in the interface specification (Interface of llme_slice), and field layouts and record formats
 are in the package ``llme_pkg``. This document covers how the slice is built and why its sizes
 and margins are what they are. The one size parameter is ``WINDOW_DEPTH``, the entries per side,
-32 by default and allowed from 24 to 40 once trial synthesis has shown the area.
+24 in this design and allowed from 24 to 40.
 
 Units
 -----
@@ -185,7 +185,7 @@ the match unit, so a fill reads no context. The exact cycles are in the pipeline
 
 The report queue keeps a report as two 64-bit words. Its write port takes one word per cycle, so
 one report per slot, which is the event rate. Its read port feeds ``rpt_`` at one report per two
-cycles. The 64 words hold 32 reports.
+cycles through a two-place output stage. The 64 words hold 32 reports.
 
 The wheels belong to the timer alone and have no slot schedule. Each is single ported, so every
 read and every write costs one cycle. An insert is a read-modify-write because the fakeram has
@@ -339,8 +339,9 @@ equal the record's. A stale response changes nothing. It adds one to ``STALE_COU
 had at its previous use.
 
 Exhaustion. With all 256 pending ids open, fills wait until a response or timeout frees one. With
-all 128 contexts in use, ``taker_ready`` stays low. With the report queue full, events that make
-reports wait, which in time stops every port behind a stalled ``rpt_ready``.
+all 128 contexts in use, the taker port takes two more orders and then holds ``taker_ready`` low.
+With the report queue full, events that make reports wait, which in time stops every port behind
+a stalled ``rpt_ready``.
 
 Pending records and timeouts
 ----------------------------
