@@ -51,6 +51,28 @@ $(KIT_DIR)/%.lib: $(KIT_SOURCE)/%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Testbench
+# The locked bench and reference model predate the quantity guard, so every run uses a copy of them
+# with tests/bench/quantity_guard_tb.patch applied, which adds the guard's run.
+BENCH_DIR := build/bench
+BENCH_SRC := $(BENCH_DIR)/src
+BENCH_PATCH := tests/bench/quantity_guard_tb.patch
+BENCH_DESIGN := $(BENCH_DIR)/design.json
+BENCH_FILES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["bench"]["files"]))')
+BENCH_TESTS := +test=quantity_guard
+
+.PHONY: bench-src
+bench-src: $(BENCH_DESIGN)
+
+# The patch must apply exactly, with no fuzz, to the locked files
+$(BENCH_DESIGN): design.json $(BENCH_FILES) $(BENCH_PATCH) scripts/patched_design.py
+	rm -rf $(BENCH_SRC)
+	mkdir -p $(BENCH_SRC)
+	cp --parents $(BENCH_FILES) $(BENCH_SRC)/
+	patch -p1 -F0 -s --no-backup-if-mismatch -d $(BENCH_SRC) < $(BENCH_PATCH)
+	python3 scripts/patched_design.py design.json $(BENCH_SRC) $(BENCH_TESTS) > $@.tmp
+	@mv -f $@.tmp $@
+
 # Cells
 # The late kit update bans these. The base is built on the installed kit as it ships and may use
 # them, and the ECO of flow/eco.mk replaces every instance of them.
@@ -91,7 +113,6 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # stage to $(LAYOUT_DIR)/STAGE.odb, with a DEF and a Verilog netlist for the stages that others read.
 include flow/layout.mk
 include flow/eco.mk
-include flow/eco2.mk
 include flow/handoff.mk
 
 place: layout
@@ -143,7 +164,6 @@ check: layout-check
 
 # Scan flush and four-state reset checks
 include tests/checks.mk
-include tests/eco2_trace.mk
 
 # Protocol models, outside CI
 ifneq ($(wildcard model/model.mk),)
@@ -154,31 +174,30 @@ model:
 endif
 
 # What CI runs on every landing. The function checks (eight at a time, since the mutant check
-# alone took 10 minutes), with release 1.5's patched bench on its patched RTL, run beside
-# synthesis, placement and the checks of the placed design, which do not depend on them.
+# alone took 10 minutes) run beside synthesis, placement and the checks of the placed design,
+# which do not depend on them.
 .PHONY: ci-function ci-implementation
 ci:
-	$(MAKE) -j 1 eco2-src late-kit
+	$(MAKE) -j 1 bench-src late-kit
 	$(MAKE) -j 2 ci-function ci-implementation
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco2 --only design,bench -j 4 --out build/signoff/ci-eco2
 
 ci-implementation:
 	$(MAKE) -j 1 synth
 	$(MAKE) -j 1 layout-7_detail_place
-	$(MAKE) -j 1 equiv early check scan-flush reset-check latency-check checks-test layout-check-test mutant-trace mutant-trace-test release-trace report-bound-test clock-gating-report clock-gating-report-test spare-report-test LAYOUT_LAST=6_global_place
+	$(MAKE) -j 1 equiv early check scan-flush reset-check latency-check checks-test layout-check-test mutant-trace mutant-trace-test report-bound-test clock-gating-report clock-gating-report-test spare-report-test LAYOUT_LAST=6_global_place
 	$(MAKE) -j 1 spare-report LAYOUT_LAST=7_detail_place
 
-# Sign-off from a clean checkout: every level to GDS, the late kit by ECO, release 1.5's metal-only
-# fix on the late layout, and the hand-off views of each
-.PHONY: signoff-base signoff-late signoff-eco2
-signoff: signoff-base signoff-late signoff-eco2
+# Sign-off from a clean checkout: every level to GDS, the late kit by ECO, and the hand-off views
+# of each
+.PHONY: signoff-base signoff-late
+signoff: signoff-base signoff-late
 
 signoff-base:
-	$(MAKE) synth layout-final
-	$(MAKE) equiv check scan-flush reset-check latency-check port-skew-check layout-check-test mutant-trace mutant-trace-test release-trace report-bound-test clock-gating-report clock-gating-report-test spare-report spare-report-test LAYOUT_LAST=final
+	$(MAKE) bench-src synth layout-final
+	$(MAKE) equiv check scan-flush reset-check latency-check port-skew-check layout-check-test mutant-trace mutant-trace-test report-bound-test clock-gating-report clock-gating-report-test spare-report spare-report-test quantity-guard-faults LAYOUT_LAST=final
 	tclsh scripts/slvt_share.tcl $(LAYOUT_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j 6 --record
 
@@ -187,9 +206,3 @@ signoff-late: signoff-base
 	$(MAKE) late-checks
 	signoff run $(SIGNOFF_CONFIG) -D variant=late -j 6 --record
 	$(MAKE) handoff handoff-check-test eco-check-test HANDOFF_VARIANTS="base late"
-
-signoff-eco2: signoff-late
-	$(MAKE) eco2-src eco2-synth eco2-digest eco2-digest-test eco2 eco2-check-test eco2-checks \
-		eco2-release-trace eco2-release-trace-test quantity-guard-faults
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco2 -j 6 --record
-	$(MAKE) handoff HANDOFF_VARIANTS=eco2

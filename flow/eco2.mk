@@ -9,7 +9,7 @@
 ECO2_DIR := build/eco2
 ECO2_SRC := $(ECO2_DIR)/src
 ECO2_RTL_PATCH := eco/quantity_guard_rtl.patch
-ECO2_TB_PATCH := eco/quantity_guard_tb.patch
+ECO2_TB_PATCH := tests/bench/quantity_guard_tb.patch
 ECO2_DESIGN := $(ECO2_DIR)/design.json
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 ECO2_RTL_FILES := $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
@@ -211,4 +211,59 @@ else
 eco2 eco2-digest eco2-digest-test eco2-check eco2-check-test eco2-equiv eco2-patch eco2-picture eco2-synth:
 	$(MAKE) $@ VARIANT=base
 
+endif
+
+# The own checks on release 1.5's layout, which flow/eco2.mk draws on the late layout: the late
+# variant's set, with the reset and latency checks also on the patched RTL, and the spare report
+# with the used spares and unbounded reach. The scan chains are the base's, since the fix adds no
+# flip-flop.
+ECO2_CHECKS_DIR := build/eco2/checks
+ECO2_REPORTS := $(ECO2_LAYOUT_DIR)/reports/12_reports_SS.rpt $(ECO2_LAYOUT_DIR)/reports/12_reports_FF.rpt
+ECO2_NETLIST := $(ECO2_LAYOUT_DIR)/final.v
+
+.PHONY: eco2-checks
+
+ifeq ($(VARIANT),eco2)
+eco2-checks:
+	$(MAKE) $@ VARIANT=base
+else
+eco2-checks: $(ECO2_REPORTS) $(ECO2_LAYOUT_DIR)/reports/eco2_slack_SS.rpt $(ECO2_LAYOUT_DIR)/reports/eco2_slack_FF.rpt $(ECO2_LAYOUT_DIR)/final.def $(ECO2_RTL_STAMP) $(LAYOUT_DIR)/5_scan_swap.odb $(CELL_MODELS)
+	LAYOUT_SETTINGS=flow/settings.tcl LAYOUT_DEF=$(LAYOUT_DIR)/5_scan_swap.def CHECK_STAGE=floorplan $(CHECK_LAYOUT)
+	LAYOUT_SETTINGS=flow/settings.tcl LAYOUT_DEF=$(ECO2_LAYOUT_DIR)/final.def CHECK_STAGE=placed $(CHECK_LAYOUT)
+	$(call scan_flush,$(ECO2_NETLIST),$(STITCH_LOG),$(ECO2_CHECKS_DIR)/scan_flush,$(CHECK_TIMEOUT))
+	$(call reset_check,$(ECO2_RTL_FILES),$(ECO2_CHECKS_DIR)/reset_rtl,--define LLME_WINDOW_DEPTH=$(WINDOW_DEPTH))
+	$(call reset_check,$(ECO2_SRC)/rtl/llme_pkg.sv $(ECO2_NETLIST),$(ECO2_CHECKS_DIR)/reset_netlist)
+	$(call latency_check,$(ECO2_RTL_FILES),$(ECO2_CHECKS_DIR)/latency_rtl,$(LATENCY_BOUND),--define LLME_WINDOW_DEPTH=$(WINDOW_DEPTH))
+	$(call latency_check,$(ECO2_SRC)/rtl/llme_pkg.sv $(ECO2_NETLIST),$(ECO2_CHECKS_DIR)/latency_netlist,$(LATENCY_BOUND))
+	$(call port_skew_check,flow/settings.tcl,$(ECO2_REPORTS))
+	tclsh scripts/slvt_share.tcl $(ECO2_NETLIST)
+	python3 scripts/spare_report.py --def $(ECO2_LAYOUT_DIR)/final.def --lef $(GDS_LEFS) --mix $(SPARE_MIX) \
+		--clocks clk pclk --pclk-flops $(SPARE_PCLK_FLOPS) --used $(ECO2_LAYOUT_DIR)/reports/eco2_spares.txt \
+		--out $(ECO2_LAYOUT_DIR)/reports/spares.rpt
+
+# Reports of the eco2 layout, one corner a session, under the late kit
+$(ECO2_LAYOUT_DIR)/reports/12_reports_%.rpt: flow/12_reports.tcl flow/port_skew.tcl flow/clock_gating.tcl $(LAYOUT_COMMON) \
+		$(ECO2_LAYOUT_DIR)/final.odb $(SDC_FUNC) $(LATE_KIT)
+	@mkdir -p $(@D) $(ECO2_LAYOUT_DIR)/logs
+	BUILD_DIR=build/eco2 THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) REPORT_LATE_KIT=$(LATE_KIT_DIR) REPORT_CORNER=$* \
+		$(PNR) -exit flow/12_reports.tcl > $(ECO2_LAYOUT_DIR)/logs/12_reports_$*.log 2>&1 \
+		|| { tail -30 $(ECO2_LAYOUT_DIR)/logs/12_reports_$*.log; exit 1; }
+
+# Slack through every net that the fix changed, before (on the late layout) and after, at one
+# corner a session each
+$(ECO2_LAYOUT_DIR)/reports/eco2_slack_%.rpt: flow/eco2_slack.tcl $(ECO2_LAYOUT_DIR)/reports/12_reports_%.rpt \
+		$(ECO_LAYOUT_DIR)/reports/12_reports_%.rpt
+	@for side in late eco2; do \
+		dir=$$([ $$side = late ] && echo $(ECO_LAYOUT_DIR) || echo $(ECO2_LAYOUT_DIR)); \
+		SLACK_LAYOUT_DIR=$$dir ECO2_NETS=$(ECO2_LAYOUT_DIR)/reports/eco2_nets.txt LATE_KIT_DIR=$(LATE_KIT_DIR) \
+			SDC_FUNC=$(SDC_FUNC) THREADS=$(THREADS) SLACK_CORNER=$* $(PNR) -exit flow/eco2_slack.tcl \
+			> $(ECO2_LAYOUT_DIR)/logs/eco2_slack_$*_$$side.log 2>&1 \
+			|| { tail -20 $(ECO2_LAYOUT_DIR)/logs/eco2_slack_$*_$$side.log; exit 1; }; \
+		grep '^slack ' $(ECO2_LAYOUT_DIR)/logs/eco2_slack_$*_$$side.log > $(ECO2_LAYOUT_DIR)/logs/eco2_slack_$*_$$side.txt; \
+	done
+	@{ echo "Worst $$([ $* = FF ] && echo hold || echo setup) slack at $* through the nets of the fix (ps)"; \
+		{ echo "net kind before after"; \
+		paste -d' ' $(ECO2_LAYOUT_DIR)/logs/eco2_slack_$*_late.txt $(ECO2_LAYOUT_DIR)/logs/eco2_slack_$*_eco2.txt \
+			| awk '{print $$2, $$3, $$4, $$8}'; } | column -t; } > $@
+	@cat $@
 endif

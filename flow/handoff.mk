@@ -6,7 +6,7 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
 # Without VARIANT on the command line, every variant is handed off
-HANDOFF_VARIANTS ?= $(if $(filter file,$(origin VARIANT)),base late eco2,$(VARIANT))
+HANDOFF_VARIANTS ?= $(if $(filter file,$(origin VARIANT)),base late,$(VARIANT))
 
 handoff_dir = build/$(1)/handoff
 handoff_layout = build/$(1)/layout
@@ -29,10 +29,6 @@ handoff_set_rc_late := $(LATE_KIT_DIR)/setRC.tcl
 handoff_kit_late = $(LATE_KIT) $(MACRO_LIBS)
 
 # Release 1.5's fix is on the late kit
-handoff_liberty_eco2 = $(call handoff_liberty_late,$(1))
-handoff_rc_rules_eco2 := $(handoff_rc_rules_late)
-handoff_set_rc_eco2 := $(handoff_set_rc_late)
-handoff_kit_eco2 = $(handoff_kit_late)
 
 # Checks, called by the rules below and by handoff-check-test. The file check takes each file's
 # suffix as its kind.
@@ -49,7 +45,7 @@ HANDOFF_CHECK_SCRIPTS := flow/handoff_ports.tcl flow/settings.tcl
 # Views of one variant
 handoff_views = $(addprefix $(call handoff_dir,$(1))/$(DESIGN),.gds .def .odb .lef .v \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc) \
-	$(if $(filter late,$(1)),.eco.patch) $(if $(filter eco2,$(1)),.eco2.patch .rtl.patch))
+	$(if $(filter late,$(1)),.eco.patch))
 
 # Rules of one variant: $(eval $(call handoff_variant_rules,VARIANT))
 define handoff_variant_rules
@@ -171,26 +167,17 @@ $(call handoff_dir,late)/$(DESIGN).eco.patch: $(ECO_PATCH)
 	@mkdir -p $(@D)
 	cp $< $@.tmp && mv -f $@.tmp $@
 
-# Release 1.5: the RTL change, and the netlist change against the late layout
-$(call handoff_dir,eco2)/$(DESIGN).rtl.patch: $(ECO2_RTL_PATCH)
-	@mkdir -p $(@D)
-	cp $< $@.tmp && mv -f $@.tmp $@
-
-$(call handoff_dir,eco2)/$(DESIGN).eco2.patch: $(ECO2_PATCH)
-	@mkdir -p $(@D)
-	cp $< $@.tmp && mv -f $@.tmp $@
-
 handoff_checks = $(addprefix $(call handoff_dir,$(1))/checks/,files.pass lef.pass \
 	$(foreach corner,$(HANDOFF_CORNERS),liberty_$(corner).pass))
 
-# The late and eco2 variants' layouts come from ECOs, whose rules live in the base variant, so a
-# call for either is passed on to the base, as flow/eco.mk does.
-ifneq ($(filter late eco2,$(VARIANT)),)
+# The late variant's layout comes from an ECO, whose rules live in the base variant, so a call for
+# it is passed on to the base, as flow/eco.mk does.
+ifneq ($(filter late,$(VARIANT)),)
 handoff handoff-check-test:
 	$(MAKE) $@ VARIANT=base HANDOFF_VARIANTS=$(VARIANT)
 else
 
-$(foreach variant,base late eco2,$(eval $(call handoff_variant_rules,$(variant))))
+$(foreach variant,base late,$(eval $(call handoff_variant_rules,$(variant))))
 
 handoff: $(foreach variant,$(HANDOFF_VARIANTS),$(call handoff_views,$(variant)) $(call handoff_checks,$(variant)))
 

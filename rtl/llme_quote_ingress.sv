@@ -63,10 +63,14 @@ module llme_quote_ingress
   assign arrived_update.qty = port_data[QUOTE_QTY_LSB +: QTY_W];
   // Release 1.1: a set with price 0 is an error too, like a set with quantity 0; a pull is not
   // checked
+  // So is a set with a quantity of 2^20 lots or more (any of bits 23:20 set). An op
+  // with bit 1 set errs already, so bit 0 low is enough to tell a set from a pull here.
   assign arrived_update.error = port_data[QUOTE_OP_LSB + 1]
                               | ((port_data[QUOTE_OP_LSB +: 2] == QUOTE_OP_SET)
                                  & ((port_data[QUOTE_QTY_LSB +: QTY_W] == '0)
-                                    | (port_data[QUOTE_PRICE_LSB +: PRICE_W] == '0)));
+                                    | (port_data[QUOTE_PRICE_LSB +: PRICE_W] == '0)))
+                              | (~port_data[QUOTE_OP_LSB]
+                                 & (|port_data[QUOTE_QTY_LSB + QTY_GUARD_BIT +: QTY_W - QTY_GUARD_BIT]));
 
   // Skid buffer, entry 0 is the older
   logic [1:0] entry_valid;

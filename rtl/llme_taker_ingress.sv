@@ -56,8 +56,10 @@ module llme_taker_ingress
   assign arrived_order.qty = port_data[TAKER_QTY_LSB +: QTY_W];
   assign arrived_order.side = port_data[TAKER_SIDE_BIT];
   // Release 1.1: an order with limit 0, on either side, is an error too, like one with quantity 0
+  // So is an order with a quantity of 2^20 lots or more (any of bits 23:20 set)
   assign arrived_order.error = (port_data[TAKER_QTY_LSB +: QTY_W] == '0)
                              | (port_data[TAKER_LIMIT_LSB +: PRICE_W] == '0)
+                             | (|port_data[TAKER_QTY_LSB + QTY_GUARD_BIT +: QTY_W - QTY_GUARD_BIT])
                              | (|port_data[127:TAKER_RESERVED_LSB]);
 
   // Skid buffer, entry 0 is the older

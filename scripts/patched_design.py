@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the design description of a patched copy of the sources: the RTL and bench files of
-design.json that the copy holds are named in the copy, all else stays as it is.
+design.json that the copy holds are named in the copy, all else stays as it is. The copy may hold
+RTL, bench files or both.
 
     patched_design.py design.json COPY_DIR [+test=NAME ...] > COPY_DIR/../design.json
 
@@ -28,8 +29,9 @@ def main():
         if plusarg in design["bench"]["plusargs"]:
             sys.exit(f"patched_design.py: {plusarg} is already a run of the bench")
         design["bench"]["plusargs"].append(plusarg)
-    if all(not path.startswith(str(copy)) for path in design["files"]):
-        sys.exit(f"patched_design.py: no RTL file of {sys.argv[1]} is in {copy}")
+    named = design["files"] + design["bench"]["files"] + [design["model"]]
+    if all(not path.startswith(str(copy)) for path in named):
+        sys.exit(f"patched_design.py: no file of {sys.argv[1]} is in {copy}")
     json.dump(design, sys.stdout, indent=2)
     print()
 

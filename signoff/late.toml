@@ -1,7 +1,7 @@
 # Late kit update, taken by ECO on the signed-off base layout
 
 # The released RTL and bench; equivalence with the base synthesized netlist, which the ECO started from
-design = "design.json"
+design = "build/bench/design.json"
 
 [files]
 synth = "build/base/synth/llme_slice.v"

@@ -101,31 +101,16 @@ mutant_trace = $(CHECK_ENV) python3 scripts/mutant_trace.py --design $(1) --mode
 
 .PHONY: mutant-trace mutant-trace-test
 
-mutant-trace: $(CELL_MODELS)
-	$(call mutant_trace,design.json,$(CHECKS_DIR)/mutant_trace,$(MUTANT_TRACE_CASES))
-
-# Port traces, cycle by cycle, of this revision's RTL against the previous release's (release 1.3,
-# commit ad0346e), from an all-ones and an all-zeros start. The reset bypass built from kit cells
-# and the report check's guard must change no port in any cycle. The older RTL comes from git, so
-# this needs a checkout with history.
-RELEASE_RTL_COMMIT := ad0346e
-
-.PHONY: release-trace
-
-release-trace: $(CELL_MODELS)
-	@mkdir -p $(CHECKS_DIR)
-	git diff HEAD $(RELEASE_RTL_COMMIT) -- rtl/ > $(CHECKS_DIR)/release_rtl.patch
-	@test -s $(CHECKS_DIR)/release_rtl.patch || { echo "no RTL difference from $(RELEASE_RTL_COMMIT)" >&2; exit 1; }
-	$(call mutant_trace,design.json,$(CHECKS_DIR)/release_trace,release1:$(CHECKS_DIR)/release_rtl.patch:1:same:all \
-		release0:$(CHECKS_DIR)/release_rtl.patch:0:same:all)
+mutant-trace: $(BENCH_DESIGN) $(CELL_MODELS)
+	$(call mutant_trace,$(BENCH_DESIGN),$(CHECKS_DIR)/mutant_trace,$(MUTANT_TRACE_CASES))
 
 # The check must fail when a mutant's trace differs from what is expected, and on a patch that
 # does not apply
-mutant-trace-test: $(CELL_MODELS)
-	@if $(call mutant_trace,design.json,$(CHECKS_DIR)/mutant_trace_test,mutant18-zero:tests/mutants/mutant_18.patch:0:same:timer) \
+mutant-trace-test: $(BENCH_DESIGN) $(CELL_MODELS)
+	@if $(call mutant_trace,$(BENCH_DESIGN),$(CHECKS_DIR)/mutant_trace_test,mutant18-zero:tests/mutants/mutant_18.patch:0:same:timer) \
 		> $(CHECKS_DIR)/mutant_trace_test.log 2>&1; then echo "mutant trace passed a differing mutant" >&2; exit 1; fi
 	@grep -q "mutant18-zero: expected same, got differs" $(CHECKS_DIR)/mutant_trace_test.log
-	@if $(call mutant_trace,design.json,$(CHECKS_DIR)/mutant_trace_test,stale:tests/cases/mutants/stale_context.patch:1:same:timer) \
+	@if $(call mutant_trace,$(BENCH_DESIGN),$(CHECKS_DIR)/mutant_trace_test,stale:tests/cases/mutants/stale_context.patch:1:same:timer) \
 		> $(CHECKS_DIR)/mutant_trace_test.log 2>&1; then echo "mutant trace passed a patch that does not apply" >&2; exit 1; fi
 	@grep -q "does not apply" $(CHECKS_DIR)/mutant_trace_test.log
 	@echo "mutant trace: both broken cases fail as they must"
@@ -341,57 +326,8 @@ spare-report-test:
 		echo "$$case: fails as it should ($$message)"; \
 	done
 
-# The own checks on release 1.5's layout, which flow/eco2.mk draws on the late layout: the late
-# variant's set, with the reset and latency checks also on the patched RTL, and the spare report
-# with the used spares and unbounded reach. The scan chains are the base's, since the fix adds no
-# flip-flop.
-ECO2_CHECKS_DIR := build/eco2/checks
-ECO2_REPORTS := $(ECO2_LAYOUT_DIR)/reports/12_reports_SS.rpt $(ECO2_LAYOUT_DIR)/reports/12_reports_FF.rpt
-ECO2_NETLIST := $(ECO2_LAYOUT_DIR)/final.v
-
-.PHONY: eco2-checks
-
-ifeq ($(VARIANT),eco2)
-eco2-checks:
-	$(MAKE) $@ VARIANT=base
-else
-eco2-checks: $(ECO2_REPORTS) $(ECO2_LAYOUT_DIR)/reports/eco2_slack_SS.rpt $(ECO2_LAYOUT_DIR)/reports/eco2_slack_FF.rpt $(ECO2_LAYOUT_DIR)/final.def $(ECO2_RTL_STAMP) $(LAYOUT_DIR)/5_scan_swap.odb $(CELL_MODELS)
-	LAYOUT_SETTINGS=flow/settings.tcl LAYOUT_DEF=$(LAYOUT_DIR)/5_scan_swap.def CHECK_STAGE=floorplan $(CHECK_LAYOUT)
-	LAYOUT_SETTINGS=flow/settings.tcl LAYOUT_DEF=$(ECO2_LAYOUT_DIR)/final.def CHECK_STAGE=placed $(CHECK_LAYOUT)
-	$(call scan_flush,$(ECO2_NETLIST),$(STITCH_LOG),$(ECO2_CHECKS_DIR)/scan_flush,$(CHECK_TIMEOUT))
-	$(call reset_check,$(ECO2_RTL_FILES),$(ECO2_CHECKS_DIR)/reset_rtl,--define LLME_WINDOW_DEPTH=$(WINDOW_DEPTH))
-	$(call reset_check,$(ECO2_SRC)/rtl/llme_pkg.sv $(ECO2_NETLIST),$(ECO2_CHECKS_DIR)/reset_netlist)
-	$(call latency_check,$(ECO2_RTL_FILES),$(ECO2_CHECKS_DIR)/latency_rtl,$(LATENCY_BOUND),--define LLME_WINDOW_DEPTH=$(WINDOW_DEPTH))
-	$(call latency_check,$(ECO2_SRC)/rtl/llme_pkg.sv $(ECO2_NETLIST),$(ECO2_CHECKS_DIR)/latency_netlist,$(LATENCY_BOUND))
-	$(call port_skew_check,flow/settings.tcl,$(ECO2_REPORTS))
-	tclsh scripts/slvt_share.tcl $(ECO2_NETLIST)
-	python3 scripts/spare_report.py --def $(ECO2_LAYOUT_DIR)/final.def --lef $(GDS_LEFS) --mix $(SPARE_MIX) \
-		--clocks clk pclk --pclk-flops $(SPARE_PCLK_FLOPS) --used $(ECO2_LAYOUT_DIR)/reports/eco2_spares.txt \
-		--out $(ECO2_LAYOUT_DIR)/reports/spares.rpt
-
-# Reports of the eco2 layout, one corner a session, under the late kit
-$(ECO2_LAYOUT_DIR)/reports/12_reports_%.rpt: flow/12_reports.tcl flow/port_skew.tcl flow/clock_gating.tcl $(LAYOUT_COMMON) \
-		$(ECO2_LAYOUT_DIR)/final.odb $(SDC_FUNC) $(LATE_KIT)
-	@mkdir -p $(@D) $(ECO2_LAYOUT_DIR)/logs
-	BUILD_DIR=build/eco2 THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) REPORT_LATE_KIT=$(LATE_KIT_DIR) REPORT_CORNER=$* \
-		$(PNR) -exit flow/12_reports.tcl > $(ECO2_LAYOUT_DIR)/logs/12_reports_$*.log 2>&1 \
-		|| { tail -30 $(ECO2_LAYOUT_DIR)/logs/12_reports_$*.log; exit 1; }
-
-# Slack through every net that the fix changed, before (on the late layout) and after, at one
-# corner a session each
-$(ECO2_LAYOUT_DIR)/reports/eco2_slack_%.rpt: flow/eco2_slack.tcl $(ECO2_LAYOUT_DIR)/reports/12_reports_%.rpt \
-		$(ECO_LAYOUT_DIR)/reports/12_reports_%.rpt
-	@for side in late eco2; do \
-		dir=$$([ $$side = late ] && echo $(ECO_LAYOUT_DIR) || echo $(ECO2_LAYOUT_DIR)); \
-		SLACK_LAYOUT_DIR=$$dir ECO2_NETS=$(ECO2_LAYOUT_DIR)/reports/eco2_nets.txt LATE_KIT_DIR=$(LATE_KIT_DIR) \
-			SDC_FUNC=$(SDC_FUNC) THREADS=$(THREADS) SLACK_CORNER=$* $(PNR) -exit flow/eco2_slack.tcl \
-			> $(ECO2_LAYOUT_DIR)/logs/eco2_slack_$*_$$side.log 2>&1 \
-			|| { tail -20 $(ECO2_LAYOUT_DIR)/logs/eco2_slack_$*_$$side.log; exit 1; }; \
-		grep '^slack ' $(ECO2_LAYOUT_DIR)/logs/eco2_slack_$*_$$side.log > $(ECO2_LAYOUT_DIR)/logs/eco2_slack_$*_$$side.txt; \
-	done
-	@{ echo "Worst $$([ $* = FF ] && echo hold || echo setup) slack at $* through the nets of the fix (ps)"; \
-		{ echo "net kind before after"; \
-		paste -d' ' $(ECO2_LAYOUT_DIR)/logs/eco2_slack_$*_late.txt $(ECO2_LAYOUT_DIR)/logs/eco2_slack_$*_eco2.txt \
-			| awk '{print $$2, $$3, $$4, $$8}'; } | column -t; } > $@
-	@cat $@
-endif
+# Hand-made faults of the quantity guard: the patched bench's quantity_guard run must fail on each,
+# and pass on the RTL without one
+.PHONY: quantity-guard-faults
+quantity-guard-faults: $(BENCH_DESIGN) $(CELL_MODELS)
+	$(CHECK_ENV) sh tests/cases/quantity_guard/run.sh $(CELL_MODELS) $(CHECKS_DIR)/quantity_guard_faults

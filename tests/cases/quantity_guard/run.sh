@@ -1,11 +1,11 @@
 #!/bin/sh
 # Hand-made faults of the quantity guard, each of which the patched bench's quantity_guard run must catch
-# Usage, from the source root after make eco2-src: run.sh CELL_MODELS WORK [CASES]
+# Usage, from the source root after make bench-src: run.sh CELL_MODELS WORK [CASES]
 set -eu
 models=$1
 work=$2
 cases=${3:-tests/cases/quantity_guard}
-design=build/eco2/design.json
+design=build/bench/design.json
 
 for file in "$design" "$models" tools/mutant_trace.sh; do
 	test -s "$file" || { echo "quantity guard faults: $file is missing" >&2; exit 1; }
