@@ -26,7 +26,15 @@ module llme_context
   output logic free_valid,
   output logic [CONTEXT_ID_W-1:0] free_id,
   input  logic release_valid,
-  input  logic [CONTEXT_ID_W-1:0] release_id
+  input  logic [CONTEXT_ID_W-1:0] release_id,
+
+  // Orders waiting for a sweep entry
+  input  logic waiting_write_valid,
+  input  logic [CONTEXT_ID_W-1:0] waiting_write_id,
+  input  logic waiting_write,
+  input  logic resume_take,
+  output logic waiting_valid,
+  output logic [CONTEXT_ID_W-1:0] waiting_id
 );
 
   // Contexts in use
@@ -65,6 +73,45 @@ module llme_context
     end else begin
       free_valid <= free_found & ~allocate;
       free_id <= free_index;
+    end
+  end
+
+  // Orders waiting for a sweep entry
+  // The context word's waiting flag decides in the resume's own slot, so this list only names
+  // candidates. The one named is dropped from it at its grant.
+  logic [NUM_CONTEXTS-1:0] waiting;
+  logic waiting_found;
+  logic [CONTEXT_ID_W-1:0] waiting_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting <= '0;
+    end else begin
+      if (resume_take) begin
+        waiting[waiting_id] <= 1'b0;
+      end
+      if (waiting_write_valid) begin
+        waiting[waiting_write_id] <= waiting_write;
+      end
+    end
+  end
+
+  llme_find_first #(
+    .WIDTH(NUM_CONTEXTS)
+  ) u_waiting_context (
+    .bits(waiting),
+    .start('0),
+    .found(waiting_found),
+    .index(waiting_index)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting_valid <= 1'b0;
+      waiting_id <= '0;
+    end else begin
+      waiting_valid <= waiting_found & ~resume_take;
+      waiting_id <= waiting_index;
     end
   end
 

@@ -1,15 +1,16 @@
 // Event kinds and sizes used by both the event arbiter and the match unit
 package llme_engine_pkg;
 
-  typedef enum logic [2:0] {
-    EVENT_QUOTE_SET = 3'd0,
-    EVENT_QUOTE_PULL = 3'd1,
-    EVENT_QUOTE_ERROR = 3'd2,
-    EVENT_ORDER_ERROR = 3'd3,
-    EVENT_FILL = 3'd4,
-    EVENT_ACCEPT = 3'd5,
-    EVENT_REJECT = 3'd6,
-    EVENT_TIMEOUT = 3'd7
+  typedef enum logic [3:0] {
+    EVENT_QUOTE_SET = 4'd0,
+    EVENT_QUOTE_PULL = 4'd1,
+    EVENT_QUOTE_ERROR = 4'd2,
+    EVENT_ORDER_ERROR = 4'd3,
+    EVENT_FILL = 4'd4,
+    EVENT_ACCEPT = 4'd5,
+    EVENT_REJECT = 4'd6,
+    EVENT_TIMEOUT = 4'd7,
+    EVENT_RESUME = 4'd8
   } event_kind_t;
 
   // Sweep table

@@ -1,9 +1,12 @@
 // Grants the window engine to one event every two-cycle slot.
 // The grant is made at the end of the A cycle before a slot's preparation cycle, round-robin over
-// quote updates, LP responses, timeouts, running sweeps and new taker orders. An event is granted
-// only when every place its results can need is sure to be free when they arrive: fill buffer,
-// insert queue, pending id, sweep table entry and report buffer, counting the events already in
-// flight at their worst.
+// quote updates, LP responses, timeouts, running sweeps, new taker orders and orders waiting for a
+// sweep entry. An event is granted only when every place its results can need is sure to be free
+// when they arrive: fill buffer, insert queue, pending id, sweep table entry and report buffer,
+// counting the events already in flight at their worst. A reject or timeout waits for a sweep
+// entry only while a pending id is free: with every id open the sweeps can only wait for the ids
+// that these events free, so they go ahead, and an order that then finds no entry free waits for
+// one in its context.
 module llme_event_arbiter
   import llme_pkg::*;
   import llme_engine_pkg::*;
@@ -44,6 +47,11 @@ module llme_event_arbiter
   input  logic [PENDING_ID_W-1:0] timeout_id,
   output logic timeout_take,
 
+  // Orders waiting for a sweep entry
+  input  logic waiting_valid,
+  input  logic [CONTEXT_ID_W-1:0] waiting_id,
+  output logic resume_take,
+
   // Places a fill needs
   input  logic id_free_valid,
   input  logic [PENDING_ID_W-1:0] id_free,
@@ -79,15 +87,17 @@ module llme_event_arbiter
   output logic [PENDING_ID_W-1:0] grant_id,
   output logic [GEN_W-1:0] grant_generation,
   output logic [ORDER_ID_W-1:0] grant_order_id,
-  output logic [SWEEP_W-1:0] grant_sweep
+  output logic [SWEEP_W-1:0] grant_sweep,
+  output logic [CONTEXT_ID_W-1:0] grant_context
 );
 
-  localparam int CLASSES = 5;
+  localparam int CLASSES = 6;
   localparam int CLASS_QUOTE = 0;
   localparam int CLASS_RESPONSE = 1;
   localparam int CLASS_TIMEOUT = 2;
   localparam int CLASS_SWEEP = 3;
   localparam int CLASS_ORDER = 4;
+  localparam int CLASS_RESUME = 5;
 
   // Slot phase
   always_ff @(posedge clk) begin
@@ -101,7 +111,7 @@ module llme_event_arbiter
   // Reports an event can make at most
   function automatic logic [1:0] report_worst(input event_kind_t kind);
     case (kind)
-      EVENT_QUOTE_PULL: return 2'd0;
+      EVENT_QUOTE_PULL, EVENT_RESUME: return 2'd0;
       EVENT_ACCEPT, EVENT_REJECT, EVENT_TIMEOUT: return 2'd2;
       default: return 2'd1;
     endcase
@@ -139,14 +149,17 @@ module llme_event_arbiter
   logic fill_in_flight;
   logic fill_room;
   logic return_in_flight;
+  logic start_in_flight;
   logic sweep_room;
+  logic return_room;
 
   assign fill_in_flight = grant_valid & (grant_kind == EVENT_FILL);
   assign fill_room = id_free_valid & fill_tick_ok & insert_room
                    & ({1'b0, fill_count} + 3'(fill_in_flight) < 3'(FILL_BUFFER))
                    & report_ok_one;
   assign return_in_flight = grant_valid & ((grant_kind == EVENT_REJECT) | (grant_kind == EVENT_TIMEOUT));
-  assign sweep_room = sweep_free_count > 3'(return_in_flight);
+  assign start_in_flight = return_in_flight | (grant_valid & (grant_kind == EVENT_RESUME));
+  assign sweep_room = sweep_free_count > 3'(start_in_flight);
 
   // Requests
   event_kind_t quote_kind;
@@ -158,6 +171,7 @@ module llme_event_arbiter
   logic [SWEEPS-1:0] sweep_candidate;
   logic sweep_ok;
   logic order_ok;
+  logic resume_ok;
   logic [CLASSES-1:0] request;
 
   always_comb begin
@@ -178,8 +192,9 @@ module llme_event_arbiter
   assign timeout_answered = response_in_flight & (grant_id == timeout_id);
 
   assign quote_ok = quote_valid & ((quote_kind == EVENT_QUOTE_PULL) | report_ok_one);
-  assign response_ok = response_valid & report_ok_two & (response_accept | sweep_room);
-  assign timeout_ok = timeout_valid & report_ok_two & sweep_room & ~timeout_answered;
+  assign return_room = sweep_room | ~id_free_valid;
+  assign response_ok = response_valid & report_ok_two & (response_accept | return_room);
+  assign timeout_ok = timeout_valid & report_ok_two & return_room & ~timeout_answered;
 
   // A sweep whose fill is still in flight may be ending, and any sweep may be stopped by a reject
   // or timeout in flight, whose order is not known until its record is read. Such sweeps wait a
@@ -201,11 +216,16 @@ module llme_event_arbiter
   assign order_ok = order_valid
                   & (order_error ? report_ok_one : (fill_room & context_free_valid & sweep_room));
 
+  // The waiting order named here is taken off the list at the grant, so a resume in flight never
+  // repeats. Its slot starts the sweep only if the order still waits and an entry is free.
+  assign resume_ok = waiting_valid & sweep_room;
+
   assign request[CLASS_QUOTE] = quote_ok;
   assign request[CLASS_RESPONSE] = response_ok;
   assign request[CLASS_TIMEOUT] = timeout_ok;
   assign request[CLASS_SWEEP] = sweep_ok;
   assign request[CLASS_ORDER] = order_ok;
+  assign request[CLASS_RESUME] = resume_ok;
 
   // Round robin over the classes, and over the sweeps inside their class
   logic [2:0] last_class;
@@ -257,6 +277,7 @@ module llme_event_arbiter
         3'(CLASS_RESPONSE): kind_now = response_accept ? EVENT_ACCEPT : EVENT_REJECT;
         3'(CLASS_TIMEOUT): kind_now = EVENT_TIMEOUT;
         3'(CLASS_ORDER): kind_now = order_error ? EVENT_ORDER_ERROR : EVENT_FILL;
+        3'(CLASS_RESUME): kind_now = EVENT_RESUME;
         default: kind_now = EVENT_FILL;
       endcase
     end
@@ -266,6 +287,7 @@ module llme_event_arbiter
   assign response_take = grant_now & chosen_any & (chosen_class == 3'(CLASS_RESPONSE));
   assign timeout_take = grant_now & chosen_any & (chosen_class == 3'(CLASS_TIMEOUT));
   assign order_take = grant_now & chosen_any & (chosen_class == 3'(CLASS_ORDER));
+  assign resume_take = grant_now & chosen_any & (chosen_class == 3'(CLASS_RESUME));
   assign intake = order_take & ~order_error;
   assign context_allocate = intake;
   assign id_claim = grant_now & (kind_now == EVENT_FILL);
@@ -321,6 +343,7 @@ module llme_event_arbiter
       grant_generation <= response_generation;
       grant_order_id <= order_id;
       grant_id <= id_now;
+      grant_context <= waiting_id;
       if (chosen_any && chosen_class == 3'(CLASS_ORDER)) begin
         grant_sweep <= sweep_free_index;
       end else begin

@@ -28,6 +28,7 @@ module llme_match
   input  logic [GEN_W-1:0] grant_generation,
   input  logic [ORDER_ID_W-1:0] grant_order_id,
   input  logic [SWEEP_W-1:0] grant_sweep,
+  input  logic [CONTEXT_ID_W-1:0] grant_context,
 
   // New order, taken at a grant edge together with its first fill
   input  logic intake,
@@ -90,7 +91,6 @@ module llme_match
 
   // Pending records, the record registered from the A cycle of its slot
   input  pending_record_t record_read,
-  input  logic record_read_used,
   output logic record_write_valid,
   output logic [PENDING_ID_W-1:0] record_write_id,
   output pending_record_t record_write,
@@ -110,6 +110,11 @@ module llme_match
   output taker_context_t context_write,
   output logic context_release_valid,
   output logic [CONTEXT_ID_W-1:0] context_release_id,
+
+  // Orders waiting for a sweep entry
+  output logic waiting_write_valid,
+  output logic [CONTEXT_ID_W-1:0] waiting_write_id,
+  output logic waiting_write,
 
   // Deadline of a new record
   output logic insert_valid,
@@ -180,18 +185,21 @@ module llme_match
 
   logic grant_fill;
   logic grant_record;
+  logic grant_resume;
   logic grant_squashed;
   logic grant_live;
 
   assign grant_fill = grant_valid & (grant_kind == EVENT_FILL);
   assign grant_record = grant_valid & ((grant_kind == EVENT_ACCEPT) | (grant_kind == EVENT_REJECT)
                                        | (grant_kind == EVENT_TIMEOUT));
+  assign grant_resume = grant_valid & (grant_kind == EVENT_RESUME);
   assign grant_squashed = grant_fill & sweep_stop[grant_sweep];
   assign grant_live = (live[grant_id] & ~(id_close_valid & (id_close == grant_id)))
                     | (id_open_valid & (id_open == grant_id));
 
-  // Context read for the slot, addressed by the record on its way into its register
-  assign context_read_valid = phase_b & grant_record;
+  // Context read for the slot, addressed by the record on its way into its register, or by the
+  // grant for an order that waits for a sweep entry
+  assign context_read_valid = phase_b & (grant_record | grant_resume);
 
   // Slot registers for phase A
   logic slot_a_valid;
@@ -207,6 +215,7 @@ module llme_match
   logic [GEN_W-1:0] slot_a_generation;
   logic [ORDER_ID_W-1:0] slot_a_order_id;
   logic [SWEEP_W-1:0] slot_a_sweep;
+  logic [CONTEXT_ID_W-1:0] slot_a_context;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -239,6 +248,7 @@ module llme_match
     slot_a_generation <= grant_generation;
     slot_a_order_id <= grant_order_id;
     slot_a_sweep <= grant_sweep;
+    slot_a_context <= grant_context;
   end
 
   // Window operands for phase A
@@ -421,10 +431,10 @@ module llme_match
     slot_b_price <= slot_a_price;
     slot_b_qty <= slot_a_qty;
     slot_b_id <= slot_a_id;
-    slot_b_generation <= (record_read_used ? record_read.generation : '0) + 1'b1;
+    slot_b_generation <= record_read.generation + 1'b1;
     slot_b_order_id <= slot_a_order_id;
     slot_b_sweep <= slot_a_sweep;
-    slot_b_context <= record_read.context_id;
+    slot_b_context <= (slot_a_kind == EVENT_RESUME) ? slot_a_context : record_read.context_id;
     slot_b_record_tier <= record_read.tier;
     slot_b_record_lp <= record_read.lp;
     slot_b_record_qty <= record_read.qty;
@@ -467,6 +477,7 @@ module llme_match
   logic do_accept;
   logic do_return;
   logic do_stale;
+  logic do_resume;
   logic do_quote_set;
 
   assign in_b = phase_b & slot_b_valid;
@@ -475,6 +486,7 @@ module llme_match
   assign do_return = in_b & ((slot_b_kind == EVENT_REJECT) & ~slot_b_stale
                              | (slot_b_kind == EVENT_TIMEOUT) & ~slot_b_stale);
   assign do_stale = in_b & (slot_b_kind == EVENT_ACCEPT | slot_b_kind == EVENT_REJECT) & slot_b_stale;
+  assign do_resume = in_b & (slot_b_kind == EVENT_RESUME);
   assign do_quote_set = in_b & (slot_b_kind == EVENT_QUOTE_SET);
 
   // Fill quantity
@@ -594,6 +606,11 @@ module llme_match
       response_context.remaining = return_remaining;
       response_context.exclude_valid = return_exclude_valid;
       response_context.exclude_lp = return_exclude_lp;
+      response_context.waiting = return_waits;
+    end
+    if (do_resume) begin
+      response_context.open_count = context_read.open_count;
+      response_context.waiting = resume_waits;
     end
   end
 
@@ -605,16 +622,29 @@ module llme_match
   logic return_stops_sweep;
   logic return_joins_sweep;
   logic return_starts_sweep;
+  logic return_waits;
+  logic resume_starts_sweep;
+  logic resume_waits;
+  logic starts_sweep;
+  logic sweep_entry_free;
   logic return_order_ends;
   logic order_ends;
   logic [QTY_W-1:0] unfilled;
 
   assign fill_sweep_ends = do_fill & ~(hit & fill_continues);
   assign fill_order_ends = do_fill & ~hit & (sweep_open[slot_b_sweep] == '0);
-  assign accept_order_ends = do_accept & ~context_sweeping & (open_after == '0);
+  assign accept_order_ends = do_accept & ~context_sweeping & (open_after == '0) & ~context_read.waiting;
   assign return_stops_sweep = do_return & context_sweeping & exclude_full;
   assign return_joins_sweep = do_return & context_sweeping & ~exclude_full;
-  assign return_starts_sweep = do_return & ~context_sweeping & ~exclude_full;
+
+  // An order whose lots come back while every sweep entry is taken waits in its context, and the
+  // arbiter resumes it when an entry frees. Its record is closed and its id freed all the same.
+  assign sweep_entry_free = sweep_free_count != '0;
+  assign return_starts_sweep = do_return & ~context_sweeping & ~exclude_full & sweep_entry_free;
+  assign return_waits = do_return & ~context_sweeping & ~exclude_full & ~sweep_entry_free;
+  assign resume_starts_sweep = do_resume & context_read.waiting & sweep_entry_free;
+  assign resume_waits = do_resume & context_read.waiting & ~sweep_entry_free;
+  assign starts_sweep = return_starts_sweep | resume_starts_sweep;
   assign return_order_ends = do_return & exclude_full & (open_after == '0);
   assign order_ends = fill_order_ends | accept_order_ends | return_order_ends;
   assign unfilled = do_fill ? fill_remaining : (do_return ? return_remaining : context_read.remaining);
@@ -649,7 +679,7 @@ module llme_match
           sweep_used[entry] <= 1'b0;
         end
       end
-      if (return_starts_sweep) begin
+      if (starts_sweep) begin
         sweep_used[sweep_free_index] <= 1'b1;
       end
     end
@@ -687,15 +717,15 @@ module llme_match
       sweep_fills[context_sweep] <= '0;
     end
 
-    if (return_starts_sweep) begin
+    if (starts_sweep) begin
       sweep_context[sweep_free_index] <= slot_b_context;
       sweep_order[sweep_free_index] <= context_read.order_id;
       sweep_limit[sweep_free_index] <= context_read.limit;
-      sweep_remaining[sweep_free_index] <= return_remaining;
+      sweep_remaining[sweep_free_index] <= response_context.remaining;
       sweep_side[sweep_free_index] <= context_read.side;
-      sweep_open[sweep_free_index] <= open_after;
-      sweep_exclude_valid[sweep_free_index] <= return_exclude_valid;
-      sweep_exclude_lp[sweep_free_index] <= return_exclude_lp;
+      sweep_open[sweep_free_index] <= response_context.open_count;
+      sweep_exclude_valid[sweep_free_index] <= response_context.exclude_valid;
+      sweep_exclude_lp[sweep_free_index] <= response_context.exclude_lp;
       sweep_fills[sweep_free_index] <= '0;
     end
   end
@@ -731,10 +761,14 @@ module llme_match
       context_write_valid = 1'b1;
       context_write = fill_context;
       context_write_id = sweep_context[slot_b_sweep];
-    end else if ((do_accept || do_return) && !order_ends) begin
+    end else if ((do_accept || do_return) && !order_ends || do_resume && context_read.waiting) begin
       context_write_valid = 1'b1;
     end
   end
+
+  assign waiting_write_valid = do_return | do_resume & context_read.waiting;
+  assign waiting_write_id = slot_b_context;
+  assign waiting_write = return_waits | resume_waits;
 
   assign context_release_valid = order_ends;
   assign context_release_id = do_fill ? sweep_context[slot_b_sweep] : slot_b_context;

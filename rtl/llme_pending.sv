@@ -2,7 +2,9 @@
 // A record is read in the A cycle before its slot and registered at the end of the following B
 // cycle, so phase A compares a flip-flop. Each write is held for one slot and stored in the next B
 // cycle, so the writes of the two slots before can both be newer than the word read, and both are
-// forwarded. Ids come from the live and claimed masks. A record never written reads as generation 0.
+// forwarded. Ids come from the live and claimed masks. The generations stay in the memory through a
+// core reset, so an id's next fill counts on from its last one; after power-up they start from
+// whatever the memory holds.
 module llme_pending
   import llme_pkg::*;
 (
@@ -15,7 +17,6 @@ module llme_pending
   input  logic read_valid,
   input  logic [PENDING_ID_W-1:0] read_id,
   output pending_record_t read_record,
-  output logic read_used,
   output logic [CONTEXT_ID_W-1:0] read_context_id,
 
   // Write, given at the end of a B cycle and stored in the next B cycle
@@ -38,13 +39,11 @@ module llme_pending
 
   // Id masks
   logic [NUM_PENDING-1:0] claimed;
-  logic [NUM_PENDING-1:0] used;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       live <= '0;
       claimed <= '0;
-      used <= '0;
     end else begin
       if (claim) begin
         claimed[free_id] <= 1'b1;
@@ -55,7 +54,6 @@ module llme_pending
       if (open_valid) begin
         claimed[open_id] <= 1'b0;
         live[open_id] <= 1'b1;
-        used[open_id] <= 1'b1;
       end
       if (close_valid) begin
         live[close_id] <= 1'b0;
@@ -190,10 +188,8 @@ module llme_pending
     .gated_clk(read_clk)
   );
 
-  // A forwarded write always comes from a fill, which also marks the id used.
   always_ff @(posedge read_clk) begin
     read_record <= read_next;
-    read_used <= used[read_id_q] | forward_new;
   end
 
   // Reads only in A cycles

@@ -4,6 +4,8 @@ package llme_pkg;
   // Basic widths
   localparam int PRICE_W = 24;
   localparam int QTY_W = 24;
+  // A quote set or taker order of 2^QTY_GUARD_BIT lots or more is a keying error
+  localparam int QTY_GUARD_BIT = 20;
   localparam int LP_W = 6;
   localparam int TIER_W = 2;
   localparam int ARRIVAL_W = 48;
@@ -111,7 +113,8 @@ package llme_pkg;
 
   // Taker context, 128 bits over two 64-bit macros
   typedef struct packed {
-    logic [9:0] spare;
+    logic [8:0] spare;
+    logic waiting;
     logic [EXCLUDE_SLOTS-1:0] exclude_valid;
     logic [EXCLUDE_SLOTS*LP_W-1:0] exclude_lp;
     logic [OPEN_COUNT_W-1:0] open_count;

@@ -235,6 +235,10 @@ module llme_slice
   logic [PENDING_ID_W-1:0] record_read_id;
   logic [ORDER_ID_W-1:0] grant_order_id;
   logic [SWEEP_W-1:0] grant_sweep;
+  logic [CONTEXT_ID_W-1:0] grant_context;
+  logic waiting_valid;
+  logic [CONTEXT_ID_W-1:0] waiting_id;
+  logic resume_take;
 
   llme_event_arbiter u_arbiter (
     .clk(clk),
@@ -264,6 +268,9 @@ module llme_slice
     .timeout_valid(timeout_valid),
     .timeout_id(timeout_id),
     .timeout_take(timeout_take),
+    .waiting_valid(waiting_valid),
+    .waiting_id(waiting_id),
+    .resume_take(resume_take),
     .id_free_valid(id_free_valid),
     .id_free(id_free),
     .id_claim(id_claim),
@@ -290,7 +297,8 @@ module llme_slice
     .grant_id(grant_id),
     .grant_generation(grant_generation),
     .grant_order_id(grant_order_id),
-    .grant_sweep(grant_sweep)
+    .grant_sweep(grant_sweep),
+    .grant_context(grant_context)
   );
 
   // Sorted windows
@@ -391,7 +399,6 @@ module llme_slice
 
   // Match and reserve
   pending_record_t record_read;
-  logic record_read_used;
   logic record_write_valid;
   logic [PENDING_ID_W-1:0] record_write_id;
   pending_record_t record_write;
@@ -411,6 +418,10 @@ module llme_slice
   taker_context_t context_write;
   logic context_release_valid;
   logic [CONTEXT_ID_W-1:0] context_release_id;
+  logic [CONTEXT_ID_W-1:0] record_context_id;
+  logic waiting_write_valid;
+  logic [CONTEXT_ID_W-1:0] waiting_write_id;
+  logic waiting_write;
 
   logic insert_valid;
   logic [PENDING_ID_W-1:0] insert_id;
@@ -438,6 +449,7 @@ module llme_slice
     .grant_generation(grant_generation),
     .grant_order_id(grant_order_id),
     .grant_sweep(grant_sweep),
+    .grant_context(grant_context),
     .intake(intake),
     .order_id(order_id),
     .order_limit(order_limit),
@@ -481,7 +493,6 @@ module llme_slice
     .ask_evicted(ask_evicted),
     .ask_evicted_entry(ask_evicted_entry),
     .record_read(record_read),
-    .record_read_used(record_read_used),
     .record_write_valid(record_write_valid),
     .record_write_id(record_write_id),
     .record_write(record_write),
@@ -499,6 +510,9 @@ module llme_slice
     .context_write(context_write),
     .context_release_valid(context_release_valid),
     .context_release_id(context_release_id),
+    .waiting_write_valid(waiting_write_valid),
+    .waiting_write_id(waiting_write_id),
+    .waiting_write(waiting_write),
     .insert_valid(insert_valid),
     .insert_id(insert_id),
     .hold_lp(hold_lp),
@@ -524,8 +538,7 @@ module llme_slice
     .read_valid(record_read_valid),
     .read_id(record_read_id),
     .read_record(record_read),
-    .read_used(record_read_used),
-    .read_context_id(context_read_id),
+    .read_context_id(record_context_id),
     .write_valid(record_write_valid),
     .write_id(record_write_id),
     .write_record(record_write),
@@ -542,6 +555,9 @@ module llme_slice
   );
 
   // Taker contexts
+  // A resumed order names its context in the grant, every other event through its record.
+  assign context_read_id = (grant_kind == EVENT_RESUME) ? grant_context : record_context_id;
+
   llme_context u_context (
     .clk(clk),
     .rst(rst),
@@ -557,7 +573,13 @@ module llme_slice
     .free_valid(context_free_valid),
     .free_id(context_free),
     .release_valid(context_release_valid),
-    .release_id(context_release_id)
+    .release_id(context_release_id),
+    .waiting_write_valid(waiting_write_valid),
+    .waiting_write_id(waiting_write_id),
+    .waiting_write(waiting_write),
+    .resume_take(resume_take),
+    .waiting_valid(waiting_valid),
+    .waiting_id(waiting_id)
   );
 
   // Timeout wheels

@@ -10,6 +10,16 @@ module fakeram_256x64 (
 
   logic [63:0] memory [256];
 
+  // The macro powers up with arbitrary content. A four-state run starts it unknown, or with
+  // +sram_random_power_up holding random words, as the silicon does.
+  initial begin
+    if ($test$plusargs("sram_random_power_up")) begin
+      foreach (memory[word]) begin
+        memory[word] = {$urandom, $urandom};
+      end
+    end
+  end
+
   // A write cycle also reads, and returns the word as it was before the write.
   always_ff @(posedge clk) begin
     if (ce_in) begin

@@ -1,0 +1,926 @@
+// Pending-id exhaustion with waiting sweeps, fill tags across rst_n, and the rate with a hold window per LP
+`timescale 1ns/1ps
+
+module llme_faults_tb;
+
+  import llme_pkg::*;
+
+  localparam int WINDOW_DEPTH = 24;
+
+  localparam int RST_CYCLES = 12;
+  localparam int RST_MIN_CYCLES = 8;
+  localparam int READY_BOUND = 100;
+  localparam int APB_WAIT = 200;
+  localparam int SETTLE = 30;
+  localparam int FILL_WAIT = 200;
+  localparam int REPORT_WAIT = 200;
+  localparam longint WATCHDOG = 80000;
+
+  localparam logic [11:0] CONFIG = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] STALE_COUNT = 12'h010;
+  localparam logic [11:0] TIMEOUT_COUNT = 12'h01c;
+  localparam logic [11:0] FILL_COUNT = 12'h020;
+  localparam logic [11:0] HOLD_BASE = 12'h100;
+
+  real period_ns = 1.111;
+  string test_name = "id_hang";
+
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.7;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // Inputs
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  logic taker_valid = 1'b0;
+  logic [127:0] taker_data = '0;
+  logic quote_valid = 1'b0;
+  logic [127:0] quote_data = '0;
+  logic lpr_valid = 1'b0;
+  logic [63:0] lpr_data = '0;
+  logic fill_ready = 1'b1;
+  logic rpt_ready = 1'b1;
+  logic vt_valid = 1'b1;
+  logic [63:0] vt_time = '0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+
+  // Outputs
+  logic taker_ready;
+  logic quote_ready;
+  logic lpr_ready;
+  logic fill_valid;
+  logic [127:0] fill_data;
+  logic rpt_valid;
+  logic [127:0] rpt_data;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [15:0] scan_out;
+
+  llme_slice dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .taker_valid(taker_valid),
+    .taker_data(taker_data),
+    .taker_ready(taker_ready),
+    .quote_valid(quote_valid),
+    .quote_data(quote_data),
+    .quote_ready(quote_ready),
+    .lpr_valid(lpr_valid),
+    .lpr_data(lpr_data),
+    .lpr_ready(lpr_ready),
+    .fill_valid(fill_valid),
+    .fill_data(fill_data),
+    .fill_ready(fill_ready),
+    .rpt_valid(rpt_valid),
+    .rpt_data(rpt_data),
+    .rpt_ready(rpt_ready),
+    .vt_valid(vt_valid),
+    .vt_time(vt_time),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(16'h0000),
+    .scan_out(scan_out)
+  );
+
+  // Failures
+
+  longint cycle = 0;
+  int errors = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic void check(bit ok, string message);
+    if (ok) return;
+    errors++;
+    $display("BENCH FAIL test=%s cycle=%0d time=%0t: %s", test_name, cycle, $time, message);
+    $error("%s", message);
+  endfunction
+
+  task automatic finish_run();
+    $display("test=%s ended at cycle %0d (%0.1f us of simulated time) with %0d errors", test_name, cycle,
+             $realtime / 1000.0, errors);
+    if (errors == 0) $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic stop_run(string message);
+    check(0, message);
+    finish_run();
+  endtask
+
+  initial begin
+    #1.0;
+    wait (cycle > WATCHDOG);
+    stop_run($sformatf("watchdog: run still going after %0d cycles", WATCHDOG));
+  end
+
+  // Port words
+
+  function automatic logic [127:0] quote_word(bit side, int lp, int tier, int price, int qty);
+    logic [127:0] data = '0;
+    data[QUOTE_OP_LSB +: 2] = QUOTE_OP_SET;
+    data[QUOTE_SIDE_BIT] = side;
+    data[QUOTE_LP_LSB +: LP_W] = LP_W'(lp);
+    data[QUOTE_TIER_LSB +: TIER_W] = TIER_W'(tier);
+    data[QUOTE_PRICE_LSB +: PRICE_W] = PRICE_W'(price);
+    data[QUOTE_QTY_LSB +: QTY_W] = QTY_W'(qty);
+    return data;
+  endfunction
+
+  // A buy (side 0) sweeps the asks and a sell (side 1) the bids
+  function automatic logic [127:0] order_word(int order_id, bit sell, int limit, int qty);
+    logic [127:0] data = '0;
+    data[TAKER_ORDER_ID_LSB +: ORDER_ID_W] = ORDER_ID_W'(order_id);
+    data[TAKER_LIMIT_LSB +: PRICE_W] = PRICE_W'(limit);
+    data[TAKER_QTY_LSB +: QTY_W] = QTY_W'(qty);
+    data[TAKER_SIDE_BIT] = sell;
+    return data;
+  endfunction
+
+  // Fills and reports as seen
+
+  typedef struct {
+    int id;
+    int generation;
+    int lp;
+    int tier;
+    bit side;
+    int price;
+    int qty;
+    int order_id;
+    longint cycle;
+    longint tick_early;
+    longint tick_late;
+    int hold;
+    bit answered;
+  } fill_t;
+
+  typedef struct {
+    report_kind_t kind;
+    int id;
+    int order_id;
+    int price;
+    int qty;
+    int lp;
+    int tier;
+    bit side;
+    bit last;
+    longint cycle;
+  } report_t;
+
+  fill_t fills[$];
+  report_t reports[$];
+  int open_fill[int];
+  int last_generation[int];
+  int hold_of_lp[NUM_LPS] = '{default: 16};
+  int tick_shift = 8;
+
+  // Tags given out before the last core reset, per pending id, and whether fills must avoid them
+  bit tags_before_reset[int][int];
+  bit after_reset = 0;
+
+  // Report kinds that may come without a test step asking for them
+  bit report_allowed[8] = '{default: 0};
+  bit timeouts_possible = 0;
+  bit auto_reject = 0;
+  bit monitoring = 0;
+
+  function automatic string fill_text(fill_t fill);
+    return $sformatf("id %0d gen %0d order 0x%0x lp %0d tier %0d side %0d price %0d qty %0d", fill.id,
+                     fill.generation, fill.order_id, fill.lp, fill.tier, fill.side, fill.price, fill.qty);
+  endfunction
+
+  function automatic string report_text(report_t report);
+    string names[8] = '{"FILL", "ORDER_END", "QUOTE_REJECT", "EVICT", "RETURN_DROPPED", "STALE", "ORDER_ERROR",
+                        "QUOTE_ERROR"};
+    return $sformatf("%s id %0d order 0x%0x price %0d qty %0d lp %0d tier %0d side %0d last %0d",
+                     names[int'(report.kind) % 8], report.id, report.order_id, report.price, report.qty, report.lp,
+                     report.tier, report.side, report.last);
+  endfunction
+
+  // Venue time in ns, sampled at every edge
+  function automatic longint tick_at(longint time_ns);
+    return time_ns >>> tick_shift;
+  endfunction
+
+  // Responses
+
+  typedef struct {
+    logic [63:0] data;
+    longint due;
+  } response_t;
+
+  response_t response_queue[$];
+  longint last_due = 0;
+
+  function automatic void respond(int index, bit accept, int delay);
+    response_t response;
+    response.data = '0;
+    response.data[LPR_ACCEPT_BIT] = accept;
+    response.data[LPR_ID_LSB +: PENDING_ID_W] = PENDING_ID_W'(fills[index].id);
+    response.data[LPR_GEN_LSB +: GEN_W] = GEN_W'(fills[index].generation);
+    response.data[LPR_LP_LSB +: LP_W] = LP_W'(fills[index].lp);
+    response.due = cycle + delay;
+    if (response.due < last_due) response.due = last_due;
+    last_due = response.due;
+    fills[index].answered = 1;
+    response_queue.push_back(response);
+  endfunction
+
+  // Monitor
+  // Outputs are read on the falling edge, where a valid and ready pair means a transfer at the
+  // next rising edge.
+
+  function automatic void take_fill(logic [127:0] data);
+    fill_t fill;
+    int index = fills.size();
+    int key;
+
+    fill.id = int'(data[FILL_ID_LSB +: PENDING_ID_W]);
+    fill.generation = int'(data[FILL_GEN_LSB +: GEN_W]);
+    fill.lp = int'(data[FILL_LP_LSB +: LP_W]);
+    fill.tier = int'(data[FILL_TIER_LSB +: TIER_W]);
+    fill.side = data[FILL_SIDE_BIT];
+    fill.price = int'(data[FILL_PRICE_LSB +: PRICE_W]);
+    fill.qty = int'(data[FILL_QTY_LSB +: QTY_W]);
+    fill.order_id = int'(data[FILL_ORDER_ID_LSB +: ORDER_ID_W]);
+    fill.cycle = cycle;
+
+    // The fill took its tick in phase B, a few cycles before it reached the port
+    fill.tick_late = tick_at(longint'(vt_time));
+    fill.tick_early = tick_at(longint'(vt_time) - longint'(16.0 * period_ns));
+    fill.hold = hold_of_lp[fill.lp];
+    fill.answered = 0;
+
+    check(fill.qty >= 1, $sformatf("fill of no lots: %s", fill_text(fill)));
+    check(data[127:FILL_ORDER_ID_LSB + ORDER_ID_W] == '0, $sformatf("fill with its top bits set: 0x%032x", data));
+    if (open_fill.exists(fill.id) && !fills[open_fill[fill.id]].answered && !timeouts_possible)
+      check(0, $sformatf("fill %s takes pending id %0d while its record from %s is open", fill_text(fill), fill.id,
+                         fill_text(fills[open_fill[fill.id]])));
+    if (last_generation.exists(fill.id))
+      check(last_generation[fill.id] != fill.generation,
+            $sformatf("fill %s has the generation of the id's previous use", fill_text(fill)));
+    if (after_reset && tags_before_reset.exists(fill.id))
+      check(!tags_before_reset[fill.id].exists(fill.generation),
+            $sformatf("fill %s after rst_n carries the tag (%0d, %0d), which the id had before the reset",
+                      fill_text(fill), fill.id, fill.generation));
+
+    last_generation[fill.id] = fill.generation;
+    open_fill[fill.id] = index;
+    fills.push_back(fill);
+    if (auto_reject) respond(index, 1'b0, 2 + index % 5);
+  endfunction
+
+  function automatic void take_report(logic [127:0] data);
+    report_t report;
+    report.kind = report_kind_t'(data[RPT_KIND_LSB +: 4]);
+    report.id = int'(data[RPT_ID_LSB +: PENDING_ID_W]);
+    report.order_id = int'(data[RPT_ORDER_ID_LSB +: ORDER_ID_W]);
+    report.price = int'(data[RPT_PRICE_LSB +: PRICE_W]);
+    report.qty = int'(data[RPT_QTY_LSB +: QTY_W]);
+    report.lp = int'(data[RPT_LP_LSB +: LP_W]);
+    report.tier = int'(data[RPT_TIER_LSB +: TIER_W]);
+    report.side = data[RPT_SIDE_BIT];
+    report.last = data[RPT_LAST_BIT];
+    report.cycle = cycle;
+    check(int'(report.kind) < 8 && report_allowed[int'(report.kind) % 8],
+          $sformatf("unexpected report %s", report_text(report)));
+    reports.push_back(report);
+  endfunction
+
+  bit taker_fire = 0;
+  bit quote_fire = 0;
+  bit response_fire = 0;
+
+  always @(negedge clk) begin
+    taker_fire = taker_valid === 1'b1 && taker_ready === 1'b1;
+    quote_fire = quote_valid === 1'b1 && quote_ready === 1'b1;
+    response_fire = lpr_valid === 1'b1 && lpr_ready === 1'b1;
+    if (monitoring) begin
+      if ($isunknown({taker_ready, quote_ready, lpr_ready, fill_valid, rpt_valid}))
+        check(0, "a control output is unknown after reset");
+      if (fill_valid === 1'b1 && fill_ready === 1'b1) take_fill(fill_data);
+      if (rpt_valid === 1'b1 && rpt_ready === 1'b1) take_report(rpt_data);
+    end
+  end
+
+  // Input ports, fed from queues just after each rising edge
+
+  logic [127:0] taker_queue[$];
+  logic [127:0] quote_queue[$];
+  longint orders_taken = 0;
+  longint responses_taken = 0;
+
+  // Order stream of the rate run: one-lot orders, buys and sells in turn, one always waiting
+  bit order_stream = 0;
+  int stream_next_id = 32'h3000;
+
+  always @(posedge clk) begin
+    #0.1;
+    vt_time = 64'(longint'($realtime));
+
+    if (taker_fire) begin
+      void'(taker_queue.pop_front());
+      orders_taken++;
+    end
+    if (order_stream && taker_queue.size() == 0) begin
+      taker_queue.push_back(order_word(stream_next_id, stream_next_id % 2, (stream_next_id % 2) ? 1 : 2000, 1));
+      stream_next_id++;
+    end
+    taker_valid = taker_queue.size() > 0;
+    taker_data = taker_valid ? taker_queue[0] : '0;
+
+    if (quote_fire) void'(quote_queue.pop_front());
+    quote_valid = quote_queue.size() > 0;
+    quote_data = quote_valid ? quote_queue[0] : '0;
+
+    if (response_fire) begin
+      void'(response_queue.pop_front());
+      responses_taken++;
+    end
+    lpr_valid = response_queue.size() > 0 && response_queue[0].due <= cycle;
+    lpr_data = lpr_valid ? response_queue[0].data : '0;
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic push_quote(bit side, int lp, int tier, int price, int qty);
+    quote_queue.push_back(quote_word(side, lp, tier, price, qty));
+  endtask
+
+  // An order on another port is not ordered against the quotes, so the quotes are let through
+  // the engine before anything else is sent.
+  task automatic drain_quotes(string what);
+    longint start = cycle;
+    while (quote_queue.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > 40 * WINDOW_DEPTH) stop_run($sformatf("%s: quote_ready stayed low", what));
+    end
+    wait_cycles(SETTLE);
+  endtask
+
+  task automatic wait_fill_count(int count, int bound, string what);
+    longint start = cycle;
+    while (fills.size() < count) begin
+      @(posedge clk);
+      if (cycle - start > bound)
+        stop_run($sformatf("%s: %0d of %0d fills after %0d cycles", what, fills.size(), count, bound));
+    end
+  endtask
+
+  task automatic wait_report_count(int count, int bound, string what);
+    longint start = cycle;
+    while (reports.size() < count) begin
+      @(posedge clk);
+      if (cycle - start > bound)
+        stop_run($sformatf("%s: %0d of %0d reports after %0d cycles", what, reports.size(), count, bound));
+    end
+  endtask
+
+  function automatic void expect_fill(int index, int order_id, bit side, int lp, int tier, int price, int qty);
+    fill_t fill = fills[index];
+    check(fill.order_id == order_id && fill.side == side && fill.lp == lp && fill.tier == tier &&
+          fill.price == price && fill.qty == qty,
+          $sformatf("fill %s, expected order 0x%0x lp %0d tier %0d side %0d price %0d qty %0d", fill_text(fill),
+                    order_id, lp, tier, side, price, qty));
+  endfunction
+
+  function automatic void expect_report(int index, report_kind_t kind, int id, int order_id, int price, int qty,
+                                        int lp, int tier, bit side, bit last);
+    report_t report = reports[index];
+    check(report.kind == kind && report.id == id && report.order_id == order_id && report.price == price &&
+          report.qty == qty && report.lp == lp && report.tier == tier && report.side == side && report.last == last,
+          $sformatf("report %s, expected kind %0d id %0d order 0x%0x price %0d qty %0d lp %0d tier %0d side %0d last %0d",
+                    report_text(report), kind, id, order_id, price, qty, lp, tier, side, last));
+  endfunction
+
+  // APB master, driving just after each pclk edge and sampling on the edge
+
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata,
+                            output bit error);
+    int waited = 0;
+    @(posedge pclk);
+    #0.5;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(posedge pclk);
+    #0.5;
+    apb_penable = 1'b1;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1) begin
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      if (++waited > APB_WAIT) stop_run($sformatf("APB access to 0x%03x never completed", address));
+    end
+    #0.5;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit error;
+    apb_access(1'b1, address, wdata, rdata, error);
+    check(!error, $sformatf("APB write of 0x%0x to 0x%03x erred", wdata, address));
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] rdata);
+    bit error;
+    apb_access(1'b0, address, 0, rdata, error);
+    check(!error, $sformatf("APB read of 0x%03x erred", address));
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] expected, string name);
+    logic [31:0] rdata;
+    apb_read(address, rdata);
+    check(rdata === expected, $sformatf("%s reads %0d, expected %0d", name, rdata, expected));
+  endtask
+
+  task automatic set_tick_shift(int shift);
+    tick_shift = shift;
+    apb_write(CONFIG, shift);
+  endtask
+
+  task automatic set_hold(int lp, int hold);
+    hold_of_lp[lp] = hold;
+    apb_write(HOLD_BASE + 12'(4 * lp), hold);
+  endtask
+
+  // Resets
+
+  task automatic wait_core_ready();
+    logic [31:0] rdata;
+    bit error = 1'b1;
+    int waited = 0;
+    while (!(taker_ready === 1'b1 && quote_ready === 1'b1 && lpr_ready === 1'b1)) begin
+      @(posedge clk);
+      if (++waited > READY_BOUND) stop_run($sformatf("readies did not rise within %0d cycles of the reset", READY_BOUND));
+    end
+
+    // every access errs until the core is ready
+    for (int poll = 0; poll < 20 && error; poll++) apb_access(1'b0, STATUS, 0, rdata, error);
+    if (error || rdata !== 32'd1) stop_run("STATUS never read 1 without an error");
+  endtask
+
+  task automatic start_up();
+    #0.2;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (RST_CYCLES) @(posedge clk);
+    @(posedge pclk);
+    #1.0;
+    presetn = 1'b1;
+    @(posedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+    wait_core_ready();
+    monitoring = 1;
+  endtask
+
+  // rst_n alone for its minimum length, after which the registers hold their reset values
+  task automatic core_reset(bit keep_tags);
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    repeat (RST_MIN_CYCLES) @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    tick_shift = 8;
+    hold_of_lp = '{default: 16};
+    open_fill.delete();
+    if (!keep_tags) last_generation.delete();
+    response_queue.delete();
+    last_due = 0;
+  endtask
+
+  // Pending ids exhausted while every sweep place waits for one
+
+  // Step 1 lays 20 one-lot asks, entry i from LP i/4 and tier i mod 4 at price 1000 + i.
+  localparam int HANG_ENTRIES = 20;
+  localparam int HANG_LPS = 5;
+  localparam int HANG_LIMIT = 2000;
+  localparam int LONG_ORDER_FIRST = 32'h100;
+  localparam int SHORT_ORDER_FIRST = 32'h200;
+
+  // The reject of step 6 must free its id for a waiting sweep within this many cycles. From the
+  // taker-to-fill bound of seven cycles (port, decode, grant, phases A and B, fill register), a
+  // response's grant can wait five slots behind the other request classes, its slot takes two
+  // more, and the sweep that takes the freed id can wait another five slots: about 7 + 10 + 4 + 10
+  // cycles. We allow twice that.
+  localparam int FREED_ID_BOUND = 64;
+  localparam int HANG_WAIT = 3000;
+
+  // A record times out at most one fine tick after its deadline tick starts, plus the queued work
+  // that the pipeline bounds at 2,600 cycles from the deadline tick.
+  localparam int TIMEOUT_QUEUED_CYCLES = 2600;
+
+  task automatic set_hang_asks();
+    for (int entry = 0; entry < HANG_ENTRIES; entry++) push_quote(SIDE_ASK, entry / 4, entry % 4, 1000 + entry, 1);
+    drain_quotes("asks");
+  endtask
+
+  task automatic hang_order(int order_id, int qty, int lp);
+    int first = fills.size();
+    taker_queue.push_back(order_word(order_id, 1'b0, HANG_LIMIT, qty));
+    wait_fill_count(first + 4, FILL_WAIT, $sformatf("order 0x%0x", order_id));
+    for (int tier = 0; tier < 4; tier++) expect_fill(first + tier, order_id, SIDE_ASK, lp, tier, 1000 + 4 * lp + tier, 1);
+    wait_cycles(SETTLE);
+    check(fills.size() == first + 4, $sformatf("order 0x%0x made %0d fills, expected 4", order_id, fills.size() - first));
+  endtask
+
+  function automatic int open_records();
+    int count = 0;
+    foreach (open_fill[id]) if (!fills[open_fill[id]].answered) count++;
+    return count;
+  endfunction
+
+  // The only free id is the one just rejected, so the next fill must take it
+  task automatic reject_and_refill(int index, string what, output longint latency);
+    int first = fills.size();
+    longint taken;
+    fill_t refill;
+
+    respond(index, 1'b0, 0);
+    taken = cycle;
+    while (response_queue.size() > 0) begin
+      @(posedge clk);
+      if (cycle - taken > APB_WAIT) stop_run($sformatf("%s: lpr_ready stayed low", what));
+    end
+    taken = cycle;
+    while (fills.size() == first && cycle - taken < HANG_WAIT) @(posedge clk);
+    latency = cycle - taken;
+    if (fills.size() == first)
+      stop_run($sformatf("%s: the reject of %s was taken at cycle %0d, and no fill followed in %0d cycles", what,
+                         fill_text(fills[index]), taken, HANG_WAIT));
+    refill = fills[first];
+    check(latency <= FREED_ID_BOUND,
+          $sformatf("%s: the fill that takes the freed id came %0d cycles after the reject was taken, the bound is %0d",
+                    what, latency, FREED_ID_BOUND));
+    check(refill.id == fills[index].id,
+          $sformatf("%s: fill %s, but the only free id is %0d", what, fill_text(refill), fills[index].id));
+    check(refill.order_id >= LONG_ORDER_FIRST && refill.order_id < LONG_ORDER_FIRST + 4,
+          $sformatf("%s: fill %s is not for one of the four waiting sweeps", what, fill_text(refill)));
+    $display("%s: reject of %s taken at cycle %0d, freed id refilled %0d cycles later by %s", what,
+             fill_text(fills[index]), taken, latency, fill_text(refill));
+  endtask
+
+  task automatic test_id_hang(bit timeouts);
+    int hold = timeouts ? 60 : MAX_HOLD;
+    int long_first[4];
+    int rounds = 0;
+    longint latency;
+
+    report_allowed[RPT_EVICT] = 1;
+    report_allowed[RPT_RETURN_DROPPED] = 1;
+    set_tick_shift(8);
+    for (int lp = 0; lp < HANG_LPS; lp++) set_hold(lp, hold);
+
+    // steps 1 and 2
+    set_hang_asks();
+    for (int order = 0; order < 4; order++) begin
+      long_first[order] = fills.size();
+      hang_order(LONG_ORDER_FIRST + order, 10, order);
+    end
+
+    // step 3
+    while (open_records() < NUM_PENDING) begin
+      set_hang_asks();
+      for (int lp = 0; lp < HANG_LPS; lp++) hang_order(SHORT_ORDER_FIRST + HANG_LPS * rounds + lp, 4, lp);
+      rounds++;
+    end
+    check(open_records() == NUM_PENDING, $sformatf("%0d records open, expected %0d", open_records(), NUM_PENDING));
+    $display("%0d records open after %0d rounds of short orders, at cycle %0d", open_records(), rounds, cycle);
+
+    // steps 4 and 5
+    set_hang_asks();
+    for (int order = 0; order < 4; order++) begin
+      reject_and_refill(long_first[order], $sformatf("step 5, order 0x%0x", LONG_ORDER_FIRST + order), latency);
+    end
+    check(open_records() == NUM_PENDING, $sformatf("%0d records open after step 5", open_records()));
+
+    if (!timeouts) begin
+      // step 6
+      reject_and_refill(long_first[0] + 1, "step 6", latency);
+      wait_cycles(SETTLE);
+      apb_expect(STALE_COUNT, 0, "STALE_COUNT");
+      apb_expect(TIMEOUT_COUNT, 0, "TIMEOUT_COUNT");
+      apb_expect(FILL_COUNT, 16 + 20 * rounds + 5, "FILL_COUNT");
+      return;
+    end
+
+    check_timeouts();
+  endtask
+
+  // From here nothing is answered, so every record made so far and every one that a rematch
+  // makes is closed by its timeout alone. Each TIMEOUT_COUNT read must reach the records whose
+  // bound had passed when it started, and must not pass those whose deadline tick had not yet
+  // come when it ended.
+  task automatic check_timeouts();
+    longint last_bound = 0;
+    longint started;
+    longint ended;
+    logic [31:0] count;
+    int reads = 0;
+    int original = open_records();
+
+    report_allowed[RPT_ORDER_END] = 1;
+    timeouts_possible = 1;
+    foreach (open_fill[id]) if (bound_ns(fills[open_fill[id]]) > last_bound) last_bound = bound_ns(fills[open_fill[id]]);
+    $display("%0d open records, the last bound at %0.1f us", original, last_bound / 1000.0);
+
+    do begin
+      int past_bound = 0;
+      int past_deadline = 0;
+      started = longint'($realtime);
+      apb_read(TIMEOUT_COUNT, count);
+      ended = longint'($realtime);
+      reads++;
+      foreach (fills[i]) if (!fills[i].answered && bound_ns(fills[i]) <= started) past_bound++;
+      foreach (fills[i])
+        if (!fills[i].answered && ((fills[i].tick_early + fills[i].hold + 1) << tick_shift) <= ended) past_deadline++;
+      if (count < past_bound) begin
+        string first_late = "";
+        foreach (fills[i])
+          if (first_late == "" && !fills[i].answered && bound_ns(fills[i]) <= started)
+            first_late = $sformatf("%s, deadline tick %0d, bound at %0.1f us", fill_text(fills[i]),
+                                   fills[i].tick_late + fills[i].hold + 1, bound_ns(fills[i]) / 1000.0);
+        stop_run($sformatf("TIMEOUT_COUNT reads %0d at %0.1f us, but %0d records are past their timeout bound (first: %s)",
+                           count, started / 1000.0, past_bound, first_late));
+      end
+      check(count <= past_deadline, $sformatf("TIMEOUT_COUNT reads %0d at %0.1f us, but only %0d deadline ticks have come",
+                                              count, ended / 1000.0, past_deadline));
+    end while (started <= last_bound);
+
+    check(count >= original, $sformatf("TIMEOUT_COUNT reads %0d after the last bound, expected at least %0d", count,
+                                       original));
+    $display("TIMEOUT_COUNT %0d at %0.1f us after %0d reads, %0d records open at the last fill of step 5", count,
+             ended / 1000.0, reads, original);
+  endtask
+
+  function automatic longint bound_ns(fill_t fill);
+    return ((fill.tick_late + fill.hold + 2) << tick_shift) + longint'(TIMEOUT_QUEUED_CYCLES * period_ns);
+  endfunction
+
+  // Fill tags across a core reset
+
+  localparam int TAG_LP = 3;
+  localparam int TAG_PRICE = 1000;
+
+  // 0.4 us after F1, inside its hold window of 16 ticks of 256 ns
+  localparam real LATE_ACCEPT_NS = 400.0;
+
+  task automatic tag_order(int order_id, int qty, bit accept_now);
+    int first = fills.size();
+    int first_report = reports.size();
+    taker_queue.push_back(order_word(order_id, 1'b0, TAG_PRICE, qty));
+    wait_fill_count(first + 1, FILL_WAIT, $sformatf("order 0x%0x", order_id));
+    expect_fill(first, order_id, SIDE_ASK, TAG_LP, 0, TAG_PRICE, qty);
+    if (!accept_now) return;
+
+    respond(first, 1'b1, 0);
+    wait_report_count(first_report + 1, REPORT_WAIT, $sformatf("accept of order 0x%0x", order_id));
+    expect_report(first_report, RPT_FILL, fills[first].id, order_id, TAG_PRICE, qty, TAG_LP, 0, SIDE_ASK, 1);
+  endtask
+
+  task automatic test_reset_tags();
+    int f1;
+    int f2;
+    int first_report;
+    longint gap;
+
+    report_allowed[RPT_FILL] = 1;
+    report_allowed[RPT_STALE] = 1;
+    apb_expect(CONFIG, 8, "TICK_SHIFT");
+    apb_expect(HOLD_BASE + 4 * TAG_LP, 16, "HOLD[3]");
+
+    // steps 1 to 3
+    push_quote(SIDE_ASK, TAG_LP, 0, TAG_PRICE, 100);
+    drain_quotes("quote");
+    for (int order = 0; order < 3; order++) tag_order(32'hA1 + order, 5, 1);
+    f1 = fills.size();
+    tag_order(32'hA4, 10, 0);
+    foreach (fills[i]) tags_before_reset[fills[i].id][fills[i].generation] = 1;
+    foreach (fills[i]) $display("before rst_n: %s", fill_text(fills[i]));
+
+    // step 4
+    core_reset(1);
+    wait_core_ready();
+    after_reset = 1;
+
+    // step 5, with the reset values of TICK_SHIFT and HOLD
+    push_quote(SIDE_ASK, TAG_LP, 0, TAG_PRICE, 100);
+    drain_quotes("quote after rst_n");
+    for (int order = 0; order < 3; order++) tag_order(32'hB1 + order, 7, 1);
+    f2 = fills.size();
+    tag_order(32'hB4, 50, 0);
+    for (int i = f1 + 1; i < fills.size(); i++) $display("after rst_n: %s", fill_text(fills[i]));
+
+    // step 6
+    while ($realtime < fills[f1].cycle * period_ns + LATE_ACCEPT_NS) @(posedge clk);
+    gap = cycle - fills[f1].cycle;
+    first_report = reports.size();
+    respond(f1, 1'b1, 0);
+    wait_report_count(first_report + 1, REPORT_WAIT, "late accept of F1");
+    $display("F1's accept sent %0d cycles after F1, answered by %s", gap, report_text(reports[first_report]));
+    check(!(reports[first_report].kind == RPT_FILL && reports[first_report].order_id == 32'hB4),
+          $sformatf("the late accept of F1 (%s) committed order 0xB4: %s", fill_text(fills[f1]),
+                    report_text(reports[first_report])));
+    expect_report(first_report, RPT_STALE, fills[f1].id, 0, 0, 0, TAG_LP, 0, 0, 0);
+
+    // F2's own accept still commits it
+    respond(f2, 1'b1, 0);
+    wait_report_count(first_report + 2, REPORT_WAIT, "accept of F2");
+    expect_report(first_report + 1, RPT_FILL, fills[f2].id, 32'hB4, TAG_PRICE, 50, TAG_LP, 0, SIDE_ASK, 1);
+    apb_expect(STALE_COUNT, 1, "STALE_COUNT");
+  endtask
+
+  // Event rate with a hold window per LP
+
+  localparam int BIG_QTY = 1048575;
+  localparam int WARM_UP = 1000;
+  localparam int SPAN = 6000;
+
+  // Counted at the ports, a window can miss or gain the events that sit between port and engine
+  // at its two ends: three fill buffer places and three response places (port register and skid
+  // buffer).
+  localparam int PORT_SLACK = 6;
+
+  // Burst fills before the merge register and the insert queue are full
+  localparam int BURST_LEAD = 12;
+  localparam int BURST_ORDERS = 12;
+
+  // The specification gives about 72%, 86% and 98% of the slot rate. Over 35 fill intervals the
+  // cycle count is exact, but which tick boundaries fall in the span moves the figure by a few
+  // points, so we allow five.
+  localparam int SHARE_TOLERANCE = 5;
+
+  int sustained_events;
+  int sustained_fills;
+  int sustained_responses;
+  int same_slot_pairs;
+  real burst_share[3];
+  int burst_shift[3] = '{4, 5, 8};
+  int burst_expected[3] = '{72, 86, 98};
+
+  function automatic int deadline_slot(fill_t fill);
+    return int'((fill.tick_late + fill.hold + 1) % 64);
+  endfunction
+
+  task automatic run_sustained();
+    longint fills_start;
+    longint responses_start;
+    longint start;
+    int first_fill;
+    int ended = 0;
+    int orders;
+
+    report_allowed[RPT_ORDER_END] = 1;
+    set_tick_shift(8);
+    for (int lp = 0; lp < 24; lp++) set_hold(lp, 40 + lp % 24);
+
+    // 24 bids from LPs 0 to 11 and 24 asks from LPs 12 to 23, two tiers each
+    for (int lp = 0; lp < 12; lp++)
+      for (int tier = 0; tier < 2; tier++) begin
+        push_quote(SIDE_BID, lp, tier, 1000 - 2 * lp - tier, BIG_QTY);
+        push_quote(SIDE_ASK, 12 + lp, tier, 1100 + 2 * lp + tier, BIG_QTY);
+      end
+    drain_quotes("full window");
+
+    auto_reject = 1;
+    order_stream = 1;
+    wait_cycles(WARM_UP);
+    fills_start = fills.size();
+    responses_start = responses_taken;
+    first_fill = fills.size();
+    start = cycle;
+    wait_cycles(SPAN);
+    sustained_fills = fills.size() - fills_start;
+    sustained_responses = responses_taken - responses_start;
+    sustained_events = sustained_fills + sustained_responses;
+    for (int i = first_fill + 1; i < first_fill + sustained_fills; i++)
+      if (deadline_slot(fills[i]) == deadline_slot(fills[i - 1])) same_slot_pairs++;
+
+    // every order ends after four rejects from four LPs
+    order_stream = 0;
+    start = cycle;
+    forever begin
+      ended = 0;
+      foreach (reports[i]) if (reports[i].kind == RPT_ORDER_END) ended++;
+      if (taker_queue.size() == 0 && response_queue.size() == 0 && ended == orders_taken) break;
+      if (cycle - start > 5000) stop_run($sformatf("%0d of %0d orders ended after the stream stopped", ended, orders_taken));
+      @(posedge clk);
+    end
+    auto_reject = 0;
+    orders = ended;
+    foreach (reports[i])
+      if (reports[i].kind == RPT_ORDER_END)
+        check(reports[i].qty == 1 && reports[i].last, $sformatf("order end %s, expected 1 lot unfilled", report_text(reports[i])));
+    check(fills.size() == 4 * orders, $sformatf("%0d fills for %0d orders, expected four each", fills.size(), orders));
+
+    $display("sustained: %0d fills and %0d responses in %0d cycles, %0.1f events per 1,000 cycles", sustained_fills,
+             sustained_responses, SPAN, 1000.0 * sustained_events / SPAN);
+    $display("sustained: %0d of %0d consecutive fills have their deadlines in one fine slot, %0d orders in all",
+             same_slot_pairs, sustained_fills - 1, orders);
+  endtask
+
+  task automatic run_burst(int run);
+    int shift = burst_shift[run];
+    int first;
+    longint span;
+
+    core_reset(0);
+    wait_core_ready();
+    fills.delete();
+    reports.delete();
+    set_tick_shift(shift);
+    for (int lp = 0; lp < 48; lp++) set_hold(lp, 24 + lp);
+
+    // A jump of the tick number under 4096 ticks is caught up at one tick a cycle
+    wait_cycles(tick_at(longint'(vt_time)) < 4096 ? int'(tick_at(longint'(vt_time))) + 100 : 100);
+
+    // 24 one-lot asks from LPs 0 to 23 and 24 one-lot bids from LPs 24 to 47, best first
+    for (int lp = 0; lp < 24; lp++) begin
+      push_quote(SIDE_ASK, lp, 0, 1000 + lp, 1);
+      push_quote(SIDE_BID, 24 + lp, 0, 900 - lp, 1);
+    end
+    drain_quotes($sformatf("burst quotes at TICK_SHIFT %0d", shift));
+
+    for (int order = 0; order < BURST_ORDERS; order++)
+      taker_queue.push_back(order_word(32'h4000 + 16 * run + order, order % 2, (order % 2) ? 1 : 2000, 4));
+    wait_fill_count(4 * BURST_ORDERS, 2000, $sformatf("burst at TICK_SHIFT %0d", shift));
+
+    first = fills.size() - 4 * BURST_ORDERS;
+    for (int i = first; i < fills.size(); i++)
+      check(fills[i].qty == 1 && fills[i].side == ((fills[i].order_id % 2) ? SIDE_BID : SIDE_ASK),
+            $sformatf("burst fill %s", fill_text(fills[i])));
+    span = fills[fills.size() - 1].cycle - fills[first + BURST_LEAD].cycle;
+    burst_share[run] = 100.0 * 2 * (4 * BURST_ORDERS - BURST_LEAD - 1) / span;
+    $display("burst at TICK_SHIFT %0d: fills %0d to %0d in %0d cycles, one every %0.2f cycles, %0.1f%% of the slot rate (specification about %0d%%)",
+             shift, BURST_LEAD + 1, 4 * BURST_ORDERS, span, 1.0 * span / (4 * BURST_ORDERS - BURST_LEAD - 1),
+             burst_share[run], burst_expected[run]);
+  endtask
+
+  task automatic test_insert_rate();
+    run_sustained();
+    for (int run = 0; run < 3; run++) run_burst(run);
+
+    check(sustained_events >= SPAN / 2 - PORT_SLACK,
+          $sformatf("sustained rate %0d events in %0d cycles (%0.1f per 1,000), below one event every two cycles",
+                    sustained_events, SPAN, 1000.0 * sustained_events / SPAN));
+    for (int run = 0; run < 3; run++)
+      check(burst_share[run] >= burst_expected[run] - SHARE_TOLERANCE,
+            $sformatf("burst at TICK_SHIFT %0d runs at %0.1f%% of the slot rate, expected about %0d%% (at least %0d%%)",
+                      burst_shift[run], burst_share[run], burst_expected[run], burst_expected[run] - SHARE_TOLERANCE));
+  endtask
+
+  // Run
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    start_up();
+    case (test_name)
+      "id_hang": test_id_hang(0);
+      "id_hang_timeout": test_id_hang(1);
+      "reset_tags": test_reset_tags();
+      "insert_rate": test_insert_rate();
+      default: stop_run($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(SETTLE);
+    finish_run();
+  end
+
+endmodule
