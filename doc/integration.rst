@@ -124,6 +124,10 @@ registers again, because ``rst_n`` returns them to their reset values (``TICK_SH
 ``HOLD`` 16 ticks).
 ``presetn`` alone leaves every register as it was.
 
+``rst_n`` closes every open record but leaves the pending records' generations as they were, so
+each id's generations count on from the fills sent before it. The LP side may still answer those
+fills after the reset, and each such answer is dropped and reported as ``STALE``.
+
 What the block expects of its neighbours
 -----------------------------------------
 
@@ -180,7 +184,8 @@ them is committed. The ECO script ``flow/eco.tcl`` goes to the chip with them.
 
 ``make signoff`` builds and checks the views of both kits as its last step. An earlier release is
 rebuilt, views included, by ``make signoff`` on a checkout of its own commit: 00c1d5e for release
-1.0, 58f6f57 for release 1.1, 70a229c for release 1.2 and ad0346e for release 1.3.
+1.0, 58f6f57 for release 1.1, 70a229c for release 1.2, ad0346e for release 1.3 and 19d9078 for
+release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +337,7 @@ From release 1.4 the block holds 59 clusters of spare cells, 1,357 cells in all,
 change of function can be made on the metal and via layers alone, with the base layers of the
 late database as they are. Every standard cell must have a full cluster within 25 um and a second
 within 40 um. Their mix, spread, ties and scan are in the specification (section Spare cells).
-Release 1.4 makes no such fix, and release 1.5 makes the first (below).
+Release 1.5 made the first, at commit 19d9078 (below).
 
 Which clusters serve a unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -426,19 +431,13 @@ must change:
 The ECO change check of such a fix must count as changed only the spares that it uses, and find
 every other cell as the late database holds it.
 
-Release 1.5 used this procedure for the quantity guard (specification, section Release 1.5:
-quantity guard), with ``flow/eco2.tcl`` as the fix and ``make eco2-check`` as its change check.
-Two things differ from the steps above. First, each port took one gate from one cluster, because
-the late netlist already carries the OR of quantity bits 23 to 20. Second, the router ran without
-an incremental global route, with every routed net outside the fix held as special wiring, because
-the router otherwise moves neighbouring wires and drops the wiring of nets that it has no guides
-for. Run eco2-01 used an ``AO22x1`` of cluster 08 for the quote port and an ``OR2x2`` of cluster
-00 for the taker port, and lists the changed nets with their layers and slack.
-
-From release 1.5 on, the eco2 database is the one handed over for the late kit. Its views are
-made as for the late variant, with the late kit's Liberty and extraction rules, by
-``make handoff`` (or ``make handoff VARIANT=eco2``) into ``build/eco2/handoff/``. In place of the
-late variant's ECO patch it carries the netlist change against the late layout
-(``llme_slice.eco2.patch``, written by ``make eco2-patch``) and the RTL patch
-(``llme_slice.rtl.patch``). No cell or pin moves, so the pins and size of its abstract are those
-of the late one. The base and late views stay as released in 1.4.
+Release 1.5 used this procedure for the quantity guard at commit 19d9078, with ``flow/eco2.tcl``
+as the fix and ``make eco2-check`` as its change check. Two things differ from the steps above.
+First, each port took one gate from one cluster, because the late netlist already carries the OR
+of quantity bits 23 to 20. Second, the router ran without an incremental global route, with every
+routed net outside the fix held as special wiring, because the router otherwise moves
+neighbouring wires and drops the wiring of nets that it has no guides for. Run eco2-01 used an
+``AO22x1`` of cluster 08 for the quote port and an ``OR2x2`` of cluster 00 for the taker port, and
+lists the changed nets with their layers and slack. These scripts stay in the tree, outside the
+build, and ``make signoff`` on that commit runs them. The base and late databases carry the guard
+in their RTL (specification, section Release 1.5: quantity guard).

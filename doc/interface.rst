@@ -75,11 +75,9 @@ taker contexts until it ends, and one of four sweep places while it sweeps. The 
 up to two orders that wait to start (for a context, a sweep place, or room for their first fill),
 and ``taker_ready`` is low while both are held.
 
-In the eco2 database (release 1.5), an order of 2^20 lots (1,048,576) or more is an error as
-well and ends in the same way, so the largest order accepted is 1,048,575 lots. The quantity
-field stays 24 bits wide. An order that fails more than one check gets one ``ORDER_ERROR`` and
-counts once in ``ERROR_COUNT``. The base and late databases of release 1.4 do not have this
-check.
+An order of 2^20 lots (1,048,576) or more is an error as well and ends in the same way, so the
+largest order accepted is 1,048,575 lots, although the quantity field is 24 bits wide. An order
+that fails more than one check gets one ``ORDER_ERROR`` and counts once in ``ERROR_COUNT``.
 
 Quote update
 ~~~~~~~~~~~~
@@ -100,11 +98,10 @@ An invalid op, or a set with quantity 0 or price 0, is dropped with a ``QUOTE_ER
 (fields as received) and leaves the window unchanged. A pull is not checked for price or
 quantity, so a pull with price 0 takes effect.
 
-In the eco2 database (release 1.5), a set of 2^20 lots (1,048,576) or more is dropped in the
-same way, with a ``QUOTE_ERROR`` report that gives the fields as received, so the largest set
-accepted is 1,048,575 lots. A pull is still not checked, and a pull of 2^20 lots or more takes
-effect. A set that fails more than one check gets one report and counts once in
-``ERROR_COUNT``. The base and late databases of release 1.4 do not have this check.
+A set of 2^20 lots (1,048,576) or more is dropped in the same way, with a ``QUOTE_ERROR`` report
+that gives the fields as received, so the largest set accepted is 1,048,575 lots. A pull of 2^20
+lots or more takes effect. A set that fails more than one check gets one report and counts once
+in ``ERROR_COUNT``.
 
 LP response
 ~~~~~~~~~~~
@@ -120,12 +117,14 @@ bits     field       meaning
 =======  ==========  ============================================
 
 A response is stale when its pending id is not open, or its generation or LP differs from the
-open record's. An id's generation repeats after 65,536 uses, and the slice makes at most one fill per
-two-cycle slot, so a late response is recognised as stale whenever it comes less than 145 us
-(65,536 slots) after its record was closed by a timeout. A response later than that, from the
-same LP, may be taken for the id's current use. An LP therefore must not answer a fill more than
-145 us after its hold window has run out. A stale response changes nothing, adds one to ``STALE_COUNT`` and gives a
-``STALE`` report.
+open record's. Each fill gives its id the next generation, and ``rst_n`` does not restart the
+count, so an id's generation repeats after 65,536 uses, with or without core resets in between.
+The generation of an id's first fill after power-up is undefined. The slice makes at most one
+fill per two-cycle slot, so a late response is recognised as stale whenever it comes less than
+145 us (65,536 slots) after its record was closed by a timeout or a core reset. A response later
+than that, from the same LP, may be taken for the id's current use. An LP therefore must not
+answer a fill more than 145 us after its hold window has run out. A stale response changes
+nothing, adds one to ``STALE_COUNT`` and gives a ``STALE`` report.
 
 Provisional fill
 ~~~~~~~~~~~~~~~~
@@ -250,15 +249,17 @@ lots to the window, adds them to the order's remaining lots, and puts the LP on 
 excluded list (four places). Then:
 
 - an LP that is already on the list takes no second place;
-- with no sweep running, a new sweep starts for the remaining lots;
+- with no sweep running, a new sweep starts for the remaining lots; if all four sweep places are
+  taken, the order waits for a place and then sweeps;
 - with a sweep running, the lots join it and its count of four fills starts again;
-- when the LP is the fourth excluded one, no new sweep starts, a running sweep stops, and the
-  remaining lots are cancelled. Lots that return to the order later are cancelled as well.
+- when the LP is the fourth excluded one, no new sweep starts, a running sweep stops, an order
+  that waits for a sweep place stops waiting, and the remaining lots are cancelled. Lots that
+  return to the order later are cancelled as well.
 
-An order ends when no sweep is running and no record is open. The report that ends it has
-``last`` set. If all lots were committed that is the ``FILL`` of the last accept. Otherwise an
-``ORDER_END`` report gives the unfilled lots, and follows the ``FILL`` when an accept ended the
-order.
+An order ends when no sweep is running or waiting to start and no record is open. The report
+that ends it has ``last`` set. If all lots were committed that is the ``FILL`` of the last accept.
+Otherwise an ``ORDER_END`` report gives the unfilled lots, and follows the ``FILL`` when an accept
+ended the order.
 
 LP responses and timeouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,8 +321,9 @@ Resets
 =========  ================================  =====================================================
 reset      minimum length                    effect
 =========  ================================  =====================================================
-rst_n      8 ``clk`` cycles                  clears the window, contexts, records, timer, report
-                                             path and core registers; readies fall at once
+rst_n      8 ``clk`` cycles                  clears the window, contexts, open records (but not
+                                             their generations), timer, report path and core
+                                             registers; readies fall at once
 presetn    4 ``pclk`` cycles                 clears the APB interface; the core keeps working
 =========  ================================  =====================================================
 
@@ -386,7 +388,4 @@ otherwise take any bid. Release 1.0 handled both as ordinary updates and orders.
 
 Release 1.5 adds the quantity guard, which refuses a quote set or taker order of 2^20 lots or
 more (sections Taker order and Quote update), since such a quantity is most likely a price or an
-account number keyed into the wrong field. It is made as a metal-only fix on the late layout, so
-only the eco2 database has it. From release 1.5 on, that is the database handed over for the late
-kit, while the base and late databases stay as released in 1.4. Nothing else seen at the ports or
-registers has changed since release 1.0.
+account number keyed into the wrong field.

@@ -22,8 +22,9 @@ A of N-1    grant            the arbiter picks the event and registers it (``gra
                              addressed by the id being granted; the ingress unit, the due mask
                              and the id and context allocators see the grant at the same edge
 B of N-1    prepare          the record arrives and is registered with the forwarded writes;
-                             the context read starts with the record's context id; the
-                             window's phase A operands are registered (``win_a_*``)
+                             the context read starts with the record's context id (a
+                             resume's with ``grant_context``); the window's phase A operands
+                             are registered (``win_a_*``)
 A of N      phase A          the window looks up with the registered record; the stale check
                              is made; the context arrives and is registered
 B of N      phase B          the window changes; every other change of the event is
@@ -54,7 +55,10 @@ fill            find best eligible entry on    take min(entry lots, remaining lo
 accept          find equal (both sides)        commit; close the id; update the context
 reject,         find equal (both sides)        return to the equal entry, else insert a
 timeout                                        restored entry; close the id; update the
-                                               context; join, stop or start a sweep
+                                               context; join, stop or start a sweep, or
+                                               leave the order waiting for a sweep entry
+resume          none                           start the order's sweep from its context, or
+                                               leave it waiting
 stale response  find equal, result unused      nothing (STALE report)
 quote error,    none                           nothing (QUOTE_ERROR or ORDER_ERROR report)
 order error
@@ -88,7 +92,8 @@ cycle that the read data arrives in) and slot N's is only being formed in that c
 write wins when both name the id. The context is read in the B cycle of the record's arrival,
 addressed by the record's context id on its way into the record register, and the context is
 registered at the end of phase A, so phase B works only from flip-flops. Only the held write of
-the slot before can be newer than a context word.
+the slot before can be newer than a context word. A resume has no record, so its context read
+is addressed by the grant (``grant_context``) in the same B cycle.
 
 Two cases that the forwards cover, both from the design review's finding R1:
 
@@ -115,15 +120,16 @@ State per unit
 ==================  =======================================================================
 unit                state
 ==================  =======================================================================
-arbiter             phase, grant registers, round-robin pointers over the five request
-                    classes (quotes, responses, timeouts, running sweeps, new orders) and
-                    over the sweeps
+arbiter             phase, grant registers, round-robin pointers over the six request
+                    classes (quotes, responses, timeouts, running sweeps, new orders,
+                    resumes) and over the sweeps
 match               slot stage registers, arrival counter (48 bits), sweep table (4 entries),
                     fill buffer (3 places, place 0 is the fill port register)
 pending             record memory, its held write and the registered record, live mask,
-                    claimed mask, used mask, next free id (registered)
+                    claimed mask, next free id (registered)
 context             context memory, its held write and the registered context, in-use mask,
-                    next free context
+                    next free context, waiting list (128 bits), next waiting context
+                    (registered)
 timer               venue time sample, sampled tick, target tick, next tick, tick condition
                     and its last two values, insert queue (8 entries), deadline per id
                     (12 bits), merge register, cascade word, occupancy flags of both wheels,
@@ -140,8 +146,10 @@ and the table, so the two never differ by more than the held write.
 
 An id goes from free to claimed when a fill is granted, to live when the fill takes lots, and
 back to free when a response or timeout closes it or the fill finds nothing. The generation is
-kept in the record. The used mask tells whether a record was ever written, so that an id's first
-generation counts up from 0 rather than from whatever the memory held at power-up.
+kept in the record, and a fill gives the id the generation read from its record plus one. Reset
+does not clear the record memory, so an id's generations count on across ``rst_n`` and a late
+answer to a fill made before the reset is stale. After power-up they start from whatever the
+memory holds.
 
 Grant rules
 -----------
@@ -157,8 +165,10 @@ fill, new order      a free pending id, at most one fill buffer place taken, two
                      queue entries, the tick condition below, room for one report; a new order
                      also needs a free context and a sweep entry
 accept               room for two reports
-reject, timeout      room for two reports and a sweep entry not reserved by a reject or timeout
-                     already in flight
+reject, timeout      room for two reports and, while a pending id is free, a sweep entry not
+                     reserved by a reject, timeout or resume already in flight
+resume               a sweep entry not reserved by a reject, timeout or resume already in
+                     flight, and an order on the waiting list
 quote set or error   room for one report
 quote pull           nothing
 ===================  =========================================================================
@@ -177,15 +187,30 @@ event qualifies. For a reject or timeout that means every sweep. When nothing el
 sweep is granted anyway and is squashed if the slot before ended it. A timeout is passed over in
 the same way while a response in flight names its pending id, since that response may close it.
 
+With every pending id open, the running sweeps wait for an id, and only a response or timeout can
+free one. A reject or timeout is therefore granted without a free sweep entry while no id is free,
+and the slice cannot stall with every id open and every sweep entry held by a sweep that waits for
+an id.
+
 Sweeps
 ------
 
 The sweep table has four entries. A new order is granted together with its first fill and takes
 the lowest free entry at the grant edge, so the order waits at the taker port while the table is
-full. A reject or timeout whose order has no running sweep takes an entry in its phase B, and the
-arbiter keeps one entry for every such event in flight. A sweep ends after its fourth fill, when
-its order's remaining lots reach 0, or when no eligible entry is left. The entry is then freed, and
-the order ends too if it has no open record.
+full. A reject or timeout whose order has no running sweep takes an entry in its phase B. The
+arbiter reserves an entry for every reject, timeout or resume in flight, except that a reject or
+timeout granted while no pending id is free gets none. A sweep ends after its fourth fill, when
+its order's remaining lots reach 0, or when no eligible entry is left. The entry is then freed,
+and the order ends too if it has no open record and does not wait.
+
+A reject or timeout granted with every id open can find all four entries taken in its phase B.
+Its order then waits: the context's ``waiting`` flag is set and the context unit's 128-bit waiting
+list gets the order. The arbiter's resume class offers the lowest-numbered order on the list and
+takes it off the list at the grant. The resume reads the context addressed by the grant, and in
+its phase B starts the sweep from the context if the flag is still set and an entry is free,
+clearing the flag. Otherwise the order goes on waiting, with flag and list set again. A resume
+makes no report and no window operation, and it uses no record or id. An accept does not end an
+order that waits, and a return on it starts its sweep, or leaves it waiting, like a resume.
 
 A fill's lookup also tells whether the window holds another eligible entry (``r_more``), so a sweep
 normally ends with its last successful fill rather than with a lookup that finds nothing. In phase
@@ -197,9 +222,9 @@ of a new sweep (a new order, or a rematch after a reject or timeout) can still f
 
 A reject or timeout on a sweeping order joins the sweep: the lots are added, the LP is excluded,
 and the count of fills restarts at 0. When the returning LP is the fourth excluded one, the
-remaining lots are cancelled. We stop a running sweep in that case as well, so no further fill is
-made for the order; the order ends once its last open record is closed. A cancelled order is
-recognised by its full excluded list.
+remaining lots are cancelled. We stop a running sweep in that case as well, and clear the
+``waiting`` flag of an order that waits, so no further fill is made for the order; the order ends
+once its last open record is closed. A cancelled order is recognised by its full excluded list.
 
 Timer
 -----
@@ -240,12 +265,14 @@ an empty coarse slot is cascaded at once, which keeps a catch-up at one cycle a 
 The timeout bound follows from these rules. With the timer in step with venue time, the expiry of
 tick *D* starts at most 32 cycles after the target reaches *D* (eight queued inserts of four cycles
 each) and sets the due bits five cycles later. The candidate register adds two cycles. Ahead of a
-due id there are then at most 255 other timeouts. The arbiter serves its five request classes
-round robin, so a qualifying timeout is granted within five slots, and each timeout takes at most
-ten cycles. A record therefore times out at most 2,600 cycles (2.9 us) after the slice reaches its
-deadline tick, provided that the report buffer has room for two reports and a sweep entry is free
-whenever a timeout is up for grant. For example, with 40 ids due in one tick the last of them is
-granted within 400 cycles of the expiry.
+due id there are then at most 255 other timeouts. The arbiter serves its six request classes
+round robin, so a qualifying timeout is granted within six slots, and each timeout takes at most
+twelve cycles. A record therefore times out at most 3,120 cycles (3.5 us) after the slice reaches
+its deadline tick, provided that the report buffer has room for two reports and that no timeout
+waits for a sweep entry. A timeout waits for one only while a pending id is free, and then only
+until a running sweep ends, which happens within four fills of the sweep's start or of the last
+return that joined it, since no sweep waits for an id then. For example, with 40 ids due in one
+tick the last of them is granted within 480 cycles of the expiry.
 
 Fills are granted only while the sampled tick is in the same coarse period as the next tick to
 process, or the timer is caught up (``fill_tick_ok``). Without this rule a fill made while the
@@ -307,10 +334,11 @@ The arbiter grants an event in every slot while one qualifies, and every granted
 an event, except in two cases:
 
 - the first lookup of a new sweep finds no eligible entry;
-- a sweep is granted when nothing else qualifies, and the slot before ended it (squashed fill).
+- a sweep is granted when nothing else qualifies, and the slot before ended it (squashed fill);
+- a resume, which only starts a waiting order's sweep.
 
-The second only happens when no other event is waiting, so it costs no rate, and the first is part
-of a new order's or a rematch's own work. A timeout that a response in flight may close is not
-granted at all, so it never takes a slot for nothing. A steady mix of quote updates, LP responses
-with rejects and marketable orders against a full window at depth 24 therefore completes one event
-in every slot.
+The second only happens when no other event is waiting, so it costs no rate, and the first and
+third are part of a new order's or a rematch's own work. A timeout that a response in flight may
+close is not granted at all, so it never takes a slot for nothing. A steady mix of quote updates,
+LP responses with rejects and marketable orders against a full window at depth 24 therefore
+completes one event in every slot.

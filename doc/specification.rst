@@ -135,8 +135,11 @@ the timer, where the wheels need it every cycle.
    * - excluded LPs
      - 4 x (6 + 1)
      - LPs that rejected or timed out, with a valid bit each
+   * - waiting
+     - 1
+     - the order waits for a sweep entry
    * - spare
-     - 10
+     - 9
      - unused
 
 Memories and their schedules
@@ -175,13 +178,14 @@ The fakeram macros have one port, a synchronous read with data 218 ps after the 
 of setup and of hold on every input. Their views are typical only, so signoff derates them by
 10% and we budget 240 ps for the read. These SRAM figures are estimates from an abstract model.
 
-Pending records and taker contexts are shared by the events. Each gets one read cycle and one
-write cycle in every two-cycle slot. A record that an event needs in phase A is read in the cycle
-before its slot. A context is named by the record, so it is read one cycle later, in phase A. In
-both stores the result of one slot is written after the next slot's read has gone out. Each
-store therefore holds its pending write (address and data) in a register and substitutes it for
-the read data when the addresses match. A running sweep keeps a copy of its order's context in
-the match unit, so a fill reads no context. The exact cycles are in the pipeline description.
+Pending records and taker contexts are shared by the events. Each gets one read cycle and one write
+cycle in every two-cycle slot. A record that an event needs in phase A is read in the cycle before
+its slot. A context is named by the record (or, for a resumed order, by the grant), so it is read
+one cycle later, in phase A. In both stores the result of one slot is written after the next slot's
+read has gone out. Each store therefore holds its pending write (address and data) in a register
+and substitutes it for the read data when the addresses match. A running sweep keeps a copy of its
+order's context in the match unit, so a fill reads no context. The exact cycles are in the pipeline
+description.
 
 The report queue keeps a report as two 64-bit words. Its write port takes one word per cycle, so
 one report per slot, which is the event rate. Its read port feeds ``rpt_`` at one report per two
@@ -260,10 +264,10 @@ fixed at one cycle. The events are:
      - return the lots to it, or insert a restored entry at that rank
      - ``RETURN_DROPPED``, ``EVICT``, ``ORDER_END``
 
-The event arbiter serves its five sources (quote updates, LP responses, timeouts, running sweeps
-and new taker orders) in turn. It must never leave a slot empty while an event is waiting and
-every place its results need is free. That is how the slice reaches one event every two cycles
-at any window depth.
+The event arbiter serves its six sources (quote updates, LP responses, timeouts, running sweeps,
+new taker orders and orders waiting for a sweep entry) in turn. It must never leave a slot empty
+while an event is waiting and every place its results need is free. That is how the slice
+reaches one event every two cycles at any window depth.
 
 A taker order allocates a context and starts a *sweep*, which takes up to four fills, one a slot,
 each from the best eligible entry at that moment. Up to four orders can sweep at once. A fill
@@ -274,13 +278,16 @@ restored entry that a fill empties is deleted.
 A reject or timeout returns the lots to the window, adds them to the order's remaining lots and
 puts the LP on the order's excluded list. With no sweep running, a new sweep starts for the
 remaining lots. With one running, the lots join it and its count of four fills starts again. A
-context never has two sweeps. After the fourth excluded LP no sweep starts and the remaining lots
-are cancelled.
+context never has two sweeps. When all four sweep entries are taken, the order waits for one
+(flag ``waiting`` in its context, and a 128-bit waiting list in the context unit). The arbiter
+then grants a *resume* for it once an entry is free, and the resume's slot starts the sweep from
+the context. After the fourth excluded LP no sweep starts, the order stops waiting for one, and
+the remaining lots are cancelled.
 
-An order ends when no sweep is running and it has no open record, which can happen at the end
-of a sweep or when its last record is resolved. If every lot was committed, the last ``FILL``
-carries ``last``. Otherwise an ``ORDER_END`` gives the unfilled lots and carries ``last``. The
-context is then freed.
+An order ends when no sweep is running, it does not wait for one and it has no open record, which
+can happen at the end of a sweep or when its last record is resolved. If every lot was committed,
+the last ``FILL`` carries ``last``. Otherwise an ``ORDER_END`` gives the unfilled lots and carries
+``last``. The context is then freed.
 
 An example on the ask side, with an order to buy 100 lots at a limit of 1,000:
 
@@ -335,13 +342,17 @@ waits. The report about the window goes first.
 
 Stale responses. A response is stale unless its pending id is open and its generation and LP both
 equal the record's. A stale response changes nothing. It adds one to ``STALE_COUNT`` and makes a
-``STALE`` report. The generation that a fill gives an id always differs from the one that the id
-had at its previous use.
+``STALE`` report. A fill gives its id the generation in the id's record plus one, so it always
+differs from the one that the id had at its previous use. The record memory keeps the
+generations through ``rst_n``, so they count on across a core reset, and an LP's late answer to
+a fill made before the reset is stale. After power-up they start from whatever the memory holds.
 
-Exhaustion. With all 256 pending ids open, fills wait until a response or timeout frees one. With
-all 128 contexts in use, the taker port takes two more orders and then holds ``taker_ready`` low.
-With the report queue full, events that make reports wait, which in time stops every port behind
-a stalled ``rpt_ready``.
+Exhaustion. With all 256 pending ids open, fills wait until a response or timeout frees one.
+Rejects and timeouts are then granted without a free sweep entry, so they free ids even when
+every sweep entry holds a sweep that waits for one. An order whose lots come back while all four
+entries are taken waits for an entry and then sweeps. With all 128 contexts in use, the taker port
+takes two more orders and then holds ``taker_ready`` low. With the report queue full, events that
+make reports wait, which in time stops every port behind a stalled ``rpt_ready``.
 
 Pending records and timeouts
 ----------------------------
@@ -412,9 +423,10 @@ catch-up across a period boundary waits for it.
 A timeout is therefore never taken before its deadline tick. It is taken at most one fine tick
 after the hold window has run out, counted from the fill, plus the queued work: the wheel accesses
 ahead of the expiry, the due ids granted before it, and the other events that the arbiter grants
-in between (up to four for each timeout, since it serves its sources in turn). Changing
-``TICK_SHIFT`` while records are open moves their deadlines in time, so it is set while the slice
-is idle.
+in between (up to five for each timeout, since it serves its sources in turn). While a pending id
+is free, a timeout also waits for a free sweep entry, which a running sweep gives back within
+four fills of its start or of the last return that joined it. Changing ``TICK_SHIFT`` while
+records are open moves their deadlines in time, so it is set while the slice is idle.
 
 Hazards and bypasses
 --------------------
@@ -538,20 +550,21 @@ RTL, with ``rst`` where the group resets.
      - none, under 8 flops
    * - ``u_arbiter``
      - grant (``grant_side``, ``grant_lp``, ``grant_tier``, ``grant_price``, ``grant_qty``,
-       ``grant_generation``, ``grant_order_id``, ``grant_id``, ``grant_sweep``)
-     - 115
+       ``grant_generation``, ``grant_order_id``, ``grant_id``, ``grant_sweep``,
+       ``grant_context``)
+     - 122
      - ``grant_now``
      - none, ``grant_now`` is the round robin itself
    * -
      - ``grant_kind``, ``last_class``, ``last_sweep``, ``grant_valid``, ``phase_b``
-     - 10
+     - 11
      - ``rst`` and terms of ``grant_now``, or every cycle
      - none, under 8 flops each
    * - ``u_match``
      - phase A slot (``slot_a_kind``, ``slot_a_live``, ``slot_a_side``, ``slot_a_lp``,
        ``slot_a_tier``, ``slot_a_price``, ``slot_a_qty``, ``slot_a_id``, ``slot_a_generation``,
-       ``slot_a_order_id``, ``slot_a_sweep``)
-     - 119
+       ``slot_a_order_id``, ``slot_a_sweep``, ``slot_a_context``)
+     - 127
      - ``phase_b``
      - ``u_slot_a_gate``
    * -
@@ -571,7 +584,7 @@ RTL, with ``rst`` where the group resets.
        ``slot_b_tier``, ``slot_b_price``, ``slot_b_qty``, ``slot_b_id``, ``slot_b_generation``,
        ``slot_b_order_id``, ``slot_b_sweep``, ``slot_b_context``, ``slot_b_record_*`` (4),
        ``slot_b_entry``)
-     - 297
+     - 298
      - ``~phase_b``
      - ``u_slot_b_gate``
    * -
@@ -585,11 +598,11 @@ RTL, with ``rst`` where the group resets.
        ``sweep_side``, ``sweep_remaining``, ``sweep_fills``, ``sweep_open``,
        ``sweep_exclude_valid``, ``sweep_exclude_lp``)
      - 4 x 128
-     - every field on ``intake & (grant_sweep_next == e)`` and ``return_starts_sweep &
-       (sweep_free_index == e)``. Some also on ``fill_take & (slot_b_sweep == e)``, on
-       ``return_joins_sweep & (context_sweep == e)`` (a reject or timeout merged into the
-       running sweep), or on ``(do_accept | do_return) & context_sweeping & (context_sweep ==
-       e)``.
+     - every field on ``intake & (grant_sweep_next == e)`` and ``starts_sweep &
+       (sweep_free_index == e)`` (a return or resume that starts a sweep). Some also on
+       ``fill_take & (slot_b_sweep == e)``, on ``return_joins_sweep & (context_sweep == e)`` (a
+       reject or timeout merged into the running sweep), or on ``(do_accept | do_return) &
+       context_sweeping & (context_sweep == e)``.
      - none, ``intake`` is the arbiter's grant, from the round robin
    * -
      - fill buffer (``fill_entry[0]`` to ``fill_entry[2]``)
@@ -616,8 +629,8 @@ RTL, with ``rst`` where the group resets.
      - every cycle
      - none, loads every cycle
    * - ``u_pending``
-     - registered record (``read_record``, ``read_used``)
-     - 129
+     - registered record (``read_record``)
+     - 128
      - ``phase_b``
      - ``u_read_gate``
    * -
@@ -626,10 +639,10 @@ RTL, with ``rst`` where the group resets.
      - ``write_valid``
      - ``u_held_gate`` (before release 1.3)
    * -
-     - id masks (``live``, ``claimed``, ``used``)
-     - 3 x 256
-     - one set of terms per bit, for example bit i of ``used`` on ``rst | (open_valid & (open_id
-       == i))``
+     - id masks (``live``, ``claimed``)
+     - 2 x 256
+     - one set of terms per bit, for example bit i of ``live`` on ``rst | (open_valid & (open_id
+       == i)) | (close_valid & (close_id == i))``
      - none, every bit has its own enable
    * -
      - ``read_id_q``
@@ -657,13 +670,14 @@ RTL, with ``rst`` where the group resets.
      - ``write_valid``
      - ``u_held_gate`` (before release 1.3)
    * -
-     - free mask (``in_use``)
-     - 128
+     - free mask (``in_use``), waiting list (``waiting``)
+     - 2 x 128
      - one set of terms per bit
      - none, every bit has its own enable
    * -
-     - ``free_valid``, ``free_id``, ``held_valid``, ``read_id_q``
-     - 16
+     - ``free_valid``, ``free_id``, ``waiting_valid``, ``waiting_id``, ``held_valid``,
+       ``read_id_q``
+     - 24
      - every cycle, ``rst | phase_b``, ``read_valid``
      - none, loads every cycle or under 8 flops
    * -
@@ -844,17 +858,19 @@ falls.
      - clears
      - the other domain
    * - ``rst_n``
-     - window, contexts (free mask), pending ids (live and due masks), timer, report path, port
-       registers, APB registers and counters in ``clk``
+     - window, contexts (free mask and waiting list), pending ids (live and due masks), timer,
+       report path, port registers, APB registers and counters in ``clk``
      - keeps working, and its APB accesses end with ``apb_pslverr``
    * - ``presetn``
      - the APB interface in ``pclk``
      - the core keeps working and keeps its registers
 
-The memories are not cleared, because every entry in them is reached only through a flop mask. The
-wheels are the exception. After ``rst_n`` is released the timer writes zeros to all 64 slots of
-both wheels, one slot of each per cycle, and the readies stay low until it is done. With the two
-cycles of the synchronizer that is about 70 cycles, inside the 100 that the interface allows.
+The memories are not cleared, because every entry in them is reached only through a flop mask.
+The generations in the record memory are kept on purpose, so that an id's tags after a core reset
+differ from its last 65,535 before it. The wheels are the exception. After ``rst_n`` is released
+the timer writes zeros to all 64 slots of both wheels, one slot of each per cycle, and the
+readies stay low until it is done. With the two cycles of the synchronizer that is about 70
+cycles, inside the 100 that the interface allows.
 
 The APB crossing survives either reset alone. The core side's acknowledge follows the request
 toggle at all times, and the core performs an access only when it is neither in reset nor
@@ -1551,40 +1567,21 @@ gates, script and sign-off in full, and ``make signoff`` on that commit rebuilds
 Release 1.5: quantity guard
 ---------------------------
 
-The ingress units refuse a quote set or a taker order of 2^20 lots or more, as they refuse a zero
-price (the interface gives the rule). The quote's error term gains ``~op[0] & |qty[23:20]`` (an op
-with bit 1 set errs already) and the taker's gains ``|qty[23:20]``. Both come from the port
-registers, beside the other checks, and no flip-flop is added. The RTL stays as released in 1.4.
-``make eco2-src`` applies ``eco/quantity_guard_rtl.patch`` and the testbench's own patch to a copy
-under ``build/eco2/src``. Only the eco2 database (``llme_slice-eco2``) has the guard.
+The ingress units refuse a quote set or a taker order of 2^20 lots or more (``QTY_GUARD_BIT`` in
+``llme_pkg``), as they refuse a zero price (the interface gives the rule). The quote's error term
+gains ``~op[0] & |qty[23:20]`` (an op with bit 1 set errs already) and the taker's gains
+``|qty[23:20]``. Both come from the port registers, beside the other checks, and no flip-flop is
+added. The checks are part of ``rtl/llme_quote_ingress.sv`` and ``rtl/llme_taker_ingress.sv`` and
+are synthesized with the rest of the block, so the base and late databases both have them.
 
-The change is made as a metal-only fix on the late layout. No cell is added, removed, moved or
-resized, and only spare cells gain connections. ``scripts/eco2_terms.py`` finds by logic the net
-in each ingress unit that already carries ``|qty[23:20]`` (one 4-bit group of the quantity-zero
-detect, proved over its four port flops) and the nets of the error check where the guard can join
-(checked by simulation against the patched rule). Each port therefore takes one spare gate where
-the plan counted about four (for the quote, an AO22 makes the AND and the OR together). The fix
-stage (``flow/eco2.tcl``) tries the six joins with the most setup slack, each with the nearest
-full cluster that holds the gates and on estimated wiring, and draws the one that leaves the most
-slack on the new paths. Timing rests on that choice, with no repair.
+The locked testbench and its reference model do not know the guard, so every bench run uses a
+copy of them with ``tests/bench/quantity_guard_tb.patch`` applied (``make bench-src``). The patch
+adds the guard to the model and adds the ``quantity_guard`` run, which checks the guard on both
+ports and catches each of the 14 faults of ``make quantity-guard-faults``.
 
-The fix remakes only M1 to M5 and V1 to V4. While the router runs, every other routed net is held
-as special wiring. A tapped net (each guard net and the quote's op bit 0 net) keeps its wiring and
-gains a branch from its driver's pin. The cut nets and the used clusters' tie nets are routed
-again whole, which is allowed because their wiring lies on M1 to M5. A join that reaches higher is
-not tried, and the stage stops if a net that it must route whole does. The database refuses a
-connection to a dont_touch spare or tie net, so the flag is cleared on exactly those used and set
-again. The fix does not start unless the rebuilt late DEF gives the committed digest of release
-1.4's late base layers and of its wiring on M6 and above (``eco/late_base_layers.digest``, from
-``scripts/base_digest.py``).
-
-The fix stage writes the list of nets that it changed. The change report (``make eco2-check``)
-holds the difference of the two DEFs to that list and checks cells, layers, tapped wiring and
-flags. The eco2 sign-off's frozen table holds the late layout's base layers, placement, clock
-tree, ports, pins and outline, and its layers M6 to M9 and V5 to V8. The patched testbench's
-``quantity_guard`` run catches each of the 14 faults of ``make quantity-guard-faults``, and
-``make eco2-release-trace`` compares the locked testbench on the patched RTL with release 1.4's,
-port by port. Run eco2-01 gives the spares used, the changed nets and the slack before and after.
+Release 1.5 made the guard a metal-only fix with spare cells on the late layout, which this
+section at commit 19d9078 describes in full (``flow/eco2.tcl``, run eco2-01), and ``make
+signoff`` on that commit rebuilds it.
 
 What these figures rest on
 --------------------------
