@@ -263,11 +263,11 @@ Each wheel slot has an occupancy flag. An empty fine slot is expired without a m
 an empty coarse slot is cascaded at once, which keeps a catch-up at one cycle a tick.
 
 The timeout bound follows from these rules. With the timer in step with venue time, the expiry of
-tick *D* starts at most 32 cycles after the target reaches *D* (eight queued inserts of four cycles
+tick *D* starts at most 16 cycles after the target reaches *D* (eight queued inserts of two cycles
 each) and sets the due bits five cycles later. The candidate register adds two cycles. Ahead of a
 due id there are then at most 255 other timeouts. The arbiter serves its six request classes
 round robin, so a qualifying timeout is granted within six slots, and each timeout takes at most
-twelve cycles. A record therefore times out at most 3,120 cycles (3.5 us) after the slice reaches
+twelve cycles. A record therefore times out at most 3,100 cycles (3.4 us) after the slice reaches
 its deadline tick, provided that the report buffer has room for two reports and that no timeout
 waits for a sweep entry. A timeout waits for one only while a pending id is free, and then only
 until a running sweep ends, which happens within four fills of the sweep's start or of the last

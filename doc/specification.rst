@@ -212,12 +212,16 @@ worst case is then:
      - 11.2
 
 Inserts average at most one per two slots because every fill is later answered by exactly one
-response or timeout, and both take a slot. In a burst of fills at one per slot, the merge
-register absorbs inserts into the slot it already holds, and the eight-entry queue absorbs the
-next eight. Once the queue is full the fill source waits. At ``TICK_SHIFT`` 4 a long burst whose
-deadlines all land in different slots therefore runs at about 10.4 / 14.4 = 72% of the slot
-rate. At 5 it is 86%, and at the default of 8 (230 cycles per tick) 98%. The sustained rate of
-one event per two cycles is not affected.
+response or timeout, and both take a slot. An insert into the slot that the merge register holds
+sets its bit there. An insert into another slot reads that slot while the merge register still
+holds the old one, and writes the old word back in the next cycle as the read data is captured,
+so it takes two cycles, one slot. In a burst of fills at one per slot the inserts therefore keep
+up until an expiry (six cycles, or three when the merge register holds its slot) or a cascade step
+(five cycles) takes the wheel, and the eight-entry queue absorbs what arrives meanwhile. Once the
+queue is full the fill source waits. A long burst whose deadlines all land in different slots
+runs at about 68 to 70% of the slot rate at ``TICK_SHIFT`` 4, 86 to 88% at 5 and 100% at the
+default of 8 (run faults-01). The sustained rate of one event per two cycles is not affected,
+whatever the hold windows.
 
 The coarse wheel sees one read and one clearing write per coarse period (921 cycles at
 ``TICK_SHIFT`` 4) for the cascade, plus the inserts whose deadline is two or more coarse periods

@@ -317,6 +317,8 @@ module llme_timer
   logic [SLOT_W-1:0] idle_slot;
   logic idle_start;
   logic merge_hit;
+  logic head_in_merge;
+  logic head_read;
 
   assign period_ready = (cascaded_slot == current_period) | (cascaded_slot == next_period);
   assign cascade_needed = cascaded_slot != next_period;
@@ -363,8 +365,15 @@ module llme_timer
 
   assign idle_start = expire_load | do_insert | cascade_load;
   assign merge_hit = merge_valid & (merge_coarse == idle_coarse) & (merge_slot == idle_slot);
+  assign head_in_merge = merge_valid & (merge_coarse == head_coarse) & (merge_slot == head_slot);
+  assign head_read = (queue_count != '0) & ~head_in_merge;
 
   // Wheel ports
+  // An insert into another slot costs two cycles. Its slot is read in the cycle it is chosen,
+  // while the merge register still holds the old slot, and the old word is written back in the
+  // next cycle as the read data is captured. While inserts wait, the head's slot is read in every
+  // idle cycle, whatever work is then chosen, so that the 60-bit tick compare behind that choice
+  // stays off the wheels' address and enable. Only an insert uses the word.
   logic fine_enable;
   logic fine_write;
   logic [SLOT_W-1:0] fine_address;
@@ -431,6 +440,28 @@ module llme_timer
           coarse_address = cascade_slot;
           coarse_wdata = '0;
         end
+        if (head_read) begin
+          if (!head_coarse) begin
+            fine_enable = 1'b1;
+            fine_address = head_slot;
+          end else if (!cascade_begin) begin
+            coarse_enable = 1'b1;
+            coarse_address = head_slot;
+          end
+        end
+      end
+      ST_CAPTURE: begin
+        if (merge_valid) begin
+          if (merge_coarse) begin
+            coarse_enable = 1'b1;
+            coarse_write = 1'b1;
+            coarse_address = merge_slot;
+          end else begin
+            fine_enable = 1'b1;
+            fine_write = 1'b1;
+            fine_address = merge_slot;
+          end
+        end
       end
       ST_CASCADE_CAPTURE: begin
         coarse_enable = 1'b1;
@@ -469,7 +500,7 @@ module llme_timer
   logic [TICK_FULL_W-1:0] resync_next;
 
   assign resync_next = tick_target + 1'b1;
-  assign queue_pop = (state == ST_ACT) & (job == JOB_INSERT);
+  assign queue_pop = ((state == ST_CAPTURE) | (state == ST_ACT)) & (job == JOB_INSERT);
   assign due_set = (state == ST_ACT && job == JOB_EXPIRE) ? (merge_word & deadline_match) : '0;
   assign kept_word = merge_word & deadline_match;
 
@@ -549,6 +580,8 @@ module llme_timer
             end
             if (merge_hit) begin
               state <= ST_ACT;
+            end else if (do_insert) begin
+              state <= ST_CAPTURE;
             end else if (merge_valid) begin
               state <= ST_WRITEBACK;
             end else begin
@@ -574,7 +607,16 @@ module llme_timer
           merge_valid <= 1'b1;
           merge_coarse <= job_coarse;
           merge_slot <= job_slot;
-          state <= ST_ACT;
+          if (job == JOB_INSERT) begin
+            if (job_coarse) begin
+              coarse_occupied[job_slot] <= 1'b1;
+            end else begin
+              fine_occupied[job_slot] <= 1'b1;
+            end
+            state <= ST_IDLE;
+          end else begin
+            state <= ST_ACT;
+          end
         end
 
         ST_ACT: begin
@@ -636,6 +678,9 @@ module llme_timer
   always_ff @(posedge merge_clk) begin
     if (state == ST_CAPTURE) begin
       merge_word <= job_coarse ? coarse_rdata : fine_rdata;
+      if (job == JOB_INSERT) begin
+        merge_word[head_id] <= 1'b1;
+      end
     end else if (state == ST_KEEP) begin
       merge_word <= kept_word;
     end else if (job == JOB_INSERT) begin

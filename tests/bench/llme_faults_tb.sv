@@ -538,15 +538,15 @@ module llme_faults_tb;
 
   // The reject of step 6 must free its id for a waiting sweep within this many cycles. From the
   // taker-to-fill bound of seven cycles (port, decode, grant, phases A and B, fill register), a
-  // response's grant can wait five slots behind the other request classes, its slot takes two
-  // more, and the sweep that takes the freed id can wait another five slots: about 7 + 10 + 4 + 10
-  // cycles. We allow twice that.
+  // response's grant can wait six slots behind the other request classes, its slot takes two
+  // more, and the sweep that takes the freed id can wait another six slots: about 7 + 12 + 4 + 12
+  // cycles. We allow about twice that.
   localparam int FREED_ID_BOUND = 64;
   localparam int HANG_WAIT = 3000;
 
   // A record times out at most one fine tick after its deadline tick starts, plus the queued work
-  // that the pipeline bounds at 2,600 cycles from the deadline tick.
-  localparam int TIMEOUT_QUEUED_CYCLES = 2600;
+  // that the pipeline bounds at 3,100 cycles from the deadline tick.
+  localparam int TIMEOUT_QUEUED_CYCLES = 3100;
 
   task automatic set_hang_asks();
     for (int entry = 0; entry < HANG_ENTRIES; entry++) push_quote(SIDE_ASK, entry / 4, entry % 4, 1000 + entry, 1);
@@ -783,7 +783,8 @@ module llme_faults_tb;
   localparam int BURST_LEAD = 12;
   localparam int BURST_ORDERS = 12;
 
-  // The specification gives about 72%, 86% and 98% of the slot rate. Over 35 fill intervals the
+  // The specification gives about 68%, 86% and 100% of the slot rate (the low end of each range)
+  // for a long burst. Over 35 fill intervals the
   // cycle count is exact, but which tick boundaries fall in the span moves the figure by a few
   // points, so we allow five.
   localparam int SHARE_TOLERANCE = 5;
@@ -794,7 +795,7 @@ module llme_faults_tb;
   int same_slot_pairs;
   real burst_share[3];
   int burst_shift[3] = '{4, 5, 8};
-  int burst_expected[3] = '{72, 86, 98};
+  int burst_expected[3] = '{68, 86, 100};
 
   function automatic int deadline_slot(fill_t fill);
     return int'((fill.tick_late + fill.hold + 1) % 64);
