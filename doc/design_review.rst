@@ -124,7 +124,8 @@ Bench runs are named as the testbench names them, and the models are the Murphi 
        for good.
      - high
      - The order ends with ``ORDER_END`` and its context is freed when a sweep ends with no
-       open record, or the last record is resolved with no sweep running.
+       open record, or the last record is resolved with no sweep running and the order not
+       waiting for a sweep entry.
      - runs ``second_review`` (129 such orders, all end) and ``exhaust``, message model
    * - R14
      - An order for 40 lots meets five asks of 10. After three fills the first LP rejects and
@@ -412,7 +413,8 @@ Release 1.5
 The plan's release 1.5 section, which adds a quantity guard as a metal-only fix on the late
 database, went through the same review, and T1 to T5 are its findings. The fix stage is
 ``flow/eco2.tcl`` and its change report ``make eco2-check``, whose figures are in run eco2-01.
-The digest check's are in run digest-01.
+The digest check's are in run digest-01. The guard is now in the RTL, so these make targets and
+the eco2 sign-off run only at commit 19d9078, where the metal-only fix was made.
 
 .. list-table::
    :header-rows: 1

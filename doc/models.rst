@@ -154,8 +154,9 @@ The model follows the event pipeline page and differs from it as follows:
 - One context and one sweep entry, so the context forward always hits. The grant rules for
   report room and sweep entries are left out, and a fill may be granted while another is in
   flight (the page passes such a fill over only while other events qualify).
-- A new id starts at generation 0 (no used mask), and inserts of ids closed before they are
-  drained are dropped, which the wheel reads would ignore anyway.
+- Every id starts at generation 0 (the record memory's power-up content is not modelled), and
+  inserts of ids closed before they are drained are dropped, which the wheel reads would ignore
+  anyway.
 - There are no quote updates. Every LP quotes one lot again when a new order arrives.
 - Venue time moves one tick at a time and never jumps by a wheel turn or goes back.
 

@@ -54,12 +54,12 @@ top = "llme_timeout_ids_tb"
 files = ["tests/bench/llme_timeout_ids_tb.sv"]
 plusargs = ["+test=timeout_ids"]
 
-# pending ids exhausted while the sweeps wait, fill tags across rst_n, and the rate with a hold
-# window per LP
+# pending ids exhausted while the sweeps wait, an order that waits for a sweep place, fill tags
+# across rst_n, and the rate with a hold window per LP
 [[extra_bench]]
 top = "llme_faults_tb"
 files = ["tests/bench/llme_faults_tb.sv"]
-plusargs = ["+test=id_hang", "+test=id_hang_timeout", "+test=reset_tags", "+test=insert_rate"]
+plusargs = ["+test=id_hang", "+test=id_hang_timeout", "+test=resume_wait", "+test=reset_tags", "+test=insert_rate"]
 
 # port environment, as the plan states it
 [[timing.port]]

@@ -1,4 +1,4 @@
-// Pending-id exhaustion with waiting sweeps, fill tags across rst_n, and the rate with a hold window per LP
+// Pending-id exhaustion and waiting orders, fill tags across rst_n, and the rate with a hold window per LP
 `timescale 1ns/1ps
 
 module llme_faults_tb;
@@ -178,6 +178,7 @@ module llme_faults_tb;
     longint tick_late;
     int hold;
     bit answered;
+    bit rejected;
   } fill_t;
 
   typedef struct {
@@ -238,6 +239,9 @@ module llme_faults_tb;
   response_t response_queue[$];
   longint last_due = 0;
 
+  // First fill index of each order's current sweep, moved on by every reject
+  int sweep_start[int];
+
   function automatic void respond(int index, bit accept, int delay);
     response_t response;
     response.data = '0;
@@ -249,6 +253,8 @@ module llme_faults_tb;
     if (response.due < last_due) response.due = last_due;
     last_due = response.due;
     fills[index].answered = 1;
+    fills[index].rejected = !accept;
+    if (!accept) sweep_start[fills[index].order_id] = fills.size();
     response_queue.push_back(response);
   endfunction
 
@@ -276,6 +282,7 @@ module llme_faults_tb;
     fill.tick_early = tick_at(longint'(vt_time) - longint'(16.0 * period_ns));
     fill.hold = hold_of_lp[fill.lp];
     fill.answered = 0;
+    fill.rejected = 0;
 
     check(fill.qty >= 1, $sformatf("fill of no lots: %s", fill_text(fill)));
     check(data[127:FILL_ORDER_ID_LSB + ORDER_ID_W] == '0, $sformatf("fill with its top bits set: 0x%032x", data));
@@ -695,6 +702,231 @@ module llme_faults_tb;
     return ((fill.tick_late + fill.hold + 2) << tick_shift) + longint'(TIMEOUT_QUEUED_CYCLES * period_ns);
   endfunction
 
+  // An order that waits for a sweep place and resumes when one frees
+
+  // The waiting order is the first round's short order on LP 4, so its four one-lot fills are open
+  // and its sweep is over. The wide ask from LP 5 is eligible for every order and better than every
+  // other ask, so each sweep's next fill takes all its remaining lots and ends the sweep.
+  localparam int WAITING_ORDER = SHORT_ORDER_FIRST + 4;
+  localparam int WIDE_LP = 5;
+  localparam int WIDE_PRICE = 900;
+  localparam int WIDE_QTY = 100;
+  localparam int LONG_QTY = 10;
+  localparam int SHORT_QTY = 4;
+  localparam int SPARE_ACCEPTS = 3;
+
+  // After the wide ask, the four rematch sweeps and the waiting order each make one fill
+  localparam int ENDING_FILLS = 5;
+
+  function automatic int remaining_lots(int order_id, int qty);
+    int lots = qty;
+    foreach (fills[i])
+      if (fills[i].order_id == order_id) begin
+        lots -= fills[i].qty;
+        if (fills[i].rejected) lots += fills[i].qty;
+      end
+    return lots;
+  endfunction
+
+  function automatic int sweep_fills(int order_id);
+    int count = 0;
+    for (int i = sweep_start[order_id]; i < fills.size(); i++) if (fills[i].order_id == order_id) count++;
+    return count;
+  endfunction
+
+  // An accept ends its order when no other record of it is open and no lot is left
+  function automatic bit accept_ends_order(int index, int qty);
+    foreach (fills[i])
+      if (i != index && fills[i].order_id == fills[index].order_id && !fills[i].answered) return 0;
+    return remaining_lots(fills[index].order_id, qty) == 0;
+  endfunction
+
+  function automatic bit is_long(int order_id);
+    return order_id >= LONG_ORDER_FIRST && order_id < LONG_ORDER_FIRST + 4;
+  endfunction
+
+  // Answers one fill, checks the FILL report of an accept, and gives the fill that takes the
+  // freed id, or -1 when none comes within the bound.
+  task automatic answer_fill(int index, bit accept, bit last, int bound, string what, output int refill);
+    int first = fills.size();
+    int first_report = reports.size();
+    fill_t answered = fills[index];
+    longint taken;
+
+    respond(index, accept, 0);
+    taken = cycle;
+    while (response_queue.size() > 0) begin
+      @(posedge clk);
+      if (cycle - taken > APB_WAIT) stop_run($sformatf("%s: lpr_ready stayed low", what));
+    end
+    taken = cycle;
+
+    if (accept) begin
+      wait_report_count(first_report + 1, REPORT_WAIT, what);
+      expect_report(first_report, RPT_FILL, answered.id, answered.order_id, answered.price, answered.qty, answered.lp,
+                    answered.tier, answered.side, last);
+    end
+
+    while (fills.size() == first && cycle - taken < bound) @(posedge clk);
+    refill = fills.size() > first ? first : -1;
+    if (refill < 0) begin
+      $display("%s: %s of %s taken at cycle %0d, no fill in %0d cycles", what, accept ? "accept" : "reject",
+               fill_text(answered), taken, bound);
+      return;
+    end
+
+    $display("%s: %s of %s taken at cycle %0d, freed id refilled at cycle %0d by %s", what,
+             accept ? "accept" : "reject", fill_text(answered), taken, fills[refill].cycle, fill_text(fills[refill]));
+    check(fills[refill].id == answered.id,
+          $sformatf("%s: fill %s, but the only free id is %0d", what, fill_text(fills[refill]), answered.id));
+    check(fills[refill].cycle - taken <= FREED_ID_BOUND,
+          $sformatf("%s: the fill that takes the freed id came %0d cycles after the response was taken, the bound is %0d",
+                    what, fills[refill].cycle - taken, FREED_ID_BOUND));
+  endtask
+
+  // The four rematch sweeps still hold their places: fewer than four fills and lots left
+  task automatic expect_sweeps_held(string what);
+    for (int order = 0; order < 4; order++) begin
+      int order_id = LONG_ORDER_FIRST + order;
+      int count = sweep_fills(order_id);
+      int lots = remaining_lots(order_id, LONG_QTY);
+      if (count >= 4 || lots == 0)
+        stop_run($sformatf("%s: the sweep of order 0x%0x has %0d fills and %0d lots left, so it has ended and a sweep place is free",
+                           what, order_id, count, lots));
+    end
+  endtask
+
+  task automatic test_resume_wait();
+    int fill_base;
+    int report_base;
+    int waiting[$];
+    int accepted[$];
+    int refill;
+    int long_lots[4];
+    bit long_ended[4] = '{default: 0};
+    int first_end = -1;
+    int resumed = -1;
+    int waiting_lots;
+    int accepts = 0;
+    int first_report;
+
+    // steps 1 to 6 of the exhaustion run
+    test_id_hang(0);
+    report_allowed[RPT_FILL] = 1;
+    fill_base = fills.size();
+    report_base = reports.size();
+    foreach (fills[i]) if (fills[i].order_id == WAITING_ORDER) waiting.push_back(i);
+    if (waiting.size() != SHORT_QTY) stop_run($sformatf("order 0x%0x has %0d fills, expected %0d", WAITING_ORDER,
+                                                        waiting.size(), SHORT_QTY));
+    for (int order = 0; order < 4; order++)
+      $display("order 0x%0x sweeps with %0d fills in its sweep and %0d lots left", LONG_ORDER_FIRST + order,
+               sweep_fills(LONG_ORDER_FIRST + order), remaining_lots(LONG_ORDER_FIRST + order, LONG_QTY));
+
+    // its fills rejected, accepted, rejected and accepted while every id is open and every place held
+    for (int step = 0; step < SHORT_QTY; step++) begin
+      bit accept;
+      string what;
+      accept = step % 2;
+      what = $sformatf("order 0x%0x waits, fill %0d", WAITING_ORDER, step);
+      expect_sweeps_held(what);
+      answer_fill(waiting[step], accept, 0, HANG_WAIT, what, refill);
+      if (refill < 0) stop_run($sformatf("%s: no fill took the freed id while four sweeps wait for one", what));
+      check(fills[refill].order_id != WAITING_ORDER,
+            $sformatf("%s: order 0x%0x made fill %s while all four sweep places are held", what, WAITING_ORDER,
+                      fill_text(fills[refill])));
+      check(is_long(fills[refill].order_id),
+            $sformatf("%s: fill %s is not for one of the four waiting sweeps", what, fill_text(fills[refill])));
+    end
+    expect_sweeps_held("after the answers to the waiting order");
+    wait_cycles(REPORT_WAIT);
+    for (int i = report_base; i < reports.size(); i++)
+      if (reports[i].order_id == WAITING_ORDER)
+        check(reports[i].kind == RPT_FILL && !reports[i].last,
+              $sformatf("order 0x%0x waits with %0d lots, but its answers gave %s", WAITING_ORDER,
+                        remaining_lots(WAITING_ORDER, SHORT_QTY), report_text(reports[i])));
+    for (int i = fill_base; i < fills.size(); i++)
+      check(fills[i].order_id != WAITING_ORDER, $sformatf("order 0x%0x made fill %s while it waits", WAITING_ORDER,
+                                                          fill_text(fills[i])));
+    waiting_lots = remaining_lots(WAITING_ORDER, SHORT_QTY);
+    $display("order 0x%0x waits at cycle %0d with %0d returned lots and no open record", WAITING_ORDER, cycle,
+             waiting_lots);
+
+    // wide ask, then accepts on other orders free one id at a time
+    push_quote(SIDE_ASK, WIDE_LP, 0, WIDE_PRICE, WIDE_QTY);
+    drain_quotes("wide ask");
+    for (int order = 0; order < 4; order++) long_lots[order] = remaining_lots(LONG_ORDER_FIRST + order, LONG_QTY);
+    for (int i = 0; i < fill_base; i++)
+      if (fills[i].order_id >= SHORT_ORDER_FIRST && fills[i].order_id < WAITING_ORDER && !fills[i].answered)
+        accepted.push_back(i);
+
+    while (resumed < 0 || !(long_ended[0] && long_ended[1] && long_ended[2] && long_ended[3])) begin
+      int index;
+      int order_id;
+      string what;
+      if (accepts >= ENDING_FILLS + SPARE_ACCEPTS)
+        stop_run($sformatf("%0d accepts freed ids, and order 0x%0x %s", accepts, WAITING_ORDER,
+                           resumed < 0 ? "still waits" : "filled, but a sweep has not ended"));
+      index = accepted[accepts];
+      what = $sformatf("accept %0d", accepts);
+      answer_fill(index, 1, accept_ends_order(index, SHORT_QTY), HANG_WAIT, what, refill);
+      accepts++;
+
+      if (refill < 0) begin
+        string state = "";
+        for (int order = 0; order < 4; order++)
+          state = {state, $sformatf(" 0x%0x %s", LONG_ORDER_FIRST + order, long_ended[order] ? "ended" : "sweeps")};
+        stop_run($sformatf("%s: the freed id stayed free for %0d cycles while order 0x%0x %s with %0d lots (sweeps:%s)",
+                           what, HANG_WAIT, WAITING_ORDER, resumed < 0 ? "waits" : "has filled", waiting_lots,
+                           state));
+      end
+
+      order_id = fills[refill].order_id;
+      if (is_long(order_id)) begin
+        int order = order_id - LONG_ORDER_FIRST;
+        check(!long_ended[order], $sformatf("%s: fill %s after its sweep took its last lots", what,
+                                            fill_text(fills[refill])));
+        expect_fill(refill, order_id, SIDE_ASK, WIDE_LP, 0, WIDE_PRICE, long_lots[order]);
+        long_ended[order] = 1;
+        if (first_end < 0) first_end = refill;
+      end else if (order_id == WAITING_ORDER) begin
+        check(first_end >= 0, $sformatf("%s: order 0x%0x resumed with %s before any sweep place was free", what,
+                                        WAITING_ORDER, fill_text(fills[refill])));
+        check(resumed < 0, $sformatf("%s: a second fill %s for order 0x%0x", what, fill_text(fills[refill]),
+                                     WAITING_ORDER));
+        expect_fill(refill, WAITING_ORDER, SIDE_ASK, WIDE_LP, 0, WIDE_PRICE, waiting_lots);
+        resumed = refill;
+        $display("order 0x%0x resumed: %s at cycle %0d, %0d cycles after the first sweep ended at cycle %0d",
+                 WAITING_ORDER, fill_text(fills[refill]), fills[refill].cycle, fills[refill].cycle - fills[first_end].cycle,
+                 fills[first_end].cycle);
+      end else begin
+        check(0, $sformatf("%s: fill %s is for neither a rematch sweep nor order 0x%0x", what, fill_text(fills[refill]),
+                           WAITING_ORDER));
+      end
+    end
+
+    // its last open record commits its last lots, which ends it with last set
+    first_report = reports.size();
+    answer_fill(resumed, 1, 1, SETTLE, $sformatf("order 0x%0x ends", WAITING_ORDER), refill);
+    check(refill < 0, $sformatf("fill %s after every sweep has ended", refill < 0 ? "" : fill_text(fills[refill])));
+    wait_cycles(REPORT_WAIT);
+    check(reports.size() == first_report + 1,
+          $sformatf("%0d reports after the last accept of order 0x%0x, expected its FILL alone",
+                    reports.size() - first_report, WAITING_ORDER));
+    for (int i = report_base; i < reports.size(); i++)
+      check(reports[i].kind != RPT_ORDER_END,
+            $sformatf("%s, but every order that ended here had all its lots committed", report_text(reports[i])));
+
+    // counters, with one fill for each answer to the waiting order
+    check(fills.size() == fill_base + SHORT_QTY + ENDING_FILLS,
+          $sformatf("%0d fills after the exhaustion steps, expected %0d", fills.size() - fill_base,
+                    SHORT_QTY + ENDING_FILLS));
+    apb_expect(FILL_COUNT, fill_base + SHORT_QTY + ENDING_FILLS, "FILL_COUNT");
+    apb_expect(STALE_COUNT, 0, "STALE_COUNT");
+    apb_expect(TIMEOUT_COUNT, 0, "TIMEOUT_COUNT");
+    $display("order 0x%0x: 2 rejects and 2 accepts while it waited, resumed after %0d accepts on other orders", WAITING_ORDER,
+             accepts);
+  endtask
+
   // Fill tags across a core reset
 
   localparam int TAG_LP = 3;
@@ -916,6 +1148,7 @@ module llme_faults_tb;
     case (test_name)
       "id_hang": test_id_hang(0);
       "id_hang_timeout": test_id_hang(1);
+      "resume_wait": test_resume_wait();
       "reset_tags": test_reset_tags();
       "insert_rate": test_insert_rate();
       default: stop_run($sformatf("unknown test %s", test_name));
