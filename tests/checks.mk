@@ -87,12 +87,12 @@ latency-check-netlist: $(LAYOUT_DIR)/$(LAYOUT_LAST).odb $(CELL_MODELS)
 # port effect (tb/mutants.rst). Mutant runs start every register and memory at all ones. A dead
 # fine wheel that starts at zero must differ.
 MUTANT_TRACE_CASES := mutant24:tests/mutants/mutant_24.patch:1:same:all \
-	mutant18:tests/mutants/mutant_18.patch:1:same:all \
-	mutant29:tests/mutants/mutant_29.patch:1:same:all \
+	mutant19:tests/mutants/mutant_19.patch:1:same:all \
+	mutant30:tests/mutants/mutant_30.patch:1:same:all \
 	mutant90:tests/mutants/mutant_90.patch:1:same:all \
+	mutant105:tests/mutants/mutant_105.patch:1:same:all \
 	mutant106:tests/mutants/mutant_106.patch:1:same:all \
-	mutant107:tests/mutants/mutant_107.patch:1:same:all \
-	mutant18-zero:tests/mutants/mutant_18.patch:0:differs:timer
+	mutant19-zero:tests/mutants/mutant_19.patch:0:differs:timer
 
 # Usage: $(call mutant_trace,DESIGN,WORK,CASES)
 mutant_trace = $(CHECK_ENV) python3 scripts/mutant_trace.py --design $(1) --models $(MACRO_MODELS) \
@@ -107,9 +107,9 @@ mutant-trace: $(BENCH_DESIGN) $(CELL_MODELS)
 # The check must fail when a mutant's trace differs from what is expected, and on a patch that
 # does not apply
 mutant-trace-test: $(BENCH_DESIGN) $(CELL_MODELS)
-	@if $(call mutant_trace,$(BENCH_DESIGN),$(CHECKS_DIR)/mutant_trace_test,mutant18-zero:tests/mutants/mutant_18.patch:0:same:timer) \
+	@if $(call mutant_trace,$(BENCH_DESIGN),$(CHECKS_DIR)/mutant_trace_test,mutant19-zero:tests/mutants/mutant_19.patch:0:same:timer) \
 		> $(CHECKS_DIR)/mutant_trace_test.log 2>&1; then echo "mutant trace passed a differing mutant" >&2; exit 1; fi
-	@grep -q "mutant18-zero: expected same, got differs" $(CHECKS_DIR)/mutant_trace_test.log
+	@grep -q "mutant19-zero: expected same, got differs" $(CHECKS_DIR)/mutant_trace_test.log
 	@if $(call mutant_trace,$(BENCH_DESIGN),$(CHECKS_DIR)/mutant_trace_test,stale:tests/cases/mutants/stale_context.patch:1:same:timer) \
 		> $(CHECKS_DIR)/mutant_trace_test.log 2>&1; then echo "mutant trace passed a patch that does not apply" >&2; exit 1; fi
 	@grep -q "does not apply" $(CHECKS_DIR)/mutant_trace_test.log

@@ -177,6 +177,7 @@ module llme_faults_tb;
     longint tick_early;
     longint tick_late;
     int hold;
+    longint deadline_ns;
     bit answered;
     bit rejected;
   } fill_t;
@@ -262,6 +263,16 @@ module llme_faults_tb;
   // Outputs are read on the falling edge, where a valid and ready pair means a transfer at the
   // next rising edge.
 
+  // Records that nothing can have closed yet: unanswered, and before their deadline tick when
+  // timeouts can come
+  function automatic int surely_open();
+    int count = 0;
+    foreach (open_fill[id])
+      if (!fills[open_fill[id]].answered && (!timeouts_possible || $realtime < fills[open_fill[id]].deadline_ns))
+        count++;
+    return count;
+  endfunction
+
   function automatic void take_fill(logic [127:0] data);
     fill_t fill;
     int index = fills.size();
@@ -281,14 +292,25 @@ module llme_faults_tb;
     fill.tick_late = tick_at(longint'(vt_time));
     fill.tick_early = tick_at(longint'(vt_time) - longint'(16.0 * period_ns));
     fill.hold = hold_of_lp[fill.lp];
+    fill.deadline_ns = (fill.tick_early + fill.hold + 1) << tick_shift;
     fill.answered = 0;
     fill.rejected = 0;
 
     check(fill.qty >= 1, $sformatf("fill of no lots: %s", fill_text(fill)));
     check(data[127:FILL_ORDER_ID_LSB + ORDER_ID_W] == '0, $sformatf("fill with its top bits set: 0x%032x", data));
-    if (open_fill.exists(fill.id) && !fills[open_fill[fill.id]].answered && !timeouts_possible)
-      check(0, $sformatf("fill %s takes pending id %0d while its record from %s is open", fill_text(fill), fill.id,
-                         fill_text(fills[open_fill[fill.id]])));
+    if (open_fill.exists(fill.id) && !fills[open_fill[fill.id]].answered) begin
+      fill_t previous = fills[open_fill[fill.id]];
+      if (!timeouts_possible)
+        check(0, $sformatf("fill %s takes pending id %0d while its record from %s is open", fill_text(fill), fill.id,
+                           fill_text(previous)));
+      else if ($realtime < previous.deadline_ns)
+        check(0, $sformatf("fill %s at %0.3f us takes pending id %0d, but its record from %s was never answered and its deadline tick starts at %0.3f us",
+                           fill_text(fill), $realtime / 1000.0, fill.id, fill_text(previous),
+                           previous.deadline_ns / 1000.0));
+    end
+    check(surely_open() < NUM_PENDING,
+          $sformatf("fill %s at %0.3f us while all %0d pending ids are open", fill_text(fill), $realtime / 1000.0,
+                    NUM_PENDING));
     if (last_generation.exists(fill.id))
       check(last_generation[fill.id] != fill.generation,
             $sformatf("fill %s has the generation of the id's previous use", fill_text(fill)));
@@ -670,32 +692,37 @@ module llme_faults_tb;
     $display("%0d open records, the last bound at %0.1f us", original, last_bound / 1000.0);
 
     do begin
-      int past_bound = 0;
-      int past_deadline = 0;
-      started = longint'($realtime);
-      apb_read(TIMEOUT_COUNT, count);
-      ended = longint'($realtime);
+      read_timeouts(count, started, ended);
       reads++;
-      foreach (fills[i]) if (!fills[i].answered && bound_ns(fills[i]) <= started) past_bound++;
-      foreach (fills[i])
-        if (!fills[i].answered && ((fills[i].tick_early + fills[i].hold + 1) << tick_shift) <= ended) past_deadline++;
-      if (count < past_bound) begin
-        string first_late = "";
-        foreach (fills[i])
-          if (first_late == "" && !fills[i].answered && bound_ns(fills[i]) <= started)
-            first_late = $sformatf("%s, deadline tick %0d, bound at %0.1f us", fill_text(fills[i]),
-                                   fills[i].tick_late + fills[i].hold + 1, bound_ns(fills[i]) / 1000.0);
-        stop_run($sformatf("TIMEOUT_COUNT reads %0d at %0.1f us, but %0d records are past their timeout bound (first: %s)",
-                           count, started / 1000.0, past_bound, first_late));
-      end
-      check(count <= past_deadline, $sformatf("TIMEOUT_COUNT reads %0d at %0.1f us, but only %0d deadline ticks have come",
-                                              count, ended / 1000.0, past_deadline));
     end while (started <= last_bound);
 
     check(count >= original, $sformatf("TIMEOUT_COUNT reads %0d after the last bound, expected at least %0d", count,
                                        original));
     $display("TIMEOUT_COUNT %0d at %0.1f us after %0d reads, %0d records open at the last fill of step 5", count,
              ended / 1000.0, reads, original);
+  endtask
+
+  // One TIMEOUT_COUNT read, held between the unanswered records past their bound when it starts
+  // and those past their deadline tick when it ends
+  task automatic read_timeouts(output logic [31:0] count, output longint started, output longint ended);
+    int past_bound = 0;
+    int past_deadline = 0;
+    started = longint'($realtime);
+    apb_read(TIMEOUT_COUNT, count);
+    ended = longint'($realtime);
+    foreach (fills[i]) if (!fills[i].answered && bound_ns(fills[i]) <= started) past_bound++;
+    foreach (fills[i]) if (!fills[i].answered && fills[i].deadline_ns <= ended) past_deadline++;
+    if (count < past_bound) begin
+      string first_late = "";
+      foreach (fills[i])
+        if (first_late == "" && !fills[i].answered && bound_ns(fills[i]) <= started)
+          first_late = $sformatf("%s, deadline tick %0d, bound at %0.1f us", fill_text(fills[i]),
+                                 fills[i].tick_late + fills[i].hold + 1, bound_ns(fills[i]) / 1000.0);
+      stop_run($sformatf("TIMEOUT_COUNT reads %0d at %0.1f us, but %0d records are past their timeout bound (first: %s)",
+                         count, started / 1000.0, past_bound, first_late));
+    end
+    check(count <= past_deadline, $sformatf("TIMEOUT_COUNT reads %0d at %0.1f us, but only %0d deadline ticks have come",
+                                            count, ended / 1000.0, past_deadline));
   endtask
 
   function automatic longint bound_ns(fill_t fill);
@@ -927,6 +954,142 @@ module llme_faults_tb;
              accepts);
   endtask
 
+  // Timeouts that free ids one at a time while every id is open, every sweep place is held and
+  // orders wait for a place
+
+  // Twelve one-lot sells, best bid first, each take the bid of their own timer LP. The hold rises
+  // with the bid's price, so the records time out lowest price first, one at a time and at least
+  // two ticks apart, after the rest of the setup. Every other record gets the largest hold.
+  localparam int TIMER_SHIFT = 6;
+  localparam int TIMER_RECORDS = 12;
+  localparam int TIMER_LP_FIRST = 8;
+  localparam int TIMER_PRICE = 500;
+  localparam int TIMER_HOLD = 100;
+  localparam int TIMER_STEP = 4;
+  localparam int TIMER_ORDER_FIRST = 32'h600;
+
+  function automatic bit is_timer(int order_id);
+    return order_id >= TIMER_ORDER_FIRST && order_id < TIMER_ORDER_FIRST + TIMER_RECORDS;
+  endfunction
+
+  task automatic test_resume_timeout();
+    int long_first[4];
+    int timer_fills[$];
+    int first_late_fill;
+    bit long_ended[4] = '{default: 0};
+    int wide_fills = 0;
+    int rematch_fills = 0;
+    int order_ends = 0;
+    longint latency;
+    longint first_deadline;
+    longint last_bound = 0;
+    longint started;
+    longint ended;
+    logic [31:0] timeouts;
+    int reads = 0;
+
+    report_allowed[RPT_EVICT] = 1;
+    report_allowed[RPT_RETURN_DROPPED] = 1;
+    report_allowed[RPT_ORDER_END] = 1;
+    timeouts_possible = 1;
+    set_tick_shift(TIMER_SHIFT);
+    for (int lp = 0; lp <= WIDE_LP; lp++) set_hold(lp, MAX_HOLD);
+    for (int record = 0; record < TIMER_RECORDS; record++)
+      set_hold(TIMER_LP_FIRST + record, TIMER_HOLD + TIMER_STEP * record);
+
+    // long orders, as in steps 1 and 2
+    set_hang_asks();
+    for (int order = 0; order < 4; order++) begin
+      long_first[order] = fills.size();
+      hang_order(LONG_ORDER_FIRST + order, LONG_QTY, order);
+    end
+
+    // timer records
+    for (int record = 0; record < TIMER_RECORDS; record++)
+      push_quote(SIDE_BID, TIMER_LP_FIRST + record, 0, TIMER_PRICE + record, 1);
+    drain_quotes("timer bids");
+    for (int record = TIMER_RECORDS - 1; record >= 0; record--) begin
+      int first = fills.size();
+      taker_queue.push_back(order_word(TIMER_ORDER_FIRST + record, 1'b1, TIMER_PRICE + record, 1));
+      wait_fill_count(first + 1, FILL_WAIT, $sformatf("order 0x%0x", TIMER_ORDER_FIRST + record));
+      expect_fill(first, TIMER_ORDER_FIRST + record, SIDE_BID, TIMER_LP_FIRST + record, 0, TIMER_PRICE + record, 1);
+      timer_fills.push_front(first);
+    end
+
+    // A rematch of a timer order gets the largest hold, so these twelve are the only records
+    // that can time out in this run.
+    for (int record = 0; record < TIMER_RECORDS; record++) set_hold(TIMER_LP_FIRST + record, MAX_HOLD);
+
+    // short orders up to 256 open records, then step 5
+    for (int order = 0; open_records() < NUM_PENDING; order++) begin
+      if (order % HANG_LPS == 0) set_hang_asks();
+      hang_order(SHORT_ORDER_FIRST + order, SHORT_QTY, order % HANG_LPS);
+    end
+    check(open_records() == NUM_PENDING, $sformatf("%0d records open, expected %0d", open_records(), NUM_PENDING));
+    set_hang_asks();
+    for (int order = 0; order < 4; order++)
+      reject_and_refill(long_first[order], $sformatf("order 0x%0x rematches", LONG_ORDER_FIRST + order), latency);
+
+    // wide ask, which ends each long sweep at its next fill
+    push_quote(SIDE_ASK, WIDE_LP, 0, WIDE_PRICE, WIDE_QTY);
+    drain_quotes("wide ask");
+    expect_sweeps_held("before the first timeout");
+    first_deadline = fills[timer_fills[0]].deadline_ns;
+    foreach (timer_fills[i]) begin
+      fill_t fill = fills[timer_fills[i]];
+      $display("timer record %s: deadline tick %0d to %0d, bound at %0.2f us", fill_text(fill),
+               fill.tick_early + fill.hold + 1, fill.tick_late + fill.hold + 1, bound_ns(fill) / 1000.0);
+      if (fill.deadline_ns < first_deadline) first_deadline = fill.deadline_ns;
+      if (bound_ns(fill) > last_bound) last_bound = bound_ns(fill);
+    end
+    if ($realtime >= first_deadline)
+      stop_run($sformatf("the setup ended at %0.2f us, after the first timer deadline at %0.2f us", $realtime / 1000.0,
+                         first_deadline / 1000.0));
+    check(open_records() == NUM_PENDING, $sformatf("%0d records open before the timeouts", open_records()));
+    $display("%0d records open, four sweeps wait for an id, first timer deadline at %0.2f us, last bound at %0.2f us",
+             open_records(), first_deadline / 1000.0, last_bound / 1000.0);
+
+    // timeouts
+    first_late_fill = fills.size();
+    do begin
+      read_timeouts(timeouts, started, ended);
+      reads++;
+    end while (started <= last_bound);
+
+    // fills made with the freed ids
+    for (int i = first_late_fill; i < fills.size(); i++) begin
+      fill_t fill = fills[i];
+      if (is_long(fill.order_id)) begin
+        int order = fill.order_id - LONG_ORDER_FIRST;
+        check(!long_ended[order] && fill.lp == WIDE_LP && fill.price == WIDE_PRICE &&
+              remaining_lots(fill.order_id, LONG_QTY) == 0,
+              $sformatf("fill %s, expected one fill on the wide ask with all the lots left", fill_text(fill)));
+        long_ended[order] = 1;
+        wide_fills++;
+      end else if (is_timer(fill.order_id)) begin
+        check(fill.side == SIDE_BID && fill.qty == 1 && fill.lp != TIMER_LP_FIRST + fill.order_id - TIMER_ORDER_FIRST &&
+              fill.price >= TIMER_PRICE + fill.order_id - TIMER_ORDER_FIRST,
+              $sformatf("rematch fill %s, expected one lot at or above the limit from another timer LP", fill_text(fill)));
+        rematch_fills++;
+      end else begin
+        check(0, $sformatf("fill %s after the timeouts began, for an order that had nothing returned", fill_text(fill)));
+      end
+    end
+    foreach (reports[i])
+      if (reports[i].kind == RPT_ORDER_END) begin
+        check(is_timer(reports[i].order_id) && reports[i].qty == 1 && reports[i].last,
+              $sformatf("%s, expected only timer orders to end, with one lot", report_text(reports[i])));
+        order_ends++;
+      end
+    check(wide_fills > 0, "no waiting sweep took an id that a timeout freed");
+    check(timeouts == TIMER_RECORDS, $sformatf("TIMEOUT_COUNT reads %0d after the last bound, expected %0d", timeouts,
+                                               TIMER_RECORDS));
+    apb_expect(FILL_COUNT, fills.size(), "FILL_COUNT");
+    apb_expect(STALE_COUNT, 0, "STALE_COUNT");
+    $display("TIMEOUT_COUNT %0d at %0.2f us after %0d reads, %0d wide fills, %0d rematch fills, %0d timer orders ended",
+             timeouts, ended / 1000.0, reads, wide_fills, rematch_fills, order_ends);
+  endtask
+
   // Fill tags across a core reset
 
   localparam int TAG_LP = 3;
@@ -1149,6 +1312,7 @@ module llme_faults_tb;
       "id_hang": test_id_hang(0);
       "id_hang_timeout": test_id_hang(1);
       "resume_wait": test_resume_wait();
+      "resume_timeout": test_resume_timeout();
       "reset_tags": test_reset_tags();
       "insert_rate": test_insert_rate();
       default: stop_run($sformatf("unknown test %s", test_name));
