@@ -765,9 +765,8 @@ report_late "After the replacement, before repair (rebuilt cells without wires)"
 # swapped, gates not cloned and buffers not removed, so that every change is a resized or a new
 # cell. The first round runs on wires without the rebuilt cells' nets, so a second one follows
 # where setup or hold still fails, with every net extracted. Hold is repaired with the base flow's
-# margin, because this two-corner session times the input ports' paths at the fast corner more
-# kindly than sign-off does: with no margin, the first ECO of the mended RTL met hold here and
-# left the taker_data registers at +0.5 ps at sign-off (-2.9 ps in the flow's fast-corner report).
+# margin: with none, the first ECO of the mended RTL met hold here but left the taker_data
+# registers at +0.5 ps at sign-off (-2.9 ps in the flow's fast-corner report).
 proc repair_round {round start} {
   global block layout_dir routing_layers route_seed hold_margin
   if {$round > 1} {
