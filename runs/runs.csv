@@ -36,3 +36,7 @@ layout-growth-01,2026-12-24,461a6cc,stage databases of release 1.3 (ad0346e) and
 digest-01,2026-12-24,73a4eaa,late layout rebuilt from an empty build (461a6cc),,,,,,,"ours: base and late DEFs identical to release-1.4 (MD5 43fc27ad and daedf75b); digest of 567516 instances and 125172 upper-mask wiring statements matches; four changed copies fail it; a changed committed digest stops make before the fix"
 eco2-01,2026-12-24,1508c1d,metal-only fix on the rebuilt late layout,19.5,0.0,5.1,,0,,"ours: 2 spares (AO22 cluster 08 quote, OR2 cluster 00 taker), 9 nets changed as listed, layers M1-M5 V1-V4 only, 0 router violations; new paths +80.7 and +101.6 ps at SS; 0 cells added, removed, resized or moved; 334 of 83700 changed against base (0.399%); equivalence with the patched RTL; all own checks pass"
 release-1.5,2026-12-25,19d9078,base late and eco2 from a clean checkout,47.5,0.0,4.6,,0,,"make signoff (5 h 28 min): SIGNOFF PASS llme_slice-base 28 passed, llme_slice-late 29 passed, llme_slice-eco2 29 passed; base and late DEFs identical to release-1.4 (43fc27ad, daedf75b) and the late digest matches; eco2 DEF 77e66b70 as eco2-01: 0 cells added removed resized moved, 9 nets rerouted as listed, M6-M9 V5-V8 0 changes; eco2 setup +47.5 hold +4.6 ps, 36.98 mW (goal 48.8), IR 0.73%; mutants 26 of 30 and 15 of 20; 14 of 14 guard faults caught; reach after fix 26.6 and 36.3 um (reported); all own checks pass"
+faults-01,2026-12-25,4605f39,bench runs on the RTL before and after the mend,,,,,,,"ours: llme_faults_tb id_hang, id_hang_timeout, reset_tags and insert_rate fail on release 1.5's RTL (no fill in 3000 cycles after the reject; TIMEOUT_COUNT 0 with 12 records past their bound; tag (0, 1) reissued after rst_n and F1's accept committed order 0xB4; 406.5 events per 1,000) and pass after; resume_wait and resume_timeout added for the waiting orders and mutant 22; scratch bursts 68-70%, 86-88%, 100% at TICK_SHIFT 4, 5, 8"
+route-09,2026-12-25,636a1df,base detailed route of the mended RTL,38.7,0.0,6.7,,0,,"flow reports; first route left 2 M2 end-of-line keep-out violations (OAI31 A1 pin against a window flop); routing the nets again left 2; the repair moved remap44866 one row with a site of padding and routed 5 nets again: 0 violations"
+eco-03,2026-12-25,7f32df6,late ECO with the base flow's hold margin,20.2,0.0,5.6,,0,,"sign-off slack check alone: with margin 0 setup +23.2 hold +0.5 ps (taker_data port registers) and 431 cells changed (0.516%); with 10 ps 3143 changed (3.761%, limit 8%), 0 banned left, 0 spares changed; the rerun gave the same DEF"
+release-1.6,2026-12-25,efc3959,base and late from the working checkout,20.2,0.0,5.6,,0,,"SIGNOFF PASS llme_slice-base 28 passed (setup +56.3 hold +8.1 ps, 36.19 mW) and llme_slice-late 29 passed (setup +20.2 hold +5.6 ps, 36.87 mW); the three faults mended and the guard in the RTL; late ECO 3.761% changed, 0 banned, 0 spares changed; mutants 26 of 30 and 16 of 20; 107146 and 110508 placed cells; spares 1334 in 58 clusters, worst distances 22.8/33.9 (base) and 24.4/33.9 um (late); all own checks and hand-off views pass; no clean-clone run"
