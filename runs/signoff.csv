@@ -14,21 +14,6 @@ llme_slice-base,setup_slack_ns,0.056262
 llme_slice-base,synth_cells,82237
 llme_slice-base,timed_endpoints,67099
 llme_slice-base,wire_length_um,784919
-llme_slice-eco2,bench_events_per_kcycle,500
-llme_slice-eco2,bench_taker_to_fill_cycles,6
-llme_slice-eco2,cell_area_um2,13498.4
-llme_slice-eco2,core_area_um2,32599
-llme_slice-eco2,die_area_um2,34209.8
-llme_slice-eco2,excepted_endpoints,11554
-llme_slice-eco2,exceptions,20
-llme_slice-eco2,hold_slack_ns,0.004628
-llme_slice-eco2,max_delays_ns,11.111
-llme_slice-eco2,period_ns,1.111
-llme_slice-eco2,power_mw,36.9847
-llme_slice-eco2,setup_slack_ns,0.047466
-llme_slice-eco2,synth_cells,84004
-llme_slice-eco2,timed_endpoints,67513
-llme_slice-eco2,wire_length_um,768037
 llme_slice-late,bench_events_per_kcycle,500
 llme_slice-late,bench_taker_to_fill_cycles,6
 llme_slice-late,cell_area_um2,13794.9
