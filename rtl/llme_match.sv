@@ -753,6 +753,9 @@ module llme_match
   assign id_close = slot_b_id;
 
   // Contexts
+  // Every return writes its context, also the one that ends its order, so the word of a freed
+  // context has the waiting flag clear. A resume whose order ended after it was named, in flight
+  // or still on the registered candidate, then reads the flag clear and starts nothing.
   always_comb begin
     context_write_valid = 1'b0;
     context_write = response_context;
@@ -761,7 +764,7 @@ module llme_match
       context_write_valid = 1'b1;
       context_write = fill_context;
       context_write_id = sweep_context[slot_b_sweep];
-    end else if ((do_accept || do_return) && !order_ends || do_resume && context_read.waiting) begin
+    end else if (do_accept && !accept_order_ends || do_return || do_resume && context_read.waiting) begin
       context_write_valid = 1'b1;
     end
   end
