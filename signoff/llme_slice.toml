@@ -59,7 +59,7 @@ plusargs = ["+test=timeout_ids"]
 [[extra_bench]]
 top = "llme_faults_tb"
 files = ["tests/bench/llme_faults_tb.sv"]
-plusargs = ["+test=id_hang", "+test=id_hang_timeout", "+test=resume_wait", "+test=resume_timeout", "+test=reset_tags", "+test=insert_rate"]
+plusargs = ["+test=id_hang", "+test=id_hang_timeout", "+test=resume_wait", "+test=resume_timeout", "+test=reset_tags", "+test=insert_rate", "+test=resume_end"]
 
 # port environment, as the plan states it
 [[timing.port]]

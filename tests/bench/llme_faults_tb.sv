@@ -133,10 +133,13 @@ module llme_faults_tb;
     finish_run();
   endtask
 
+  // A test that needs longer raises its own limit
+  longint watchdog = WATCHDOG;
+
   initial begin
     #1.0;
-    wait (cycle > WATCHDOG);
-    stop_run($sformatf("watchdog: run still going after %0d cycles", WATCHDOG));
+    wait (cycle > watchdog);
+    stop_run($sformatf("watchdog: run still going after %0d cycles", watchdog));
   end
 
   // Port words
@@ -364,6 +367,7 @@ module llme_faults_tb;
   logic [127:0] quote_queue[$];
   longint orders_taken = 0;
   longint responses_taken = 0;
+  longint response_edges[$];
 
   // Order stream of the rate run: one-lot orders, buys and sells in turn, one always waiting
   bit order_stream = 0;
@@ -390,6 +394,7 @@ module llme_faults_tb;
 
     if (response_fire) begin
       void'(response_queue.pop_front());
+      response_edges.push_back(cycle);
       responses_taken++;
     end
     lpr_valid = response_queue.size() > 0 && response_queue[0].due <= cycle;
@@ -1303,6 +1308,276 @@ module llme_faults_tb;
                       burst_shift[run], burst_share[run], burst_expected[run], burst_expected[run] - SHARE_TOLERANCE));
   endtask
 
+  // An order ended by its fourth excluded LP while it waits for a sweep place
+
+  // Order W takes one lot from each of LPs 10 to 13 at prices 900 to 903, below every other ask,
+  // so its returned lots are the best asks and are never pushed out of the window.
+  localparam int ENDING_ORDER = 32'h300;
+  localparam int ENDING_LP_FIRST = 10;
+  localparam int ENDING_PRICE = 900;
+  localparam int RESUME_ASKS = 18;
+  localparam int RESUME_LPS = 4;
+
+  // Step 5 takes five accepts, which bring every rematch sweep to three fills
+  localparam int WAIT_ACCEPTS = 5;
+
+  // Edges from the taken accept to the taken reject of W's fourth LP, each with the accept taken
+  // in either phase of the slot. A spacing of 0 cannot occur, since the response port takes one
+  // response an edge. The port may hold lpr_ready low for a cycle after a response, so the reject
+  // can be taken later than offered, and each spacing must be taken in at least one of its runs.
+  localparam int SPACING_FIRST = 1;
+  localparam int SPACING_LAST = 24;
+  localparam longint RUN_CYCLES = 8000;
+
+  // After W ends, accepts go on until this many have freed an id that no sweep takes
+  localparam int IDLE_ACCEPTS = 3;
+  localparam int LATE_ACCEPTS = 12;
+  localparam int IDLE_WAIT = 200;
+
+  task automatic set_resume_asks();
+    for (int entry = 0; entry < RESUME_ASKS; entry++) push_quote(SIDE_ASK, entry / 4, entry % 4, 1000 + entry, 1);
+    drain_quotes("asks");
+  endtask
+
+  function automatic bit rematches_at(int count);
+    for (int order = 0; order < 4; order++) if (sweep_fills(LONG_ORDER_FIRST + order) != count) return 0;
+    return 1;
+  endfunction
+
+  // The monitor sees a transfer half a cycle before its edge
+  function automatic longint fill_edge(int index);
+    return fills[index].cycle + 1;
+  endfunction
+
+  function automatic longint report_edge(int index);
+    return reports[index].cycle + 1;
+  endfunction
+
+  task automatic resume_end_run(int spacing, int phase, output bit failed, output int taken);
+    int errors_before = errors;
+    int long_first[4];
+    int accepted[$];
+    int accepts = 0;
+    int late = 0;
+    int idle = 0;
+    int refill;
+    int first;
+    int fill_base;
+    int report_base;
+    int response_base;
+    int accept_index;
+    int accept_report = -1;
+    int end_report = -1;
+    longint latency;
+    longint release_edge;
+    longint accept_edge;
+    longint reject_edge;
+    longint waited;
+    string what;
+    string later = "";
+
+    // clean start, generations kept
+    core_reset(1);
+    release_edge = cycle;
+    wait_core_ready();
+    fills.delete();
+    reports.delete();
+    sweep_start.delete();
+    for (int lp = 0; lp < HANG_LPS; lp++) set_hold(lp, MAX_HOLD);
+    for (int lp = 0; lp < 4; lp++) set_hold(ENDING_LP_FIRST + lp, MAX_HOLD);
+
+    // The timer starts again from tick 0 and catches up at one tick a cycle, and no fill is
+    // granted before it reaches the coarse period of venue time.
+    while (cycle < release_edge + 100 + (tick_at(longint'(vt_time)) < 4096 ? tick_at(longint'(vt_time)) : 0))
+      @(posedge clk);
+
+    // step 1, order W
+    for (int lp = 0; lp < 4; lp++) push_quote(SIDE_ASK, ENDING_LP_FIRST + lp, 0, ENDING_PRICE + lp, 1);
+    drain_quotes("asks of order W");
+    taker_queue.push_back(order_word(ENDING_ORDER, 1'b0, HANG_LIMIT, SHORT_QTY));
+    wait_fill_count(4, FILL_WAIT, "order W");
+    for (int lp = 0; lp < 4; lp++) expect_fill(lp, ENDING_ORDER, SIDE_ASK, ENDING_LP_FIRST + lp, 0, ENDING_PRICE + lp, 1);
+    wait_cycles(SETTLE);
+    check(fills.size() == 4, $sformatf("order W made %0d fills, expected 4", fills.size()));
+
+    // step 2
+    set_resume_asks();
+    for (int order = 0; order < 4; order++) begin
+      long_first[order] = fills.size();
+      hang_order(LONG_ORDER_FIRST + order, LONG_QTY, order);
+    end
+    for (int order = 0; open_records() < NUM_PENDING; order++) begin
+      if (order % RESUME_LPS == 0) set_resume_asks();
+      hang_order(SHORT_ORDER_FIRST + order, SHORT_QTY, order % RESUME_LPS);
+    end
+    check(open_records() == NUM_PENDING, $sformatf("%0d records open, expected %0d", open_records(), NUM_PENDING));
+
+    // step 3, four rematch sweeps that wait for ids
+    set_resume_asks();
+    for (int order = 0; order < 4; order++) begin
+      first = fills.size();
+      reject_and_refill(long_first[order], $sformatf("spacing %0d, step 3, order 0x%0x", spacing,
+                                                     LONG_ORDER_FIRST + order), latency);
+      check(fills[first].order_id == LONG_ORDER_FIRST + order,
+            $sformatf("fill %s, expected the rematch of order 0x%0x", fill_text(fills[first]), LONG_ORDER_FIRST + order));
+    end
+    expect_sweeps_held($sformatf("spacing %0d, step 3", spacing));
+
+    // step 4, W waits with three LPs excluded
+    for (int lp = 0; lp < 3; lp++) begin
+      what = $sformatf("spacing %0d, step 4, reject %0d of order W", spacing, lp);
+      answer_fill(lp, 1'b0, 0, HANG_WAIT, what, refill);
+      if (refill < 0) stop_run($sformatf("%s: no rematch sweep took the freed id", what));
+      check(is_long(fills[refill].order_id), $sformatf("%s: fill %s is not for a rematch sweep", what,
+                                                       fill_text(fills[refill])));
+      expect_sweeps_held(what);
+    end
+
+    // step 5
+    for (int i = 0; i < fills.size(); i++)
+      if (!fills[i].answered && !is_long(fills[i].order_id) && fills[i].order_id != ENDING_ORDER) accepted.push_back(i);
+    while (!rematches_at(3)) begin
+      int index;
+      if (accepts == WAIT_ACCEPTS)
+        stop_run($sformatf("spacing %0d: %0d accepts in step 5, and the rematch sweeps are not all at three fills",
+                           spacing, accepts));
+      index = accepted[accepts];
+      what = $sformatf("spacing %0d, step 5, accept %0d", spacing, accepts);
+      answer_fill(index, 1'b1, accept_ends_order(index, SHORT_QTY), HANG_WAIT, what, refill);
+      accepts++;
+      if (refill < 0) stop_run($sformatf("%s: no rematch sweep took the freed id", what));
+      check(is_long(fills[refill].order_id), $sformatf("%s: fill %s is not for a rematch sweep", what,
+                                                       fill_text(fills[refill])));
+      expect_sweeps_held(what);
+    end
+
+    // step 6, the accept taken at edge t and W's fourth reject at t + spacing
+    fill_base = fills.size();
+    report_base = reports.size();
+    response_base = responses_taken;
+    check(response_queue.size() == 0, "a response is still queued before step 6");
+
+    // The slot phase toggles every cycle from the release of rst_n
+    while ((cycle - release_edge) % 2 != phase) @(posedge clk);
+    accept_index = accepted[accepts];
+    respond(accept_index, 1'b1, 1);
+    respond(3, 1'b0, 1 + spacing);
+    accepts++;
+    waited = 0;
+    while (responses_taken < response_base + 2) begin
+      @(posedge clk);
+      if (++waited > APB_WAIT + spacing) stop_run($sformatf("spacing %0d: lpr_ready stayed low in step 6", spacing));
+    end
+    accept_edge = response_edges[response_base];
+    reject_edge = response_edges[response_base + 1];
+    taken = int'(reject_edge - accept_edge);
+
+    // W's ORDER_END
+    waited = 0;
+    while (end_report < 0 && waited <= REPORT_WAIT) begin
+      for (int i = report_base; i < reports.size(); i++)
+        if (end_report < 0 && reports[i].kind == RPT_ORDER_END && reports[i].order_id == ENDING_ORDER) end_report = i;
+      @(posedge clk);
+      waited++;
+    end
+    for (int i = report_base; i < reports.size(); i++)
+      if (accept_report < 0 && reports[i].kind == RPT_FILL && reports[i].id == fills[accept_index].id) accept_report = i;
+    if (accept_report < 0) check(0, $sformatf("spacing %0d: no FILL report for the accept at edge t", spacing));
+    else expect_report(accept_report, RPT_FILL, fills[accept_index].id, fills[accept_index].order_id,
+                       fills[accept_index].price, fills[accept_index].qty, fills[accept_index].lp,
+                       fills[accept_index].tier, fills[accept_index].side, accept_ends_order(accept_index, SHORT_QTY));
+    if (end_report < 0) begin
+      check(0, $sformatf("spacing %0d: no ORDER_END for order W within %0d cycles of its fourth reject", spacing,
+                         REPORT_WAIT));
+    end else begin
+      expect_report(end_report, RPT_ORDER_END, 0, ENDING_ORDER, 0, SHORT_QTY, 0, 0, 0, 1);
+      check(end_report > accept_report, $sformatf("spacing %0d: W's ORDER_END came before the FILL of the accept", spacing));
+    end
+    wait_cycles(IDLE_WAIT);
+
+    // later accepts, which end the rematch sweeps and then free ids that no sweep takes
+    while (idle < IDLE_ACCEPTS) begin
+      int index;
+      if (late == LATE_ACCEPTS) begin
+        check(0, $sformatf("spacing %0d: after %0d more accepts, freed ids are still taken", spacing, late));
+        break;
+      end
+      index = accepted[accepts];
+      what = $sformatf("spacing %0d, accept %0d after W's end", spacing, late);
+      answer_fill(index, 1'b1, accept_ends_order(index, SHORT_QTY), IDLE_WAIT, what, refill);
+      accepts++;
+      late++;
+      if (refill < 0) idle++;
+    end
+    wait_cycles(REPORT_WAIT);
+
+    // no fill or report for W after its end, fills only for rematch sweeps
+    for (int i = 4; i < fills.size(); i++)
+      if (fills[i].order_id == ENDING_ORDER)
+        check(0, $sformatf("spacing %0d: fill %s for order W at t + %0d, and its ORDER_END at t + %0d", spacing,
+                           fill_text(fills[i]), fill_edge(i) - accept_edge,
+                           end_report < 0 ? -1 : report_edge(end_report) - accept_edge));
+    for (int i = fill_base; i < fills.size(); i++)
+      check(is_long(fills[i].order_id) || fills[i].order_id == ENDING_ORDER,
+            $sformatf("spacing %0d: fill %s after step 6, for an order that has no sweep", spacing, fill_text(fills[i])));
+    for (int order = 0; order < 4; order++)
+      check(sweep_fills(LONG_ORDER_FIRST + order) == 4,
+            $sformatf("spacing %0d: the rematch sweep of order 0x%0x made %0d fills, expected four", spacing,
+                      LONG_ORDER_FIRST + order, sweep_fills(LONG_ORDER_FIRST + order)));
+    foreach (reports[i]) begin
+      if (reports[i].order_id == ENDING_ORDER && i != end_report)
+        check(0, $sformatf("spacing %0d: report %s for order W at t + %0d, beside its ORDER_END", spacing,
+                           report_text(reports[i]), report_edge(i) - accept_edge));
+      if (reports[i].kind == RPT_ORDER_END && reports[i].order_id != ENDING_ORDER)
+        check(0, $sformatf("spacing %0d: %s, but only order W can end here", spacing, report_text(reports[i])));
+    end
+    apb_expect(FILL_COUNT, fills.size(), "FILL_COUNT");
+    apb_expect(STALE_COUNT, 0, "STALE_COUNT");
+    apb_expect(TIMEOUT_COUNT, 0, "TIMEOUT_COUNT");
+
+    for (int i = fill_base; i < fills.size(); i++)
+      later = {later, $sformatf(" t+%0d 0x%0x", fill_edge(i) - accept_edge, fills[i].order_id)};
+    $display("resume_end spacing %0d phase %0d: accept at edge t = %0d (release + %0d), W's fourth reject at t + %0d, W's ORDER_END at t + %0d, fills after t:%s, %0d accepts after the end, %0d errors",
+             spacing, phase, accept_edge, accept_edge - release_edge, taken,
+             end_report < 0 ? -1 : report_edge(end_report) - accept_edge, later, late, errors - errors_before);
+    failed = errors != errors_before;
+  endtask
+
+  task automatic test_resume_end();
+    int first = SPACING_FIRST;
+    int last = SPACING_LAST;
+    int spacing;
+    bit failed;
+    int taken;
+    bit covered[int];
+    string failing = "";
+    string moved = "";
+
+    if ($value$plusargs("spacing=%d", spacing)) begin
+      first = spacing;
+      last = spacing;
+    end
+
+    // about 6,000 cycles a run, two runs a spacing
+    watchdog = cycle + 2 * RUN_CYCLES * (last - first + 1);
+
+    report_allowed[RPT_FILL] = 1;
+    report_allowed[RPT_ORDER_END] = 1;
+    report_allowed[RPT_EVICT] = 1;
+    report_allowed[RPT_RETURN_DROPPED] = 1;
+    for (spacing = first; spacing <= last; spacing++)
+      for (int phase = 0; phase < 2; phase++) begin
+        resume_end_run(spacing, phase, failed, taken);
+        covered[taken] = 1;
+        if (failed) failing = {failing, $sformatf(" %0d/%0d", taken, phase)};
+        if (taken != spacing) moved = {moved, $sformatf(" %0d/%0d to %0d", spacing, phase, taken)};
+      end
+    for (spacing = first; spacing <= last; spacing++)
+      check(covered.exists(spacing), $sformatf("no run took W's fourth reject %0d edges after the accept", spacing));
+    $display("resume_end: spacings %0d to %0d in both phases, moved by lpr_ready:%s, failing (spacing/phase):%s", first,
+             last, moved == "" ? " none" : moved, failing == "" ? " none" : failing);
+  endtask
+
   // Run
 
   initial begin
@@ -1315,6 +1590,7 @@ module llme_faults_tb;
       "resume_timeout": test_resume_timeout();
       "reset_tags": test_reset_tags();
       "insert_rate": test_insert_rate();
+      "resume_end": test_resume_end();
       default: stop_run($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(SETTLE);
