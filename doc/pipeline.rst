@@ -57,8 +57,9 @@ reject,         find equal (both sides)        return to the equal entry, else i
 timeout                                        restored entry; close the id; update the
                                                context; join, stop or start a sweep, or
                                                leave the order waiting for a sweep entry
-resume          none                           start the order's sweep from its context, or
-                                               leave it waiting
+resume          none                           start the order's sweep from its context,
+                                               leave it waiting, or nothing when the
+                                               context's waiting flag is clear
 stale response  find equal, result unused      nothing (STALE report)
 quote error,    none                           nothing (QUOTE_ERROR or ORDER_ERROR report)
 order error
@@ -208,9 +209,13 @@ Its order then waits: the context's ``waiting`` flag is set and the context unit
 list gets the order. The arbiter's resume class offers the lowest-numbered order on the list and
 takes it off the list at the grant. The resume reads the context addressed by the grant, and in
 its phase B starts the sweep from the context if the flag is still set and an entry is free,
-clearing the flag. Otherwise the order goes on waiting, with flag and list set again. A resume
-makes no report and no window operation, and it uses no record or id. An accept does not end an
-order that waits, and a return on it starts its sweep, or leaves it waiting, like a resume.
+clearing the flag. With the flag set and no entry free, the order goes on waiting, with flag and
+list set again, and with the flag clear the resume does nothing. The flag decides because the
+arbiter sees the list through a register, so the order it offers can have left the list in the
+cycle before the grant. Every return writes its order's context, also a return that ends the
+order, so the word of a freed context has the flag clear. A resume makes no report and no window
+operation, and it uses no record or id. An accept does not end an order that waits, and a return
+on it starts its sweep, or leaves it waiting, like a resume.
 
 A fill's lookup also tells whether the window holds another eligible entry (``r_more``), so a sweep
 normally ends with its last successful fill rather than with a lookup that finds nothing. In phase
