@@ -92,6 +92,7 @@ MUTANT_TRACE_CASES := mutant24:tests/mutants/mutant_24.patch:1:same:all \
 	mutant90:tests/mutants/mutant_90.patch:1:same:all \
 	mutant105:tests/mutants/mutant_105.patch:1:same:all \
 	mutant106:tests/mutants/mutant_106.patch:1:same:all \
+	mutant109:tests/mutants/mutant_109.patch:1:same:all \
 	mutant19-zero:tests/mutants/mutant_19.patch:0:differs:timer
 
 # Usage: $(call mutant_trace,DESIGN,WORK,CASES)
