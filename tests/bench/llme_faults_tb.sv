@@ -1331,8 +1331,26 @@ module llme_faults_tb;
 
   // After W ends, accepts go on until this many have freed an id that no sweep takes
   localparam int IDLE_ACCEPTS = 3;
-  localparam int LATE_ACCEPTS = 12;
+  localparam int LATE_ACCEPTS = 16;
   localparam int IDLE_WAIT = 200;
+
+  // Order X follows W's end and waits at the port for an id. It should be given the context that
+  // W released. The documents do not say which free context a new order gets. We take it to be the
+  // lowest, which is W's, because W was the first order after the reset.
+  localparam int REUSE_ORDER = 32'h301;
+  localparam int REUSE_QTY = 6;
+  localparam int REUSE_FILLS = 4;
+
+  // X's asks rank best and no order excludes their LPs, so each fill after them takes the next
+  // one: the fourth fill of each rematch sweep still running and X's four, in whatever order the
+  // freed ids go. X's sweep ends at its fourth fill with 2 lots left.
+  localparam int REUSE_LP_FIRST = 14;
+  localparam int REUSE_PRICE = 800;
+  localparam int REUSE_ASKS = 8;
+
+  // The first six accepts after W's end go back to back, one for each of those fills, so that ids
+  // free faster than one sweep takes them and X can start while other sweeps still wait for ids.
+  localparam int BURST_ACCEPTS = 6;
 
   task automatic set_resume_asks();
     for (int entry = 0; entry < RESUME_ASKS; entry++) push_quote(SIDE_ASK, entry / 4, entry % 4, 1000 + entry, 1);
@@ -1368,6 +1386,16 @@ module llme_faults_tb;
     int accept_index;
     int accept_report = -1;
     int end_report = -1;
+    int reuse_base;
+    int reuse_fills[$];
+    int reuse_reports[$];
+    int reuse_count = 0;
+    int reuse_lots;
+    int burst[$];
+    bit burst_last[$];
+    int burst_report;
+    int burst_fill;
+    bit burst_ids[int];
     longint latency;
     longint release_edge;
     longint accept_edge;
@@ -1493,9 +1521,50 @@ module llme_faults_tb;
       expect_report(end_report, RPT_ORDER_END, 0, ENDING_ORDER, 0, SHORT_QTY, 0, 0, 0, 1);
       check(end_report > accept_report, $sformatf("spacing %0d: W's ORDER_END came before the FILL of the accept", spacing));
     end
-    wait_cycles(IDLE_WAIT);
 
-    // later accepts, which end the rematch sweeps and then free ids that no sweep takes
+    // order X, once every id is open again
+    wait_cycles(SETTLE);
+    check(open_records() == NUM_PENDING,
+          $sformatf("spacing %0d: %0d records open after W's end, expected %0d", spacing, open_records(), NUM_PENDING));
+    for (int lp = 0; lp < REUSE_ASKS / 4; lp++) set_hold(REUSE_LP_FIRST + lp, MAX_HOLD);
+    reuse_base = fills.size();
+    for (int ask = 0; ask < REUSE_ASKS; ask++)
+      push_quote(SIDE_ASK, REUSE_LP_FIRST + ask / 4, ask % 4, REUSE_PRICE + ask, 1);
+    drain_quotes("asks of order X");
+    taker_queue.push_back(order_word(REUSE_ORDER, 1'b0, HANG_LIMIT, REUSE_QTY));
+    wait_cycles(IDLE_WAIT);
+    check(taker_queue.size() == 0, $sformatf("spacing %0d: order X was still not taken at the port after %0d cycles",
+                                             spacing, IDLE_WAIT));
+
+    // burst of accepts
+    burst_report = reports.size();
+    burst_fill = fills.size();
+    for (int k = 0; k < BURST_ACCEPTS; k++) begin
+      burst.push_back(accepted[accepts]);
+      burst_ids[fills[accepted[accepts]].id] = 1;
+      burst_last.push_back(accept_ends_order(accepted[accepts], SHORT_QTY));
+      respond(accepted[accepts], 1'b1, 1);
+      accepts++;
+      late++;
+    end
+    wait_cycles(IDLE_WAIT);
+    check(fills.size() == burst_fill + BURST_ACCEPTS,
+          $sformatf("spacing %0d: %0d fills within %0d cycles of %0d accepts back to back, expected one for each", spacing,
+                    fills.size() - burst_fill, IDLE_WAIT, BURST_ACCEPTS));
+    for (int i = burst_fill; i < fills.size(); i++)
+      check(burst_ids.exists(fills[i].id),
+            $sformatf("spacing %0d: fill %s, but only the ids of the accepts back to back are free", spacing,
+                      fill_text(fills[i])));
+    foreach (burst[k]) begin
+      fill_t fill = fills[burst[k]];
+      if (burst_report + k >= reports.size())
+        check(0, $sformatf("spacing %0d: no FILL report for the accept of %s", spacing, fill_text(fill)));
+      else
+        expect_report(burst_report + k, RPT_FILL, fill.id, fill.order_id, fill.price, fill.qty, fill.lp, fill.tier,
+                      fill.side, burst_last[k]);
+    end
+
+    // accepts one at a time, until freed ids stay free
     while (idle < IDLE_ACCEPTS) begin
       int index;
       if (late == LATE_ACCEPTS) begin
@@ -1509,16 +1578,49 @@ module llme_faults_tb;
       late++;
       if (refill < 0) idle++;
     end
+
+    // X's fills, all accepted
+    foreach (fills[i]) if (fills[i].order_id == REUSE_ORDER) reuse_fills.push_back(i);
+    foreach (reuse_fills[k]) respond(reuse_fills[k], 1'b1, 1);
     wait_cycles(REPORT_WAIT);
 
-    // no fill or report for W after its end, fills only for rematch sweeps
+    // every fill after X's asks took the best of them left
+    for (int i = reuse_base; i < fills.size(); i++) begin
+      if (i - reuse_base >= REUSE_ASKS)
+        check(0, $sformatf("spacing %0d: fill %s after all asks of order X were taken", spacing, fill_text(fills[i])));
+      else
+        expect_fill(i, fills[i].order_id, SIDE_ASK, REUSE_LP_FIRST + (i - reuse_base) / 4, (i - reuse_base) % 4,
+                    REUSE_PRICE + i - reuse_base, 1);
+      if (fills[i].order_id == REUSE_ORDER) reuse_count++;
+    end
+    check(reuse_count == REUSE_FILLS && reuse_fills.size() == REUSE_FILLS,
+          $sformatf("spacing %0d: order X made %0d fills, %0d of them before its accepts, expected %0d", spacing,
+                    reuse_count, reuse_fills.size(), REUSE_FILLS));
+
+    // X's reports
+    reuse_lots = remaining_lots(REUSE_ORDER, REUSE_QTY);
+    foreach (reports[i]) if (reports[i].order_id == REUSE_ORDER) reuse_reports.push_back(i);
+    check(reuse_reports.size() == reuse_fills.size() + (reuse_lots > 0),
+          $sformatf("spacing %0d: %0d reports for order X after the accepts of its %0d fills with %0d lots left",
+                    spacing, reuse_reports.size(), reuse_fills.size(), reuse_lots));
+    foreach (reuse_reports[k]) begin
+      if (k < reuse_fills.size()) begin
+        fill_t fill = fills[reuse_fills[k]];
+        expect_report(reuse_reports[k], RPT_FILL, fill.id, REUSE_ORDER, fill.price, fill.qty, fill.lp, fill.tier,
+                      fill.side, k == reuse_fills.size() - 1 && reuse_lots == 0);
+      end else if (k == reuse_fills.size()) begin
+        expect_report(reuse_reports[k], RPT_ORDER_END, 0, REUSE_ORDER, 0, reuse_lots, 0, 0, 0, 1);
+      end
+    end
+
+    // no fill or report for W after its end, fills only for rematch sweeps and X
     for (int i = 4; i < fills.size(); i++)
       if (fills[i].order_id == ENDING_ORDER)
         check(0, $sformatf("spacing %0d: fill %s for order W at t + %0d, and its ORDER_END at t + %0d", spacing,
                            fill_text(fills[i]), fill_edge(i) - accept_edge,
                            end_report < 0 ? -1 : report_edge(end_report) - accept_edge));
     for (int i = fill_base; i < fills.size(); i++)
-      check(is_long(fills[i].order_id) || fills[i].order_id == ENDING_ORDER,
+      check(is_long(fills[i].order_id) || fills[i].order_id == ENDING_ORDER || fills[i].order_id == REUSE_ORDER,
             $sformatf("spacing %0d: fill %s after step 6, for an order that has no sweep", spacing, fill_text(fills[i])));
     for (int order = 0; order < 4; order++)
       check(sweep_fills(LONG_ORDER_FIRST + order) == 4,
@@ -1528,8 +1630,8 @@ module llme_faults_tb;
       if (reports[i].order_id == ENDING_ORDER && i != end_report)
         check(0, $sformatf("spacing %0d: report %s for order W at t + %0d, beside its ORDER_END", spacing,
                            report_text(reports[i]), report_edge(i) - accept_edge));
-      if (reports[i].kind == RPT_ORDER_END && reports[i].order_id != ENDING_ORDER)
-        check(0, $sformatf("spacing %0d: %s, but only order W can end here", spacing, report_text(reports[i])));
+      if (reports[i].kind == RPT_ORDER_END && reports[i].order_id != ENDING_ORDER && reports[i].order_id != REUSE_ORDER)
+        check(0, $sformatf("spacing %0d: %s, but only orders W and X can end here", spacing, report_text(reports[i])));
     end
     apb_expect(FILL_COUNT, fills.size(), "FILL_COUNT");
     apb_expect(STALE_COUNT, 0, "STALE_COUNT");
@@ -1537,9 +1639,10 @@ module llme_faults_tb;
 
     for (int i = fill_base; i < fills.size(); i++)
       later = {later, $sformatf(" t+%0d 0x%0x", fill_edge(i) - accept_edge, fills[i].order_id)};
-    $display("resume_end spacing %0d phase %0d: accept at edge t = %0d (release + %0d), W's fourth reject at t + %0d, W's ORDER_END at t + %0d, fills after t:%s, %0d accepts after the end, %0d errors",
+    $display("resume_end spacing %0d phase %0d: accept at edge t = %0d (release + %0d), W's fourth reject at t + %0d, W's ORDER_END at t + %0d, fills after t:%s, %0d accepts after the end, order X left %0d lots, %0d errors",
              spacing, phase, accept_edge, accept_edge - release_edge, taken,
-             end_report < 0 ? -1 : report_edge(end_report) - accept_edge, later, late, errors - errors_before);
+             end_report < 0 ? -1 : report_edge(end_report) - accept_edge, later, late, reuse_lots,
+             errors - errors_before);
     failed = errors != errors_before;
   endtask
 
@@ -1558,7 +1661,7 @@ module llme_faults_tb;
       last = spacing;
     end
 
-    // about 6,000 cycles a run, two runs a spacing
+    // about 6,400 cycles a run, two runs a spacing
     watchdog = cycle + 2 * RUN_CYCLES * (last - first + 1);
 
     report_allowed[RPT_FILL] = 1;
