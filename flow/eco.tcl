@@ -766,14 +766,16 @@ report_late "After the replacement, before repair (rebuilt cells without wires)"
 # cell. The first round runs on wires without the rebuilt cells' nets, so a second one follows
 # where setup or hold still fails, with every net extracted. Hold is repaired with the base flow's
 # margin: with none, the first ECO of the mended RTL met hold here but left the taker_data
-# registers at +0.5 ps at sign-off (-2.9 ps in the flow's fast-corner report).
+# registers at +0.5 ps at sign-off (-2.9 ps in the flow's fast-corner report). Setup keeps 5 ps in
+# hand, because routing a round's changes again took back up to 0.8 ps of what its repair gained.
+set eco_setup_margin 5
 proc repair_round {round start} {
-  global block layout_dir routing_layers route_seed hold_margin
+  global block layout_dir routing_layers route_seed hold_margin eco_setup_margin
   if {$round > 1} {
     global_route -start_incremental
   }
   repair_design
-  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin
 
   set touched [dict create]
