@@ -378,7 +378,7 @@ are in run release-1.4.
      - medium
      - The grid follows from the rule, 7 by 5 at 31.6 by 29.5 um and 21.6 um at worst.
        Density clusters come on top, and the plan adds a cluster wherever a cell is still
-       short (58 clusters and 1,334 cells in this revision).
+       short (59 clusters and 1,357 cells in this revision).
      - the spare report's worst distance to the nearest full cluster
    * - S5
      - A cluster has 19 gates and 2 flops, about half of the 30-gate, 4-flop fix it serves,

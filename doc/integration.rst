@@ -333,7 +333,7 @@ the update lands. The late views hold no banned cell.
 Spare cells and metal-only fixes
 --------------------------------
 
-The block holds 58 clusters of spare cells, 1,334 cells in all, so that a small
+The block holds 59 clusters of spare cells, 1,357 cells in all, so that a small
 change of function can be made on the metal and via layers alone, with the base layers of the
 late database as they are. Every standard cell must have a full cluster within 25 um and a second
 within 40 um. Their mix, spread, ties and scan are in the specification (section Spare cells).

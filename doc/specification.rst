@@ -1429,7 +1429,7 @@ querying its cells, and they come from four sources.
 No cluster overlaps a macro or its halo, a macro's pin-access band (its signal pins at 25.7
 tracks per micron, as in the channel widths) or a strip 10 um deep and 6 um wide in front of an
 I/O pin, and every cluster keeps 1 um from the core edge. The plan of this revision has 29 grid,
-6 channel, 20 density and 3 fill clusters, 58 in all, with 1,334 cells and 116 flops.
+6 channel, 20 density and 4 fill clusters, 59 in all, with 1,357 cells and 118 flops.
 
 Ties, scan and fixing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1466,7 +1466,7 @@ Budgets
      - basis
    * - cells
      - about 1,300
-     - 58 clusters of 23 (1,334)
+     - 59 clusters of 23 (1,357)
    * - share of standard cells
      - about 1.3%
      - about 104,000 in the routed base

@@ -41,4 +41,5 @@ route-09,2026-12-25,636a1df,base detailed route of the mended RTL,38.7,0.0,6.7,,
 eco-03,2026-12-25,7f32df6,late ECO with the base flow's hold margin,20.2,0.0,5.6,,0,,"sign-off slack check alone: with margin 0 setup +23.2 hold +0.5 ps (taker_data port registers) and 431 cells changed (0.516%); with 10 ps 3143 changed (3.761%, limit 8%), 0 banned left, 0 spares changed; the rerun gave the same DEF"
 release-1.6,2026-12-25,efc3959,base and late from the working checkout,20.2,0.0,5.6,,0,,"SIGNOFF PASS llme_slice-base 28 passed (setup +56.3 hold +8.1 ps, 36.19 mW) and llme_slice-late 29 passed (setup +20.2 hold +5.6 ps, 36.87 mW); the three faults mended and the guard in the RTL; late ECO 3.761% changed, 0 banned, 0 spares changed; mutants 26 of 30 and 16 of 20; 107146 and 110508 placed cells; spares 1334 in 58 clusters, worst distances 22.8/33.9 (base) and 24.4/33.9 um (late); all own checks and hand-off views pass; no clean-clone run"
 faults-02,2026-12-26,c10e195,bench runs on the RTL before and after the mend,,,,,,,"ours: llme_faults_tb resume_end (spacings 1 to 24 edges in both slot phases, 48 runs, order X on the freed context) fails 8 runs with 32 errors on release 1.6's RTL (24b6558: three fills for order W after its ORDER_END at spacings 5 to 9) and passes on 5ec89d2, in both simulators; the other six runs pass"
-eco-04,2026-12-26,5ec89d2,late ECO with setup kept in hand,31.7,0.0,12.0,,0,,"sign-off slack check alone: with margin 0 three rounds and setup -0.4 ps in the flow's view (sweep_remaining), sign-off +24.9 / +11.7 ps, 4783 changed (5.709%); with 5 ps two rounds, flow +10.4 / +12.3 ps, sign-off +31.7 / +12.0 ps, 3313 changed (3.955%), 0 banned left, 0 spares changed"
+eco-04,2026-12-26,e170aa5,late ECO with setup kept in hand,31.7,0.0,12.0,,0,,"sign-off slack check alone: with margin 0 three rounds and setup -0.4 ps in the flow's view (sweep_remaining), sign-off +24.9 / +11.7 ps, 4783 changed (5.709%); with 5 ps two rounds, flow +10.4 / +12.3 ps, sign-off +31.7 / +12.0 ps, 3313 changed (3.955%), 0 banned left, 0 spares changed"
+release-1.7,2026-12-26,e170aa5,base and late from a clean clone,31.7,0.0,12.0,,0,,"make signoff on a clean clone (8786 s): SIGNOFF PASS llme_slice-base 28 passed (setup +57.8 hold +7.2 ps, 36.35 mW) and llme_slice-late 29 passed (setup +31.7 hold +12.0 ps, 37.10 mW); resume after an order's end mended; synthesis 84809 cells; 110273 and 113859 placed cells; spares 1357 in 59 clusters, worst distances 22.2/32.9 um on both; late ECO two rounds, 3.955% changed, 0 banned, 0 spares changed; mutants 26 of 30 and 15 of 20; base and late DEFs identical to the working checkout's (8f765c38, df9d5b96); all own checks and hand-off views pass"
