@@ -55,11 +55,11 @@ files = ["tests/bench/llme_timeout_ids_tb.sv"]
 plusargs = ["+test=timeout_ids"]
 
 # pending ids exhausted while the sweeps wait, an order that waits for a sweep place, fill tags
-# across rst_n, and the rate with a hold window per LP
+# across rst_n, the rate with a hold window per LP, and report room after events with two reports
 [[extra_bench]]
 top = "llme_faults_tb"
 files = ["tests/bench/llme_faults_tb.sv"]
-plusargs = ["+test=id_hang", "+test=id_hang_timeout", "+test=resume_wait", "+test=resume_timeout", "+test=reset_tags", "+test=insert_rate", "+test=resume_end"]
+plusargs = ["+test=id_hang", "+test=id_hang_timeout", "+test=resume_wait", "+test=resume_timeout", "+test=reset_tags", "+test=insert_rate", "+test=resume_end", "+test=report_room"]
 
 # port environment, as the plan states it
 [[timing.port]]

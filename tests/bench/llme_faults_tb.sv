@@ -1,4 +1,4 @@
-// Pending-id exhaustion and waiting orders, fill tags across rst_n, and the rate with a hold window per LP
+// Pending-id exhaustion and waiting orders, fill tags across rst_n, the rate with a hold window per LP, and report room
 `timescale 1ns/1ps
 
 module llme_faults_tb;
@@ -19,6 +19,8 @@ module llme_faults_tb;
   localparam logic [11:0] CONFIG = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
   localparam logic [11:0] STALE_COUNT = 12'h010;
+  localparam logic [11:0] QUOTE_REJECT_COUNT = 12'h014;
+  localparam logic [11:0] ERROR_COUNT = 12'h018;
   localparam logic [11:0] TIMEOUT_COUNT = 12'h01c;
   localparam logic [11:0] FILL_COUNT = 12'h020;
   localparam logic [11:0] HOLD_BASE = 12'h100;
@@ -1681,6 +1683,460 @@ module llme_faults_tb;
              last, moved == "" ? " none" : moved, failing == "" ? " none" : failing);
   endtask
 
+  // Report room
+  // An accept, reject or timeout can make two reports. The arbiter grants the next event only
+  // while the two-entry report buffer, and the queue and buffer together, have room for both
+  // reports of the event granted in the slot before as well as for its own.
+
+  // Each accept of these orders commits 5 of 100 lots, so it makes a FILL and then an ORDER_END
+  localparam int ROOM_QTY = 100;
+  localparam int ROOM_LOTS = 5;
+  localparam int ROOM_PRICE = 1000;
+  localparam int ROOM_ACCEPTS = 4;
+  localparam int ROOM_ORDER_FIRST = 32'h500;
+  localparam int ROOM_REPORT_WAIT = 400;
+
+  // Order W takes one lot from each of LPs 10 to 13 in turn. LP 13 then pulls its quote and the
+  // ask side is filled up, so W's fourth reject restores the lot into a full side, evicts the
+  // worst filler and ends W.
+  localparam int RETURN_ORDER = 32'h520;
+  localparam int RETURN_LP_FIRST = 10;
+  localparam int RETURN_PRICE = 900;
+  localparam int FILLER_LP_FIRST = 30;
+  localparam int FILLER_PRICE = 1100;
+  localparam int BID_LP_FIRST = 20;
+  localparam int BID_PRICE = 500;
+
+  // With rpt_ready low the slice holds 36 reports: two in the output stage, 32 in the queue and
+  // two in the buffer. After 34 one-report events an accept still fits and the next event does
+  // not, so the sweep of queued quote errors runs across that point.
+  localparam int QUEUED_FIRST = 28;
+  localparam int QUEUED_LAST = 40;
+  localparam int QUEUED_PRICE = 7000;
+  localparam int STALL_CYCLES = 40;
+
+  function automatic report_t report_of(report_kind_t kind, int id, int order_id, int price, int qty, int lp, int tier,
+                                        bit side, bit last);
+    report_t report;
+    report.kind = kind;
+    report.id = id;
+    report.order_id = order_id;
+    report.price = price;
+    report.qty = qty;
+    report.lp = lp;
+    report.tier = tier;
+    report.side = side;
+    report.last = last;
+    report.cycle = 0;
+    return report;
+  endfunction
+
+  function automatic report_t accept_report_of(int index, bit last);
+    fill_t fill = fills[index];
+    return report_of(RPT_FILL, fill.id, fill.order_id, fill.price, fill.qty, fill.lp, fill.tier, fill.side, last);
+  endfunction
+
+  function automatic report_t order_end_report(int order_id, int lots);
+    return report_of(RPT_ORDER_END, 0, order_id, 0, lots, 0, 0, 1'b0, 1'b1);
+  endfunction
+
+  function automatic bit same_report(report_t seen, report_t expected);
+    return seen.kind == expected.kind && seen.id == expected.id && seen.order_id == expected.order_id &&
+           seen.price == expected.price && seen.qty == expected.qty && seen.lp == expected.lp &&
+           seen.tier == expected.tier && seen.side == expected.side && seen.last == expected.last;
+  endfunction
+
+  // Only the first difference is given, since a lost or added report shifts all that follow
+  function automatic void expect_reports(int base, report_t expected[$], string what);
+    int seen = reports.size() - base;
+    check(seen == expected.size(), $sformatf("%s: %0d reports, expected %0d", what, seen, expected.size()));
+    for (int k = 0; k < seen && k < expected.size(); k++)
+      if (!same_report(reports[base + k], expected[k])) begin
+        check(0, $sformatf("%s: report %0d, taken at cycle %0d, is %s, expected %s", what, k,
+                           reports[base + k].cycle, report_text(reports[base + k]), report_text(expected[k])));
+        return;
+      end
+    if (seen < expected.size())
+      check(0, $sformatf("%s: report %0d missing, expected %s", what, seen, report_text(expected[seen])));
+    else if (seen > expected.size())
+      check(0, $sformatf("%s: extra report %s at cycle %0d", what, report_text(reports[base + expected.size()]),
+                         reports[base + expected.size()].cycle));
+  endfunction
+
+  // Waits for the reports, then a while longer for any extra one
+  task automatic collect_reports(int count);
+    longint start = cycle;
+    while (reports.size() < count && cycle - start < ROOM_REPORT_WAIT) @(posedge clk);
+    wait_cycles(SETTLE);
+  endtask
+
+  // rst_n alone, then the timer catches up with venue time before any fill
+  task automatic room_reset();
+    longint release_edge;
+    core_reset(1);
+    release_edge = cycle;
+    wait_core_ready();
+    fills.delete();
+    reports.delete();
+    sweep_start.delete();
+    while (cycle < release_edge + 100 + (tick_at(longint'(vt_time)) < 4096 ? tick_at(longint'(vt_time)) : 0))
+      @(posedge clk);
+  endtask
+
+  // An order that takes 5 lots from one quote at its limit and holds the record open
+  task automatic one_fill_order(int order_id, bit sell, int limit, int lp, output int index);
+    index = fills.size();
+    taker_queue.push_back(order_word(order_id, sell, limit, ROOM_QTY));
+    wait_fill_count(index + 1, FILL_WAIT, $sformatf("order 0x%0x", order_id));
+    expect_fill(index, order_id, sell ? SIDE_BID : SIDE_ASK, lp, 0, limit, ROOM_LOTS);
+  endtask
+
+  // Accepts back to back with rpt_ready high
+  task automatic room_accepts();
+    int index[ROOM_ACCEPTS];
+    report_t expected[$];
+    int base;
+    int edge_base;
+    string edges = "";
+
+    for (int k = 0; k < ROOM_ACCEPTS; k++) push_quote(SIDE_ASK, k, 0, ROOM_PRICE + k, ROOM_LOTS);
+    drain_quotes("asks of the accepts");
+    for (int k = 0; k < ROOM_ACCEPTS; k++) one_fill_order(ROOM_ORDER_FIRST + k, 1'b0, ROOM_PRICE + k, k, index[k]);
+    wait_cycles(SETTLE);
+    check(fills.size() == ROOM_ACCEPTS, $sformatf("%0d fills for %0d one-fill orders", fills.size(), ROOM_ACCEPTS));
+
+    base = reports.size();
+    edge_base = response_edges.size();
+    for (int k = 0; k < ROOM_ACCEPTS; k++) begin
+      respond(index[k], 1'b1, 1);
+      expected.push_back(accept_report_of(index[k], 1'b0));
+      expected.push_back(order_end_report(ROOM_ORDER_FIRST + k, ROOM_QTY - ROOM_LOTS));
+    end
+    collect_reports(base + expected.size());
+    expect_reports(base, expected, "accepts back to back");
+
+    // The case needs the responses at the port together, so that they are granted in
+    // consecutive slots where room allows.
+    check(response_edges.size() == edge_base + ROOM_ACCEPTS,
+          $sformatf("%0d responses taken, expected %0d", response_edges.size() - edge_base, ROOM_ACCEPTS));
+    for (int k = edge_base; k < response_edges.size(); k++)
+      edges = {edges, $sformatf(" %0d", response_edges[k] - response_edges[edge_base])};
+    if (response_edges.size() >= edge_base + 3)
+      check(response_edges[edge_base + 2] - response_edges[edge_base] <= 3,
+            $sformatf("the first three accepts were taken at edges%s, not back to back", edges));
+    apb_expect(FILL_COUNT, ROOM_ACCEPTS, "FILL_COUNT");
+    apb_expect(STALE_COUNT, 0, "STALE_COUNT");
+    $display("report_room accepts: responses taken at edges%s, %0d reports", edges, reports.size() - base);
+  endtask
+
+  // W's fourth reject between two accepts, each event with two reports
+  task automatic room_reject();
+    logic [127:0] pull;
+    int accept_first;
+    int accept_second;
+    int evicted = WINDOW_DEPTH - 4;
+    report_t expected[$];
+
+    room_reset();
+
+    // order W and its three rematches
+    for (int lp = 0; lp < 4; lp++) push_quote(SIDE_ASK, RETURN_LP_FIRST + lp, 0, RETURN_PRICE + lp, 1);
+    drain_quotes("asks of order W");
+    taker_queue.push_back(order_word(RETURN_ORDER, 1'b0, RETURN_PRICE + 3, 1));
+    wait_fill_count(1, FILL_WAIT, "order W");
+    expect_fill(0, RETURN_ORDER, SIDE_ASK, RETURN_LP_FIRST, 0, RETURN_PRICE, 1);
+    for (int lp = 1; lp < 4; lp++) begin
+      respond(lp - 1, 1'b0, 0);
+      wait_fill_count(lp + 1, FILL_WAIT, $sformatf("rematch %0d of order W", lp));
+      expect_fill(lp, RETURN_ORDER, SIDE_ASK, RETURN_LP_FIRST + lp, 0, RETURN_PRICE + lp, 1);
+    end
+
+    // LP 13 pulls, the accepts' bids and orders
+    pull = quote_word(SIDE_ASK, RETURN_LP_FIRST + 3, 0, RETURN_PRICE + 3, 1);
+    pull[QUOTE_OP_LSB +: 2] = QUOTE_OP_PULL;
+    quote_queue.push_back(pull);
+    for (int k = 0; k < 2; k++) push_quote(SIDE_BID, BID_LP_FIRST + k, 0, BID_PRICE + 1 - k, ROOM_LOTS);
+    drain_quotes("pull and bids");
+    one_fill_order(ROOM_ORDER_FIRST + 8, 1'b1, BID_PRICE + 1, BID_LP_FIRST, accept_first);
+    one_fill_order(ROOM_ORDER_FIRST + 9, 1'b1, BID_PRICE, BID_LP_FIRST + 1, accept_second);
+
+    // LPs 10 to 12 hold their returned lots, and the fillers make the ask side full
+    for (int entry = 0; entry < WINDOW_DEPTH - 3; entry++)
+      push_quote(SIDE_ASK, FILLER_LP_FIRST + entry / 4, entry % 4, FILLER_PRICE + entry, 1 + entry);
+    drain_quotes("full ask side");
+    check(fills.size() == 6, $sformatf("%0d fills before the responses, expected 6", fills.size()));
+
+    respond(accept_first, 1'b1, 1);
+    respond(3, 1'b0, 1);
+    respond(accept_second, 1'b1, 1);
+    expected.push_back(accept_report_of(accept_first, 1'b0));
+    expected.push_back(order_end_report(ROOM_ORDER_FIRST + 8, ROOM_QTY - ROOM_LOTS));
+    expected.push_back(report_of(RPT_EVICT, 0, 0, FILLER_PRICE + evicted, 1 + evicted, FILLER_LP_FIRST + evicted / 4,
+                                 evicted % 4, SIDE_ASK, 1'b0));
+    expected.push_back(order_end_report(RETURN_ORDER, 1));
+    expected.push_back(accept_report_of(accept_second, 1'b0));
+    expected.push_back(order_end_report(ROOM_ORDER_FIRST + 9, ROOM_QTY - ROOM_LOTS));
+    collect_reports(expected.size());
+    expect_reports(0, expected, "reject between accepts");
+    apb_expect(FILL_COUNT, 6, "FILL_COUNT");
+    apb_expect(QUOTE_REJECT_COUNT, 0, "QUOTE_REJECT_COUNT");
+    apb_expect(STALE_COUNT, 0, "STALE_COUNT");
+    apb_expect(TIMEOUT_COUNT, 0, "TIMEOUT_COUNT");
+    $display("report_room reject: %0d reports, the eviction and W's end between the two accepts", reports.size());
+  endtask
+
+  // Report queue filled behind rpt_ready low
+
+  // Quote error i of a sub-case, with fields that no other quote error has
+  function automatic logic [127:0] error_word(int queued, int i);
+    logic [127:0] data = quote_word(i % 2, i % NUM_LPS, i % 4, QUEUED_PRICE + 64 * queued + i, 1 + i);
+    data[QUOTE_OP_LSB +: 2] = 2'd2;
+    return data;
+  endfunction
+
+  function automatic report_t error_report(int queued, int i);
+    return report_of(RPT_QUOTE_ERROR, 0, 0, QUEUED_PRICE + 64 * queued + i, 1 + i, i % NUM_LPS, i % 4, i % 2, 1'b0);
+  endfunction
+
+  // The order between quote port and response port is free, so the accept's reports may stand
+  // anywhere among the quote errors, but together.
+  task automatic room_queue_run(int queued, output int accept_after);
+    int order_id = ROOM_ORDER_FIRST + 16 + queued;
+    int index;
+    int position = -1;
+    report_t quote_reports[$];
+    report_t expected[$];
+
+    room_reset();
+    push_quote(SIDE_ASK, 0, 0, ROOM_PRICE, ROOM_LOTS);
+    drain_quotes("ask of the accept");
+    one_fill_order(order_id, 1'b0, ROOM_PRICE, 0, index);
+
+    // quote errors behind rpt_ready low
+    @(posedge clk);
+    #0.1;
+    rpt_ready = 1'b0;
+    for (int i = 0; i < queued; i++) begin
+      quote_queue.push_back(error_word(queued, i));
+      quote_reports.push_back(error_report(queued, i));
+    end
+    wait_cycles(2 * queued + SETTLE);
+
+    // the accept and one more quote error, offered at one edge
+    quote_queue.push_back(error_word(queued, queued));
+    quote_reports.push_back(error_report(queued, queued));
+    respond(index, 1'b1, 0);
+    wait_cycles(STALL_CYCLES);
+    #0.1;
+    rpt_ready = 1'b1;
+    collect_reports(queued + 3);
+
+    foreach (reports[i])
+      if (position < 0 && reports[i].kind == RPT_FILL && reports[i].order_id == order_id) position = i;
+    check(position >= 0, $sformatf("%0d quote errors queued: no FILL for the accept of order 0x%0x", queued, order_id));
+    if (position < 0 || position > quote_reports.size()) position = quote_reports.size();
+    for (int k = 0; k <= quote_reports.size(); k++) begin
+      if (k == position) begin
+        expected.push_back(accept_report_of(index, 1'b0));
+        expected.push_back(order_end_report(order_id, ROOM_QTY - ROOM_LOTS));
+      end
+      if (k < quote_reports.size()) expected.push_back(quote_reports[k]);
+    end
+    expect_reports(0, expected, $sformatf("%0d quote errors queued", queued));
+    apb_expect(ERROR_COUNT, queued + 1, "ERROR_COUNT");
+    apb_expect(FILL_COUNT, 1, "FILL_COUNT");
+    accept_after = position;
+  endtask
+
+  task automatic room_queue();
+    int first = QUEUED_FIRST;
+    int last = QUEUED_LAST;
+    int queued;
+    int accept_after;
+    bit accept_before = 0;
+    bit accept_behind = 0;
+    string positions = "";
+
+    if ($value$plusargs("queued=%d", queued)) begin
+      first = queued;
+      last = queued;
+    end
+    for (queued = first; queued <= last; queued++) begin
+      room_queue_run(queued, accept_after);
+      if (accept_after == queued) accept_before = 1;
+      if (accept_after == queued + 1) accept_behind = 1;
+      positions = {positions, $sformatf(" %0d/%0d", queued, accept_after)};
+    end
+    $display("report_room queue: quote errors queued / quote errors ahead of the accept:%s", positions);
+
+    // The sweep must reach both sides of the point where room runs out for the accept
+    if (first != last) begin
+      check(accept_before, "no sub-case granted the accept ahead of the last quote error");
+      check(accept_behind, "no sub-case ran out of room for the accept before the last quote error");
+    end
+  endtask
+
+  // W's fourth fill times out between two accepts
+
+  // LP 13 gets a hold window of 0, so W's fourth record is due at the next fine tick (256 ns at
+  // TICK_SHIFT 8), while every other LP keeps the reset hold of 16 ticks, far longer than a
+  // sub-case. The fill follows the last reject of W by about ten cycles. Sending that reject 16 to
+  // 140 ns into a tick keeps the fill clear of the cycles in which the bench cannot tell its tick,
+  // and leaves time for the pull and the fillers before the earliest offer edge.
+  localparam int TIMEOUT_HOLD = 0;
+  localparam int ALIGN_FIRST_NS = 16;
+  localparam int ALIGN_LAST_NS = 140;
+
+  // The timer sets the edge at which the timeout is granted, so the accepts are offered at every
+  // edge of a range, counted from the first edge at which venue time reaches the deadline tick.
+  // With this RTL the timeout goes between the accepts at offsets of about 2 to 6, and the range
+  // leaves some eight edges on either side.
+  localparam int OFFSET_FIRST = -6;
+  localparam int OFFSET_LAST = 13;
+
+  function automatic longint tick_phase();
+    return longint'(vt_time) % (longint'(1) << tick_shift);
+  endfunction
+
+  task automatic room_timeout_run(int offset, output string order, output bit adjacent);
+    logic [127:0] pull;
+    int accept_first;
+    int accept_second;
+    int first;
+    int timed_out;
+    int evicted = WINDOW_DEPTH - 4;
+    int response_base;
+    longint deadline_edge;
+    longint offer_edge;
+    report_t pairs[3][$];
+    string names[3] = '{"A", "T", "C"};
+    int position[3];
+    int rank[3] = '{0, 1, 2};
+    report_t expected[$];
+    string what = $sformatf("timeout at offset %0d", offset);
+
+    room_reset();
+    set_hold(RETURN_LP_FIRST + 3, TIMEOUT_HOLD);
+
+    // asks of order W, the accepts' bids and orders
+    for (int lp = 0; lp < 4; lp++) push_quote(SIDE_ASK, RETURN_LP_FIRST + lp, 0, RETURN_PRICE + lp, 1);
+    for (int k = 0; k < 2; k++) push_quote(SIDE_BID, BID_LP_FIRST + k, 0, BID_PRICE + 1 - k, ROOM_LOTS);
+    drain_quotes("asks of order W and bids");
+    one_fill_order(ROOM_ORDER_FIRST + 10, 1'b1, BID_PRICE + 1, BID_LP_FIRST, accept_first);
+    one_fill_order(ROOM_ORDER_FIRST + 11, 1'b1, BID_PRICE, BID_LP_FIRST + 1, accept_second);
+
+    // order W and its three rematches, the last early in a tick
+    first = fills.size();
+    taker_queue.push_back(order_word(RETURN_ORDER, 1'b0, RETURN_PRICE + 3, 1));
+    wait_fill_count(first + 1, FILL_WAIT, "order W");
+    expect_fill(first, RETURN_ORDER, SIDE_ASK, RETURN_LP_FIRST, 0, RETURN_PRICE, 1);
+    for (int lp = 1; lp < 4; lp++) begin
+      if (lp == 3) while (tick_phase() < ALIGN_FIRST_NS || tick_phase() > ALIGN_LAST_NS) @(posedge clk);
+      respond(first + lp - 1, 1'b0, 0);
+      wait_fill_count(first + lp + 1, FILL_WAIT, $sformatf("rematch %0d of order W", lp));
+      expect_fill(first + lp, RETURN_ORDER, SIDE_ASK, RETURN_LP_FIRST + lp, 0, RETURN_PRICE + lp, 1);
+    end
+    timed_out = first + 3;
+
+    // LP 13 pulls, and the fillers make the ask side full
+    pull = quote_word(SIDE_ASK, RETURN_LP_FIRST + 3, 0, RETURN_PRICE + 3, 1);
+    pull[QUOTE_OP_LSB +: 2] = QUOTE_OP_PULL;
+    quote_queue.push_back(pull);
+    for (int entry = 0; entry < WINDOW_DEPTH - 3; entry++)
+      push_quote(SIDE_ASK, FILLER_LP_FIRST + entry / 4, entry % 4, FILLER_PRICE + entry, 1 + entry);
+    drain_quotes("pull and full ask side");
+    check(fills.size() == 6, $sformatf("%s: %0d fills before the accepts, expected 6", what, fills.size()));
+    check(fills[timed_out].tick_early == fills[timed_out].tick_late,
+          $sformatf("%s: W's fourth fill %s came so close to a tick boundary that its deadline is not known", what,
+                    fill_text(fills[timed_out])));
+
+    // the accepts, at two edges in a row
+    deadline_edge = cycle + longint'($ceil((fills[timed_out].deadline_ns - $realtime) / period_ns));
+    offer_edge = deadline_edge + offset;
+    check(offer_edge > cycle, $sformatf("%s: the setup ended at cycle %0d, after the edge %0d for the accepts", what,
+                                        cycle, offer_edge));
+    response_base = response_edges.size();
+    respond(accept_first, 1'b1, offer_edge > cycle ? int'(offer_edge - cycle) : 0);
+    respond(accept_second, 1'b1, offer_edge > cycle ? int'(offer_edge - cycle) : 0);
+    pairs[0].push_back(accept_report_of(accept_first, 1'b0));
+    pairs[0].push_back(order_end_report(ROOM_ORDER_FIRST + 10, ROOM_QTY - ROOM_LOTS));
+    pairs[1].push_back(report_of(RPT_EVICT, 0, 0, FILLER_PRICE + evicted, 1 + evicted, FILLER_LP_FIRST + evicted / 4,
+                                 evicted % 4, SIDE_ASK, 1'b0));
+    pairs[1].push_back(order_end_report(RETURN_ORDER, 1));
+    pairs[2].push_back(accept_report_of(accept_second, 1'b0));
+    pairs[2].push_back(order_end_report(ROOM_ORDER_FIRST + 11, ROOM_QTY - ROOM_LOTS));
+    collect_reports(6);
+
+    // The three events may come in any order that keeps the accepts in turn, each with its reports
+    // together
+    foreach (pairs[p]) begin
+      position[p] = reports.size();
+      foreach (reports[i]) if (position[p] == reports.size() && same_report(reports[i], pairs[p][0])) position[p] = i;
+    end
+    for (int pass = 0; pass < 2; pass++)
+      for (int k = 0; k < 2; k++)
+        if (position[rank[k]] > position[rank[k + 1]]) begin
+          int swapped = rank[k];
+          rank[k] = rank[k + 1];
+          rank[k + 1] = swapped;
+        end
+    order = "";
+    foreach (rank[k]) begin
+      expected = {expected, pairs[rank[k]]};
+      order = {order, names[rank[k]]};
+    end
+    expect_reports(0, expected, what);
+    check(position[0] < position[2], $sformatf("%s: the second accept reported before the first", what));
+
+    check(response_edges.size() == response_base + 2,
+          $sformatf("%s: %0d responses taken, expected 2", what, response_edges.size() - response_base));
+    adjacent = response_edges.size() == response_base + 2 &&
+               response_edges[response_base + 1] - response_edges[response_base] <= 2;
+    apb_expect(FILL_COUNT, 6, "FILL_COUNT");
+    apb_expect(QUOTE_REJECT_COUNT, 0, "QUOTE_REJECT_COUNT");
+    apb_expect(STALE_COUNT, 0, "STALE_COUNT");
+    apb_expect(TIMEOUT_COUNT, 1, "TIMEOUT_COUNT");
+  endtask
+
+  task automatic room_timeout();
+    int first = OFFSET_FIRST;
+    int last = OFFSET_LAST;
+    int offset;
+    string order;
+    bit adjacent;
+    bit between = 0;
+    string orders = "";
+
+    if ($value$plusargs("offset=%d", offset)) begin
+      first = offset;
+      last = offset;
+    end
+    timeouts_possible = 1;
+    for (offset = first; offset <= last; offset++) begin
+      room_timeout_run(offset, order, adjacent);
+      if (order == "ATC" && adjacent) between = 1;
+      orders = {orders, $sformatf(" %0d/%s", offset, order)};
+      if (!adjacent) orders = {orders, " (accepts apart)"};
+    end
+    $display("report_room timeout: offset of the accepts from the deadline edge / order of first accept (A), timeout (T) and second accept (C):%s",
+             orders);
+
+    // The sweep must reach a timeout granted between the accepts, with the second accept taken
+    // right behind the first, so that it was waiting for a grant while the timeout was in flight
+    if (first != last) check(between, "no sub-case granted the timeout between the two accepts");
+  endtask
+
+  task automatic test_report_room();
+    report_allowed[RPT_FILL] = 1;
+    report_allowed[RPT_ORDER_END] = 1;
+    report_allowed[RPT_EVICT] = 1;
+    report_allowed[RPT_QUOTE_ERROR] = 1;
+    room_accepts();
+    room_reject();
+    room_queue();
+    room_timeout();
+  endtask
+
   // Run
 
   initial begin
@@ -1694,6 +2150,7 @@ module llme_faults_tb;
       "reset_tags": test_reset_tags();
       "insert_rate": test_insert_rate();
       "resume_end": test_resume_end();
+      "report_room": test_report_room();
       default: stop_run($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(SETTLE);
