@@ -187,7 +187,7 @@ ci-function:
 ci-implementation:
 	$(MAKE) -j 1 synth
 	$(MAKE) -j 1 layout-7_detail_place
-	$(MAKE) -j 1 equiv early check scan-flush reset-check latency-check checks-test layout-check-test mutant-trace mutant-trace-test report-bound-test clock-gating-report clock-gating-report-test spare-report-test LAYOUT_LAST=6_global_place
+	$(MAKE) -j 1 equiv early check scan-flush reset-check latency-check checks-test layout-check-test mutant-trace mutant-trace-test report-bound-test report-room-faults clock-gating-report clock-gating-report-test spare-report-test LAYOUT_LAST=6_global_place
 	$(MAKE) -j 1 spare-report LAYOUT_LAST=7_detail_place
 
 # Sign-off from a clean checkout: every level to GDS, the late kit by ECO, and the hand-off views
@@ -197,7 +197,7 @@ signoff: signoff-base signoff-late
 
 signoff-base:
 	$(MAKE) bench-src synth layout-final
-	$(MAKE) equiv check scan-flush reset-check latency-check port-skew-check layout-check-test mutant-trace mutant-trace-test report-bound-test clock-gating-report clock-gating-report-test spare-report spare-report-test quantity-guard-faults LAYOUT_LAST=final
+	$(MAKE) equiv check scan-flush reset-check latency-check port-skew-check layout-check-test mutant-trace mutant-trace-test report-bound-test clock-gating-report clock-gating-report-test spare-report spare-report-test quantity-guard-faults report-room-faults LAYOUT_LAST=final
 	tclsh scripts/slvt_share.tcl $(LAYOUT_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j 6 --record
 

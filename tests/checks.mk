@@ -332,3 +332,9 @@ spare-report-test:
 .PHONY: quantity-guard-faults
 quantity-guard-faults: $(BENCH_DESIGN) $(CELL_MODELS)
 	$(CHECK_ENV) sh tests/cases/quantity_guard/run.sh $(CELL_MODELS) $(CHECKS_DIR)/quantity_guard_faults
+
+# Faults of the arbiter's report count for the event in flight: the faults bench's report_room run
+# must fail on each, and pass on the RTL without one
+.PHONY: report-room-faults
+report-room-faults: $(CELL_MODELS)
+	$(CHECK_ENV) sh tests/cases/report_room/run.sh $(CELL_MODELS) $(CHECKS_DIR)/report_room_faults
