@@ -108,6 +108,38 @@ The timeout part of ``report_room`` then never gets the timeout between its acce
 its reach check, while every report it checked was right. The order it changes is free under
 the specification, so this catch counts the run's reach, not a wrong output (tb/mutants.rst).
 
+Sign-off
+--------
+
+One ``make signoff`` on a clone of commit 3d28326 (161 min) ran every own check, the new one
+included, and the whole sign-off of both variants, whose coverage and mutant checks run
+``report_room`` with the other extra runs. The gate-level runs take the locked bench alone, so
+``report_room`` was not run on a netlist. Its ``build`` folder already held the layout of release
+1.7, built at commit 1b9c324 a little earlier in the same clone, whose content stamps the new
+commits did not change, so synthesis and layout were not run again. The base and late DEFs are
+those of release 1.7 (8f765c38, df9d5b96), and the sign-off's figures in runs/signoff.csv came
+out unchanged.
+
+.. code-block:: text
+
+   REPORT ROOM FAULTS PASS: 4 of 4 faults caught, the unfaulted copy passes
+   SIGNOFF PASS llme_slice-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS llme_slice-late: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+============================  =====================  =====================
+figure                        base                   late
+============================  =====================  =====================
+setup slack at SS             +57.8 ps               +31.7 ps
+hold slack                    +7.2 ps                +12.0 ps
+power                         36.35 mW               37.10 mW
+mutants, all and control      26 of 30, 16 of 20     26 of 30, 16 of 20
+lines, branches               99.438%, 99.225%       99.438%, 99.225%
+============================  =====================  =====================
+
+The lock check was not applicable in the clone, since no copy of the specification's limits lies
+beside it. It passed in the function checks of the working checkout above. CI (``.ci/run`` with
+an empty ``HOME`` on a clean clone of commit 371f148) passed in 12 min 23 s.
+
 Not checked
 -----------
 

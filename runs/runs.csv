@@ -44,3 +44,4 @@ faults-02,2026-12-26,c10e195,bench runs on the RTL before and after the mend,,,,
 eco-04,2026-12-26,e170aa5,late ECO with setup kept in hand,31.7,0.0,12.0,,0,,"sign-off slack check alone: with margin 0 three rounds and setup -0.4 ps in the flow's view (sweep_remaining), sign-off +24.9 / +11.7 ps, 4783 changed (5.709%); with 5 ps two rounds, flow +10.4 / +12.3 ps, sign-off +31.7 / +12.0 ps, 3313 changed (3.955%), 0 banned left, 0 spares changed"
 release-1.7,2026-12-26,e170aa5,base and late from a clean clone,31.7,0.0,12.0,,0,,"make signoff on a clean clone (8786 s): SIGNOFF PASS llme_slice-base 28 passed (setup +57.8 hold +7.2 ps, 36.35 mW) and llme_slice-late 29 passed (setup +31.7 hold +12.0 ps, 37.10 mW); resume after an order's end mended; synthesis 84809 cells; 110273 and 113859 placed cells; spares 1357 in 59 clusters, worst distances 22.2/32.9 um on both; late ECO two rounds, 3.955% changed, 0 banned, 0 spares changed; mutants 26 of 30 and 15 of 20; base and late DEFs identical to the working checkout's (8f765c38, df9d5b96); all own checks and hand-off views pass"
 faults-03,2026-12-26,6d7b208,bench run and faults of the arbiter's report count,,,,,,,"ours: with report_worst at 1 for accept, reject and timeout (event arbiter line 115) the 12 locked runs and 7 faults runs pass; llme_faults_tb report_room (four accepts back to back, a fourth reject and a fourth timeout into a full side between accepts, 28 to 40 quote errors behind rpt_ready low) fails with 11 errors and passes on the RTL, 22169 cycles; make report-room-faults catches 4 of 4 faults (11, 6, 5, 4 errors) with the buffer check left out; function checks 26 of 30 and 16 of 20, mutant 95 by the run's reach check only"
+signoff-02,2026-12-26,3d28326,base and late from a clone with release 1.7's layout,31.7,0.0,12.0,,0,,"make signoff (161 min, record in faults-03.rst): SIGNOFF PASS llme_slice-base 27 passed and llme_slice-late 28 passed, lock not applicable outside the working checkout; report_room in the coverage and mutant checks, not at gate level; DEFs of release 1.7 (8f765c38, df9d5b96); setup +57.8 / +31.7, hold +7.2 / +12.0 ps, 36.35 / 37.10 mW; mutants 26 of 30 and 16 of 20; report-room-faults 4 of 4; all own checks pass"
